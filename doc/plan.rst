@@ -1,0 +1,445 @@
+===========================================
+teignmouth_hdr specification and floorplan
+===========================================
+
+teignmouth_hdr rebuilds a linear HDR value at every pixel of a 2048 x 2048
+sensor whose 2x2 exposure pattern gives each quad four exposure times. It
+takes two 12-bit pixels per clock on pix_clk (150 MHz), gives two 20-bit
+pixels per clock, and keeps its datapath on a supply (VDD_HDR) that an
+off-chip load switch can cut. Each output value is a locally steered kernel
+regression over the exposure-scaled samples around the pixel. The block is
+one flat level in IHP SG13G2 with twenty RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAMs.
+
+This document is the specification. Ports, registers and what is seen at
+them are tabled in the interface notes. The reference model follows the
+arithmetic below bit for bit.
+
+Notation
+========
+
+- Row ``r`` and column ``x`` count from 0 at the top left. A pair ``k``
+  holds columns ``2k`` (pixel 0) and ``2k+1`` (pixel 1).
+- A quad ``(q, k)`` holds rows ``2q, 2q+1`` and columns ``2k, 2k+1``.
+- The exposure position of a sample is ``p = 2*(r mod 2) + (x mod 2)``.
+- ``R`` is the frame height in rows (register FRAME_ROWS, even, 8 to 2048).
+  The width is always 2048 columns (1024 pairs).
+- ``>>`` on a signed value is an arithmetic shift (rounds toward minus
+  infinity). ``sat_u(n, v)`` clamps to ``[0, 2^n - 1]`` and ``sat_s(n, v)``
+  to ``[-2^(n-1), 2^(n-1) - 1]``.
+
+Normal operation
+================
+
+Line and frame timing
+---------------------
+
+A line lasts 2248 pixel times, which is 1124 clocks. Its 1024 pairs arrive
+on 1024 consecutive clocks with ``pi_valid`` high, ``pi_sof`` on pair 0 of
+row 0 and ``pi_eol`` on pair 1023 of every row. A frame of the full sensor
+is 2224 lines, so 60 frames/s needs 2224 x 1124 x 60 = 149.99 MHz.
+
+The block needs, from its source:
+
+- every line of a frame exactly 1024 consecutive valid pairs, and the same
+  line period ``P`` (first pair to first pair) on every line of the frame,
+  with ``P`` at least 1064 clocks;
+- at least three idle line periods between the last row of a frame and the
+  next ``pi_sof``.
+
+Configuration packets (``pi_pkt`` with ``pi_valid``) may arrive on any clock
+without a pixel, including in horizontal blanking inside a frame.
+
+Latency
+-------
+
+In HDR mode output pixel ``(c, x)`` leaves exactly ``3P + D`` clocks after
+input pixel ``(c, x)`` entered, with ``D = 36``. Output rows 0 to R-4 are
+therefore timed by input rows 3 to R-1. The last three output rows have no
+input row behind them, and the block times them from its own line counter:
+output row ``R-3+j`` (j = 0, 1, 2) starts ``(j+1)P + D`` clocks after input
+row ``R-1`` started, with ``P`` measured between the first pairs of input
+rows ``R-2`` and ``R-1``.
+
+The three lines come from the structure tensor: the smoothed tensor of quad
+row ``Q`` needs quad row ``Q+1``, which is complete only when input row
+``2Q+3`` arrives. The 36 clocks are the depth of the coefficient path, since
+the samples wait in the window while the coefficients are formed.
+
+.. table:: Latency budget in clocks
+
+   ============================================================ ======
+   step                                                         clocks
+   ============================================================ ======
+   input register (always-on) and input-stage register               2
+   linearize, then window entry (exposure scale and flags)           3
+   look-ahead to the right edge of the tensor support (pair k+2)     2
+   quad value and its log2                                           2
+   gradient                                                          1
+   tensor products and 3x3 smoothing                                 2
+   steering solver                                                  10
+   coefficient broadcast to the lanes                                1
+   lane weight (quadratic form and table)                            2
+   product                                                           1
+   adder trees                                                       3
+   normalizing divide                                                6
+   output select and output register (always-on)                     1
+   total                                                            36
+   ============================================================ ======
+
+In bypass the output follows the input by exactly ``B = 3`` clocks (input
+register, bypass register, output register).
+
+Arithmetic
+==========
+
+Every step below is exact integer arithmetic. The RTL pipelines it and the
+model computes it directly, and both must give the same bits.
+
+Linearization
+-------------
+
+A raw 12-bit sample ``a`` is linearized by four segments. With
+``K0 = 0``, ``B0 = 0`` and the registers KNEE1..3, BASE1..3 and
+SLOPE0..3, the segment is the highest ``i`` with ``a >= Ki``, and
+
+``lin = sat_u(12, Bi + (((a - Ki) * SLOPEi) >> 4))``
+
+SLOPE is unsigned with four fraction bits. The reset values (knees and bases
+4095, slopes 16) give ``lin = a``.
+
+Exposure scale and flags
+------------------------
+
+At window entry every linear sample ``lin`` at position ``p`` becomes
+
+- ``s = lin * RATIOp`` (20 bits, RATIO is 8 bits unsigned),
+- ``sat = (lin >= SAT_LEVEL)``, ``dark = (lin < NOISE_LEVEL)``,
+- ``flag = sat | dark``.
+
+Frame edges
+-----------
+
+Samples outside the frame are mirrored about the edge row or column, which
+keeps the exposure position: row ``-r`` stands for ``r``, row ``R-1+r`` for
+``R-1-r``, column ``-x`` for ``x`` and column ``2047+x`` for ``2047-x``.
+Quantities on the quad grid (log2 quad values and tensors) are clamped
+instead: quad row ``-1`` stands for row 0, row ``R/2`` for ``R/2-1``,
+quad column ``-1`` for 0 and 1024 for 1023.
+
+Quad value and log2
+-------------------
+
+For quad ``(q, k)`` let ``n`` be the number of unflagged samples among its
+four and ``S`` the sum of their scaled values. With
+``M = {0, 16384, 8192, 5461, 4096}`` indexed by ``n``:
+
+- ``n > 0``: ``v = sat_u(20, (S * M[n]) >> 14)``;
+- ``n = 0``: ``v = 2^20 - 1`` if any of the four has ``sat``, else 0.
+
+``L = log2q(v)`` is 12 bits: 0 for ``v = 0``; otherwise
+``L = 128*e + f``, where ``e`` is the index of the leading one of ``v``
+(0 to 19) and ``f`` the 7 bits below it (``(v << 7 >> e) mod 128``).
+
+Gradient and tensor
+-------------------
+
+For every quad, with clamped neighbours:
+
+- ``gx = L(q, k+1) - L(q, k-1)``, ``gy = L(q, k) - L(q-1, k)`` (13 bits
+  signed);
+- ``T11 = sat_u(16, (gx*gx) >> 8)``, ``T22 = sat_u(16, (gy*gy) >> 8)``,
+  ``T12 = sat_s(16, (gx*gy) >> 8)``.
+
+The vertical difference looks up, never down, because quad row ``q+1`` is
+not available when the tensor of row ``q`` is needed.
+
+The smoothed tensor of quad ``(Q, k)`` is the sum of the tensors of the nine
+quads ``(Q+i, k+j)``, ``i, j`` in ``{-1, 0, 1}``, clamped at the edges:
+``J11``, ``J22`` are 20 bits unsigned and ``J12`` 20 bits signed.
+
+Steering solver
+---------------
+
+With the regularizer ``lambda`` (REGULARIZER) and scale ``gamma``
+(KERNEL_SCALE, four fraction bits):
+
+1. ``a = J11 + lambda``, ``c = J22 + lambda``, ``b = J12``.
+2. ``d = max(a*c - b*b, 1)`` (41 bits signed before the max).
+3. ``h`` is the index of the leading one of ``d`` and ``j = (39 - h) >> 1``,
+   so that ``m = d << 2j`` lies in ``[2^38, 2^40)``. The table index is
+   ``i = m >> 34`` (16 to 63) and
+   ``RT[i] = floor(2^18 / sqrt(i) + 0.5)`` (17 bits).
+4. ``C11 = sat_u(12, (a * RT[i] * gamma) >> (35 - j))``,
+   ``C22 = sat_u(12, (c * RT[i] * gamma) >> (35 - j))``,
+   ``C12 = sat_s(12, (b * RT[i] * gamma) >> (35 - j))``.
+
+So ``C = gamma * J' / sqrt(det J')`` with four fraction bits, which equals
+``gamma * R(theta) diag(sigma, 1/sigma) R(theta)^T``: orientation, elongation
+and scale come from one reciprocal square root and no angle.
+
+Lane weight
+-----------
+
+Lane ``t`` of a pixel has a fixed offset ``(dx, dy)`` (column, row) from the
+pixel. For TAPS = 21 the offsets are the 21 points with
+``dx^2 + dy^2 <= 5``; TAPS = 9, 13 and 25 take ``<= 2``, ``<= 4`` and
+``<= 8``. Each lane forms
+
+- ``u = C11*dx*dx + 2*C12*dx*dy + C22*dy*dy`` (signed);
+- ``idx = min(max(u, 0) >> 2, 255)``;
+- ``W[idx] = floor(255 * exp(-idx / 16) + 0.5)``;
+- ``w = 0`` for a flagged sample, else ``max(W[idx], 1)``.
+
+An unflagged sample therefore always weighs at least one LSB.
+
+Regression and divide
+---------------------
+
+For each pixel, ``num = sum(w * s)`` (33 bits) and ``den = sum(w)`` (13 bits)
+over its TAPS lanes. The output is
+
+- ``den = 0``: the scaled centre sample ``s(c, x)``, whatever its flags;
+- otherwise ``y = sat_u(20, quotient)``, where the quotient is the
+  normalized reciprocal below.
+
+With ``h`` the index of the leading one of ``den``:
+
+1. ``dn = den << (12 - h)`` lies in ``[4096, 8192)``; ``i = (dn >> 6) - 64``.
+2. ``r0 = RD[i] = floor(2^23 / (129 + 2i) + 0.5)`` (17 bits).
+3. ``e = 2^29 - dn * r0``; ``r1 = (r0 * e) >> 28`` (one Newton step).
+4. ``quotient = (num * r1) >> (16 + h)``.
+
+Bypass
+------
+
+In bypass each output pixel is the raw input sample, zero-extended:
+``po_data = {8'b0, a1, 8'b0, a0}``.
+
+Configuration
+=============
+
+Packets carry ``{address[7:0], data[15:0]}`` on ``pi_data[23:0]``. A packet
+writes the programmed register at its address at once. Unknown addresses
+are ignored. The programmed registers are copied into the working registers
+on the clock that takes a ``pi_sof``, and every unit reads only the working
+registers, so every pixel of a frame sees one complete set. A packet in the
+same clock as nothing else is the only kind: a clock carries a pixel pair or
+a packet, never both. Registers are listed in the interface notes.
+
+Both copies are always-on, so the block wakes with its configuration.
+
+Modes and power
+===============
+
+Frame mode
+----------
+
+Each frame is either an HDR frame or a bypass frame, decided on the clock
+that takes its ``pi_sof``. It is an HDR frame when
+
+- the switched domain is up (the power control is in its ON state),
+- ``pm_hdr_req`` is high and no power-down has been started since,
+- and the memory test is neither running nor pending.
+
+The output select follows the mode of the frame, and switches at the input
+start of frame. An HDR frame's last output row has left by then (three idle
+lines suffice, since ``P > D + 1024``), and a bypass frame's output ends
+``B`` clocks after its last input, so the two never overlap at the output.
+
+Power-down and wake
+-------------------
+
+``pm_hdr_req`` and ``pm_hdr_ack`` are a four-phase handshake. The power
+manager closes the load switch before it raises ``pm_hdr_req`` and opens it
+only after ``pm_hdr_ack`` has fallen. ``pm_hdr_req`` must stay low until
+``pm_hdr_ack`` falls.
+
+The decision to stop is taken on pix_clk. The synchronized request going
+low makes the next start of frame a bypass frame. Once the last HDR frame's
+output has left and no memory test is running, pix_clk logic reports the
+pipeline drained, and only then does the power control (pm_clk) isolate,
+hold the switched reset, close the switched clock gate, pull every
+always-on signal into the switched domain low, and drop ``pm_hdr_ack``.
+
+Wake is the reverse: on ``pm_hdr_req`` high the power control lets the
+always-on signals through, opens the clock gate with the reset held,
+releases the reset, lifts isolation and raises ``pm_hdr_ack``. HDR resumes
+at the next start of frame.
+
+Isolation and input gating
+--------------------------
+
+Every switched output into the always-on domain passes an AND gate built
+from an ordinary cell (``hdr_iso_clamp``) and reads 0 while isolation is on.
+Every always-on signal into the switched domain passes the same kind of gate
+and is held at 0 while the switched rail may be off. The antenna diodes
+that routing puts near sinks inside the switched region would otherwise
+carry current from a high always-on net into the unpowered rail. The
+switched clock stops low and the switched reset (active low) is asserted
+while gated, so both are safe.
+
+Resets
+======
+
+``pix_rst_n`` and ``pm_rst_n`` assert asynchronously and release
+synchronously through two flops. A transfer on ``pi_*`` is taken from the
+third rising edge of pix_clk after ``pix_rst_n`` rises, and ignored before.
+
+- ``pix_rst_n`` alone resets the always-on pix_clk logic (configuration to
+  its reset values) and the switched domain. The power control keeps its
+  state. The output is idle until the next ``pi_sof``.
+- ``pm_rst_n`` alone returns the power control to OFF at once: isolation
+  on, switched reset held, clock stopped, inputs gated, ``pm_hdr_ack`` low.
+  An HDR frame in flight ends at once (``po_valid`` stays low) and the next
+  frame goes through the bypass. ``pm_hdr_req`` is ignored in reset.
+
+Memory test
+===========
+
+A rising edge on ``bist_start`` (asynchronous, synchronized on pix_clk)
+requests a March test of all twenty SRAMs through their BIST ports. The
+request waits until no HDR frame is in flight, then the test runs on
+pix_clk, and every frame that starts while it is pending or running is a
+bypass frame. A power-down waits until the test has finished. If the
+switched domain is off when the request comes, the test cannot run and
+``bist_done`` and ``bist_fail`` rise together at once.
+
+``bist_done`` and ``bist_fail`` are always-on registers, cleared by the next
+request and held across a power-down. ``A_MEN`` and ``A_BIST_MEN`` are low in
+the clock before and after ``A_BIST_EN`` changes, as the SRAM datasheet
+requires.
+
+The March test is March C- over every word with the data backgrounds all
+zeros and all ones (10 operations a word, 2 x 10 x 256 = 5120 accesses,
+plus set-up).
+
+Test
+====
+
+Scan: ten chains, never across a clock or a power domain.
+``scan_in[7:0]`` feed eight switched pix_clk chains, ``scan_in[8]`` the
+always-on pix_clk chain and ``scan_in[9]`` the pm_clk chain. Shift runs at
+25 MHz on both clocks. ``test_mode`` forces isolation off, the input gates
+open, the switched reset from ``pix_rst_n`` and the switched clock gate
+open, and puts every clock gate's test enable high during shift.
+
+Units and memories
+==================
+
+.. table:: Units
+
+   ============== =================== ========== ===============================
+   unit           module              domain     contents
+   ============== =================== ========== ===============================
+   packets        hdr_pkt_decoder     always-on  separates packets from pixels
+   configuration  hdr_config          always-on  programmed and working registers
+   bypass         hdr_bypass          always-on  raw pixels at fixed latency
+   frame control  hdr_frame_ctrl      always-on  frame mode, drain, memory test request
+   power control  hdr_power_ctrl      pm_clk     handshake, isolation, reset, gates
+   clamps         hdr_iso_clamp       always-on  AND gates both ways
+   output select  hdr_out_select      always-on  mode mux and output registers
+   input stage    hdr_input_stage     switched   linearize, pack four samples a word
+   line buffers   hdr_line_buffer     switched   twelve SRAMs, six rows
+   window         hdr_window          switched   rows, mirroring, scale and flags
+   tensor         hdr_tensor          switched   quad values, gradients, eight SRAMs
+   solver         hdr_solver          switched   steering matrix
+   regression     hdr_regression      switched   2 x TAPS lanes, four trees, two dividers
+   memory test    hdr_bist            switched   March C- on all SRAMs
+   ============== =================== ========== ===============================
+
+Line buffers: row slot ``r mod 6`` and half ``h`` (columns below or above
+1024) select one of twelve SRAMs of 256 words, four linear samples a word.
+In each pair of clocks every active SRAM is read once, and the slot of the
+oldest row is written in the other clock, three words behind the read
+address, so a word is read before it is overwritten.
+
+Tensor store: quad row ``q`` is kept in slot ``q mod 2``, four SRAMs a slot,
+interleaved by quad column modulo 4, one tensor ``{T22, T12, T11}`` a word.
+The tensor of quad row ``Q+1`` is computed from the window on both output
+rows of quad row ``Q``, and written on the second one.
+
+SRAM read data goes into a register at the macro pins with no logic before
+it, since clock to ``A_DOUT`` is 5.26 to 5.57 ns at the slow corner.
+
+Pipeline and unit boundaries
+============================
+
+Register counts below are from the edge that takes a pair at the pins.
+The always-on input register is register 1 and the always-on output
+register is register 36, so ``D = 36``.
+
+- hdr_aon input register (1), then through the input gates into hdr_core.
+- hdr_core front (input stage, line buffers, window, tensor, solver):
+  registers 2 to 22. The steering coefficients of pair ``k`` and the thirty
+  samples of its window (rows ``c-2`` to ``c+2``, columns ``2k-2`` to
+  ``2k+3``, mirrored, scaled and flagged) leave register 22 together.
+- hdr_regression: registers 23 to 35 (broadcast 1, lane weight 2, product 1,
+  adder trees 3, divide 6). Its inputs are unregistered and its outputs
+  come straight from register 35.
+- hdr_iso_clamp (AND gates), then hdr_out_select's mux into the output
+  register (36).
+
+hdr_solver has exactly 10 registers from its inputs (smoothed tensor) to its
+outputs (steering coefficients), inputs unregistered and outputs from its
+last register.
+
+Module boundaries
+=================
+
+hdr_core (switched) sees only gated signals from hdr_aon, and all its
+outputs pass the clamps. Its ports:
+
+.. table:: hdr_core ports
+
+   =================== ===== ======= ===============================================
+   port                dir   width   meaning
+   =================== ===== ======= ===============================================
+   clk                 in    1       pix_clk behind the domain clock gate
+   rst_n               in    1       switched reset, synchronized in hdr_aon
+   scan_en, test_mode  in    1 each  scan controls
+   scan_in, scan_out   in/out 8      switched chains (outputs tied low until stitched)
+   in_valid            in    1       a pair of an HDR frame (packets and bypass frames removed)
+   in_sof, in_eol      in    1 each  markers of that pair
+   in_data             in    24      the pair, as on pi_data
+   cfg_ratio           in    32      {RATIO3, RATIO2, RATIO1, RATIO0}, working copy
+   cfg_sat_level       in    12
+   cfg_noise_level     in    12
+   cfg_knee            in    36      {KNEE3, KNEE2, KNEE1}
+   cfg_base            in    36      {BASE3, BASE2, BASE1}
+   cfg_slope           in    32      {SLOPE3, SLOPE2, SLOPE1, SLOPE0}
+   cfg_kernel_scale    in    8
+   cfg_regularizer     in    16
+   cfg_frame_rows      in    12      already even and within 8..2048
+   bist_go             in    1       one-clock pulse: run the memory test now
+   bist_busy           out   1       the memory test is running
+   bist_end            out   1       one-clock pulse when it finishes
+   bist_fail           out   1       valid with bist_end
+   out_valid           out   1       output pair (from register 35)
+   out_sof, out_eol    out   1 each
+   out_data            out   40
+   frame_done          out   1       one-clock pulse with the last output pair of a frame
+   =================== ===== ======= ===============================================
+
+in_valid is registered in hdr_aon (register 1), so hdr_core's first
+register takes it as register 2.
+
+hdr_regression (parameter TAPS) takes, unregistered, ``in_valid``,
+``in_sof``, ``in_eol``, ``c11[11:0]``, ``c12[11:0]`` (signed), ``c22[11:0]``,
+``sample[4:0][5:0][19:0]`` and ``flag[4:0][5:0]`` (row index 0 is row
+``c-2``, column index 0 is column ``2k-2``) and ``test_enable``, and gives
+``out_valid``, ``out_sof``, ``out_eol`` and ``out_data[39:0]`` from its
+thirteenth register.
+
+hdr_solver takes, unregistered, ``in_valid``, ``j11[19:0]``, ``j12[19:0]``
+(signed), ``j22[19:0]``, ``regularizer[15:0]`` and ``kernel_scale[7:0]``, and
+gives ``out_valid``, ``c11``, ``c12``, ``c22`` from its tenth register.
+
+hdr_bist drives the BIST ports of all twenty SRAMs alike
+(``bist_enable``, ``bist_memory_enable``, ``bist_write``, ``bist_read``,
+``bist_address[7:0]``, ``bist_write_data[47:0]``) and reads
+``read_data[19:0][47:0]`` (line-buffer SRAMs 0 to 11 as slot * 2 + half, then
+tensor SRAMs 12 to 19 as slot * 4 + column mod 4). It takes ``start`` (a
+pulse) and gives ``busy``, ``done`` (a pulse) and ``fail``.
+hdr_line_buffer and hdr_tensor pass the BIST port inputs to each of their
+SRAMs and give out every SRAM's read data.
