@@ -22,7 +22,8 @@ Notation
   holds columns ``2k`` (pixel 0) and ``2k+1`` (pixel 1).
 - A quad ``(q, k)`` holds rows ``2q, 2q+1`` and columns ``2k, 2k+1``.
 - The exposure position of a sample is ``p = 2*(r mod 2) + (x mod 2)``.
-- ``R`` is the frame height in rows (register FRAME_ROWS, even, 8 to 2048).
+- ``R`` is the frame height in rows: FRAME_ROWS with bit 0 cleared, then
+  clamped to 8..2048.
   The width is always 2048 columns (1024 pairs).
 - ``>>`` on a signed value is an arithmetic shift (rounds toward minus
   infinity). ``sat_u(n, v)`` clamps to ``[0, 2^n - 1]`` and ``sat_s(n, v)``
@@ -105,7 +106,9 @@ SLOPE0..3, the segment is the highest ``i`` with ``a >= Ki``, and
 
 ``lin = sat_u(12, Bi + (((a - Ki) * SLOPEi) >> 4))``
 
-SLOPE is unsigned with four fraction bits. The reset values (knees and bases
+SLOPE is unsigned with four fraction bits. Knees are meant to rise; if they
+do not, the rule above still holds, so the highest index whose knee the
+sample reaches wins. The reset values (knees and bases
 4095, slopes 16) give ``lin = a``.
 
 Exposure scale and flags
@@ -181,8 +184,10 @@ and scale come from one reciprocal square root and no angle.
 Lane weight
 -----------
 
-Lane ``t`` of a pixel has a fixed offset ``(dx, dy)`` (column, row) from the
-pixel. For TAPS = 21 the offsets are the 21 points with
+Every pixel of quad ``(Q, k)``, that is of output rows ``2Q`` and ``2Q+1``
+and columns ``2k`` and ``2k+1``, uses that quad's ``C``. Lane ``t`` of a pixel
+has a fixed offset ``(dx, dy)`` from the pixel, with ``dx`` counting columns
+to the right and ``dy`` rows down. For TAPS = 21 the offsets are the 21 points with
 ``dx^2 + dy^2 <= 5``; TAPS = 9, 13 and 25 take ``<= 2``, ``<= 4`` and
 ``<= 8``. Each lane forms
 
@@ -209,6 +214,11 @@ With ``h`` the index of the leading one of ``den``:
 2. ``r0 = RD[i] = floor(2^23 / (129 + 2i) + 0.5)`` (17 bits).
 3. ``e = 2^29 - dn * r0``; ``r1 = (r0 * e) >> 28`` (one Newton step).
 4. ``quotient = (num * r1) >> (16 + h)``.
+
+The quotient truncates, and ``r1`` is a little below ``2^28 / dn``, so the
+result can be one LSB low for an exact ratio and up to about 80 LSB low
+near full scale (a relative error below 1e-4). Since every unflagged sample
+weighs at least one LSB, ``den = 0`` happens only when every tap is flagged.
 
 Bypass
 ------
