@@ -4,17 +4,21 @@ teignmouth_hdr interface
 
 The block takes a pixel stream with in-band configuration packets on its
 west edge and gives the reconstructed stream on its east edge. All pixel,
-packet and memory-test ports are on pix_clk. The power handshake runs
-against pm_clk inside the block and is asynchronous at the pins.
+packet and memory-test ports are on pix_clk. The power handshake is
+asynchronous at the pins and runs against pm_clk inside the block.
+
+Clock counts in these notes are between rising edges of pix_clk. A pair
+taken at edge t with a latency of L clocks is on po_* for edge t + L, at
+which the downstream stage takes it.
 
 Ports
 =====
 
 .. table:: Ports
 
-   ============= ===== ====== ========== ================================================
+   ============= ===== ====== ========== ==================================================
    port          dir   width  clock      meaning
-   ============= ===== ====== ========== ================================================
+   ============= ===== ====== ========== ==================================================
    pix_clk       in    1                 pixel clock, 150 MHz
    pix_rst_n     in    1      async      pix_clk reset, active low
    pm_clk        in    1                 power manager clock, 25 MHz
@@ -23,33 +27,85 @@ Ports
    pi_sof        in    1      pix_clk    with a pair: pair 0 of row 0
    pi_eol        in    1      pix_clk    with a pair: pair 1023 of a row
    pi_pkt        in    1      pix_clk    with pi_valid: pi_data is a packet
-   pi_data       in    24     pix_clk    pair: pixel 0 (even column) in [11:0], pixel 1 in [23:12];
-                                         packet: address in [23:16], data in [15:0]
+   pi_data       in    24     pix_clk    pair: pixel 0 (even column) in [11:0], pixel 1 in
+                                         [23:12]; packet: address in [23:16], data in [15:0]
    po_valid      out   1      pix_clk    a pixel pair is on po_data
-   po_sof        out   1      pix_clk    pair 0 of output row 0
-   po_eol        out   1      pix_clk    pair 1023 of an output row
+   po_sof        out   1      pix_clk    with a pair: pair 0 of output row 0
+   po_eol        out   1      pix_clk    with a pair: pair 1023 of an output row
    po_data       out   40     pix_clk    pixel 0 in [19:0], pixel 1 in [39:20]
-   pm_hdr_req    in    1      async      power manager asks for HDR operation (level)
-   pm_hdr_ack    out   1      pm_clk     switched domain up and in use (level)
+   pm_hdr_req    in    1      async      the power manager asks for HDR operation (level)
+   pm_hdr_ack    out   1      pm_clk     the switched domain is up and in use (level)
    scan_en       in    1                 scan shift enable
    test_mode     in    1                 scan test mode, static during test
-   scan_in       in    10                chains 0 to 7 switched pix_clk, 8 always-on pix_clk, 9 pm_clk
+   scan_in       in    10                chains 0 to 7 switched pix_clk, 8 always-on
+                                         pix_clk, 9 pm_clk
    scan_out      out   10                chain outputs, same order
-   bist_start    in    1      async      rising edge requests a memory test
-   bist_done     out   1      pix_clk    memory test finished (held)
-   bist_fail     out   1      pix_clk    memory test found a fault (held, valid with bist_done)
-   ============= ===== ====== ========== ================================================
+   bist_start    in    1      async      a rising edge requests a memory test
+   bist_done     out   1      pix_clk    the memory test has finished (held)
+   bist_fail     out   1      pix_clk    the memory test found a fault (held, valid with
+                                         bist_done)
+   ============= ===== ====== ========== ==================================================
+
+Pixel stream
+============
+
+Input
+-----
+
+A frame is R rows of 1024 pairs, where R is the FRAME_ROWS value that the
+frame takes at its pi_sof. The source must keep to the requirements below.
+
+.. table:: Input requirements
+
+   ==================== =========================================================
+   item                 requirement
+   ==================== =========================================================
+   row                  1024 valid pairs on consecutive clocks, pi_sof with pair 0
+                        of row 0, pi_eol with pair 1023 of every row
+   line period P        first pair to first pair, the same on every line of a
+                        frame, at least 1064 clocks
+   vertical blanking    at least three idle line periods after the last row, so
+                        the next pi_sof comes at least 4P clocks after the first
+                        pair of row R-1
+   packets              on any clock that carries no pair
+   ==================== =========================================================
+
+The full sensor gives P = 1124 and 176 idle lines a frame. pi_sof, pi_eol and
+pi_data are read only on clocks with pi_valid high.
+
+Output
+------
+
+An HDR frame leaves at a latency of 3P + 36 clocks, with P the frame's own
+line period (3408 clocks at P = 1124). Output rows 0 to R-4 follow input rows
+0 to R-4 at that latency, so each output row is 1024 pairs on consecutive
+clocks. The last three rows have no input rows behind them. Output row
+R-3+j (j = 0, 1, 2) starts (j+1)P + 36 clocks after the first pair of input
+row R-1, with P measured between the first pairs of input rows R-2 and R-1.
+po_sof comes with pair 0 of output row 0 and po_eol with pair 1023 of every
+output row. The values follow the arithmetic of the specification
+(teignmouth_hdr specification and floorplan, section Arithmetic).
+
+A bypass frame leaves at a latency of 3 clocks. Every input pair of the frame
+is given out as ``{8'b0, a1, 8'b0, a0}`` with its own pi_sof and pi_eol, so
+the bypass keeps the input's timing.
 
 po_valid, po_sof and po_eol are low and po_data is zero on every clock
-without an output pair.
+without an output pair. Packets never reach the output.
 
-Packets
-=======
+Packets and configuration
+=========================
 
 A packet is one clock with pi_valid and pi_pkt high. pi_sof and pi_eol are
-ignored on a packet. The register at the address takes the low bits of the
-data at once, and the working copy that the pixels use takes the whole set
-on the clock that takes the next pi_sof.
+ignored on a packet, so a clock carries either a pair or a packet and a
+packet can never share a clock with a start of frame. The register at the
+address takes the low bits of the data at once, and a packet to an address
+not in the table is ignored.
+
+The working copy that the pixels use takes the whole set of registers on the
+clock that takes a pi_sof. Every pair of a frame therefore sees the set as it
+stood on that clock. Both copies are always-on and keep their values through
+a power-down.
 
 .. table:: Configuration registers
 
@@ -74,5 +130,116 @@ on the clock that takes the next pi_sof.
    0x0F    SLOPE3        8      16      segment 3
    0x10    KERNEL_SCALE  8      16      gamma, four fraction bits
    0x11    REGULARIZER   16     64      lambda added to the tensor diagonal
-   0x12    FRAME_ROWS    12     2048    rows per frame; taken as the even value clamped to 8..2048
+   0x12    FRAME_ROWS    12     2048    rows per frame, taken as the even value clamped to 8..2048
    ======= ============= ====== ======= =========================================================
+
+Frame mode
+==========
+
+Every frame is either an HDR frame or a bypass frame, decided on the clock
+that takes its pi_sof. It is an HDR frame when all of these hold on that
+clock:
+
+- the power control is in its ON state;
+- the synchronized pm_hdr_req is high and no power-down has been started
+  since;
+- no memory test is running or pending.
+
+The output follows the mode of the frame and switches at the input start of
+frame. An HDR frame's last output pair leaves before the next pi_sof can be
+taken, and a bypass frame's last pair leaves 3 clocks after its last input
+pair, so frames of the two modes never overlap at the output and no frame is
+split between them.
+
+Power handshake
+===============
+
+pm_hdr_req and pm_hdr_ack form a four-phase handshake of levels. pm_hdr_req
+must stay low until pm_hdr_ack has fallen. The power manager closes the load
+switch of VDD_HDR before it raises pm_hdr_req and opens it only after
+pm_hdr_ack has fallen.
+
+Wake. With pm_hdr_ack low, pm_hdr_req high makes the power control let the
+always-on signals into the switched domain, open the domain clock gate with
+the switched reset held, release the reset, lift isolation and raise
+pm_hdr_ack. HDR frames resume at the next pi_sof. The configuration is
+kept, so no packets need to be sent again.
+
+Power-down. The synchronized pm_hdr_req going low makes the next pi_sof a
+bypass frame. An HDR frame already in flight completes, its last three rows
+included. Once its last output pair has left and no memory test is running,
+the power control isolates the switched outputs, holds the switched reset,
+closes the domain clock gate, pulls every always-on signal into the switched
+domain low and drops pm_hdr_ack.
+
+Memory test
+===========
+
+A rising edge on bist_start requests a March C- test of all twenty SRAMs.
+The request waits until no HDR frame is in flight, and the test then runs
+on pix_clk for 5120 accesses plus set-up. When it ends bist_done rises, with
+bist_fail high if any word read back wrong. Both are held across a
+power-down and are cleared by the next request.
+
+Resets
+======
+
+pix_rst_n and pm_rst_n assert asynchronously and release synchronously
+through two flops of their own clock. A reset of one domain leaves the
+other running.
+
+.. table:: Reset of one domain
+
+   ============ ==================================================== ==================================================
+   reset        while asserted                                       after release
+   ============ ==================================================== ==================================================
+   pix_rst_n    The always-on pix_clk logic and the switched domain  pi_* is taken from the third rising edge of
+                are reset, and every configuration register returns  pix_clk after pix_rst_n rises and ignored before.
+                to its reset value. The output is idle. The power    The output stays idle until the next pi_sof.
+                control keeps its state and pm_hdr_ack.
+   pm_rst_n     The power control goes to OFF at once: isolation on, From the third rising edge of pm_clk after
+                switched reset held, clock stopped, inputs gated,    pm_rst_n rises, the power control follows
+                pm_hdr_ack low. An HDR frame in flight ends at once  pm_hdr_req again and wakes if it is high.
+                (po_valid stays low for its remaining pairs), and
+                the next frame is a bypass frame. pm_hdr_req is
+                ignored.
+   ============ ==================================================== ==================================================
+
+Requests that meet
+==================
+
+pm_hdr_req and bist_start are asynchronous and reach the pix_clk logic
+through a synchronizer. A change that comes within the synchronizer's delay
+of a pi_sof can fall on either side of it. Both outcomes below are then
+correct, and the testbench must accept either.
+
+.. table:: Outcomes where requests meet
+
+   ======================================== ==========================================================
+   case                                     outcome
+   ======================================== ==========================================================
+   packet on the clock before a pi_sof      part of the set that the frame uses
+   packet during a frame or in blanking     used from the next pi_sof, never by a frame in flight
+   two packets to one address               the later one holds
+   pm_hdr_req falls in mid-frame            the HDR frame completes with all rows at 3P + 36, the
+                                            next frame is a bypass frame, and pm_hdr_ack falls after
+                                            the HDR frame's last output pair
+   pm_hdr_req falls just before a pi_sof    order free: that frame is either a bypass frame or a whole
+                                            HDR frame followed by the power-down; no frame is lost
+   pm_hdr_req rises again before            the power-down completes (pm_hdr_ack falls) and a wake
+   pm_hdr_ack falls                         follows (pm_hdr_ack rises); this breaks the handshake rule
+   wake ends just before a pi_sof           order free: that frame is a bypass or an HDR frame
+   bist_start during an HDR frame           the frame completes unchanged, then the test runs
+   pi_sof while a test is pending or        bypass frame
+   running
+   bist_start just before a pi_sof          order free: either a bypass frame with the test pending,
+                                            or an HDR frame that completes before the test
+   pm_hdr_req falls while a test is         the power-down waits until the test has finished
+   pending or running
+   bist_start with the switched domain off  no test runs; bist_done and bist_fail rise together at once
+   bist_start after a finished test         bist_done and bist_fail are cleared and a new test runs
+   pix_rst_n during an HDR frame            the frame ends at the output at once; see Resets
+   pm_rst_n during an HDR frame             the frame ends at the output at once, later frames are
+                                            bypass frames until a wake; see Resets
+   pm_rst_n during a bypass frame           the frame is not affected
+   ======================================== ==========================================================
