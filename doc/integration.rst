@@ -1,0 +1,191 @@
+================================
+teignmouth_hdr integration notes
+================================
+
+teignmouth_hdr is one flat block in IHP SG13G2 that takes the sensor's pixel
+stream, two 12-bit pixels a clock on pix_clk, and gives two 20-bit HDR
+pixels a clock to the tone-mapping stage. Its datapath and all twenty SRAMs
+sit on a switched supply (VDD_HDR). A strip along the south edge on VDD_AON
+holds the configuration, the raw bypass, the power control and the output
+registers, so the block passes raw frames while VDD_HDR is off and wakes
+without being programmed again.
+
+The outline is a rectangle 1.6 times as wide as it is tall, about 2880 x
+1800 um on the present estimate (see the specification, section Floorplan
+and clocking). The first synthesis fixes it.
+
+Pins
+====
+
+- Pixel input (pi_*) on the west edge, within the always-on strip.
+- Pixel output (po_*) on the east edge, within the always-on strip.
+- Clocks, resets, the power handshake, scan and memory-test pins on the south
+  edge, near the middle.
+- Supply taps on TopMetal1, as below.
+
+Every output of the block is driven from the always-on domain. The block
+clamps its switched outputs itself, so the chip needs no isolation of its
+own at the block's outputs.
+
+Supplies
+========
+
+.. table:: Supply nets
+
+   ========= ================================= ================================== =====================================
+   net       source                            taps (TopMetal1 pins)              feeds
+   ========= ================================= ================================== =====================================
+   VDD_AON   the chip's TopMetal2 mesh         four, spread along the strip       the always-on strip
+   VDD_HDR   the switched rail, fed by an      four, near the quadrant centres    the switched domain and all SRAMs
+             off-chip load switch              of the switched region
+   VSS       the chip's TopMetal2 mesh         four, near the quadrant centres    both domains (one net)
+   ========= ================================= ================================== =====================================
+
+The nominal supply is 1.2 V on both rails. The first estimate of VDD_HDR's
+current is 100 to 125 mA, about 30 mA a tap (estimate). TopMetal2 over the
+block belongs to the chip, and the chip connects to the block only at the
+twelve tap pins. At the kit's TopVia2 limit of 10 mA a via, a 30 mA tap needs
+at least five TopVia2 cuts to stay under 70% of it (estimate).
+
+The specification's static IR-drop limit applies from the tap pins down, so
+the chip's own drop to the taps comes on top of it.
+
+The block's grid covers about 16% of its area in TopMetal1, below the kit's
+minimum global TopMetal1 density of 25% (SG13G2 Layout Rules, section 5.22
+TopMetal1). TopMetal1 fill is therefore needed over the block, at the block
+or at the chip level.
+
+Power sequence
+--------------
+
+The power manager drives pm_hdr_req and the load switch together, as
+follows.
+
+To bring the switched domain up:
+
+1. Close the load switch and wait until VDD_HDR is up.
+2. Raise pm_hdr_req.
+3. Wait for pm_hdr_ack to rise.
+
+To take it down:
+
+1. Drop pm_hdr_req.
+2. Wait for pm_hdr_ack to fall.
+3. Open the load switch.
+
+pm_hdr_req must stay low until pm_hdr_ack has fallen. The block lowers
+pm_hdr_ack only after the last HDR frame has left and any memory test has
+finished, which can take up to about one frame time (16.7 ms at 60 frames/s)
+plus a memory test. VDD_AON and VSS stay up throughout, and frames pass
+through the bypass while VDD_HDR is off.
+
+Clocks
+======
+
+.. table:: Clocks
+
+   ======== ========== ================================ ==========================================
+   clock    frequency  source                           used by
+   ======== ========== ================================ ==========================================
+   pix_clk  150 MHz    the chip's clock tree, the       both domains, all but the power control
+                       clock of the sensor receiver
+                       and the tone-mapping stage
+   pm_clk   25 MHz     the chip's power manager,        the power control only
+                       asynchronous to pix_clk
+   ======== ========== ================================ ==========================================
+
+The port budgets at 150 MHz are 3.0 ns of input delay on pi_* (the sensor
+receiver alongside) and 2.7 ns of output delay on po_* (the tone-mapping
+stage). pm_hdr_req and bist_start are synchronized inside the block and may
+change at any time. In scan shift both clocks run at 25 MHz.
+
+Resets
+======
+
+pix_rst_n and pm_rst_n are active low, assert asynchronously and release
+synchronously inside the block. They are independent, and neither needs the
+other first.
+
+- pix_rst_n returns every configuration register to its reset value. The
+  source must send the configuration packets again before the next frame
+  that needs them. A power-down, in contrast, keeps the configuration.
+- pm_rst_n takes the switched domain down at once, without the handshake,
+  and pm_hdr_ack falls. After its release the power control follows
+  pm_hdr_req again.
+- pix_rst_n in mid-frame, or pm_rst_n during an HDR frame, cuts that frame
+  short at the output. These are the only cases in which the downstream
+  stage sees a partial frame.
+
+Frames at a mode change
+=======================
+
+The mode changes only at an input start of frame, so every frame leaves
+whole in one mode. HDR frames leave 3P + 36 clocks after their input (P is
+the line period, 1124 clocks on the full sensor) and bypass frames 3 clocks
+after theirs, with raw pixels in the low 12 bits of each 20-bit output.
+
+- At a power-down the downstream stage sees the last HDR frame complete at
+  3P + 36, then bypass frames at 3. The start of the first bypass frame
+  comes 3P + 33 clocks earlier than the frame period would put it. Its first
+  pair follows the last HDR pair by at least P - 1056 clocks (68 clocks at
+  P = 1124).
+- At a wake it sees bypass frames at 3, then HDR frames at 3P + 36 from the
+  first frame that starts after the wake. The start of the first HDR frame
+  comes 3P + 33 clocks later than the frame period would put it.
+- A memory test turns the frames that start while it is pending or running
+  into bypass frames, with the same two changes at its start and end.
+
+Scan and test
+=============
+
+.. table:: Scan chains
+
+   ========================= ============= ===========
+   scan_in and scan_out bit  domain        clock
+   ========================= ============= ===========
+   0 to 7                    switched      pix_clk
+   8                         always-on     pix_clk
+   9                         always-on     pm_clk
+   ========================= ============= ===========
+
+test_mode is static for the whole of a scan test, and scan_en is high while
+shifting. Shift runs at 25 MHz on both clocks, with 16 ns of the 40 ns
+period budgeted outside the block on each scan port. test_mode forces
+isolation off, the input gates open, the switched reset from pix_rst_n and
+the domain clock gate open, so VDD_HDR must be up (load switch closed) for
+as long as test_mode is high.
+
+The memory test is started by a rising edge on bist_start and reports on
+bist_done and bist_fail. It needs the switched domain up. With the domain
+off it reports done and fail at once without running.
+
+The block is timed in three modes, each at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C, with the SRAM's fast model at -55 C, the
+nearest that the kit has).
+
+.. table:: Timing modes
+
+   =========== ========================================================
+   mode        what is timed
+   =========== ========================================================
+   hdr_on      the HDR path, through the clamps and the output select
+   hdr_off     the always-on logic and the bypass, with the switched
+               domain off
+   scan_shift  the scan chains at 25 MHz, test_mode and scan_en at 1
+   =========== ========================================================
+
+Hand-off views
+==============
+
+The Makefile will build the following for the chip team. None of them has
+been built yet.
+
+- GDS of the routed block, with the SRAM layouts merged in.
+- LEF abstract, with the twelve supply tap pins on TopMetal1.
+- Liberty timing models for each mode (hdr_on, hdr_off, scan_shift) at the
+  slow and fast corners.
+- Netlist of the routed block.
+- SPEF of the routed block.
+- SDC for each mode.
+- UPF of the two power domains and their supplies.
+- Static IR-drop and current-density reports for each rail.
