@@ -453,3 +453,210 @@ tensor SRAMs 12 to 19 as slot * 4 + column mod 4). It takes ``start`` (a
 pulse) and gives ``busy``, ``done`` (a pulse) and ``fail``.
 hdr_line_buffer and hdr_tensor pass the BIST port inputs to each of their
 SRAMs and give out every SRAM's read data.
+
+Floorplan and clocking
+======================
+
+The sizes below follow from the line timing, the cell library and the SRAM
+macro. Figures that rest on the cell-area estimate of the units are marked
+as estimates. The first synthesis replaces them.
+
+Clock and stage budget
+----------------------
+
+A line of 2248 pixel times at two pixels a clock is 1124 clocks, and 2224
+lines at 60 frames/s need 2224 x 1124 x 60 = 149.99 MHz. pix_clk runs at
+150 MHz, a period of 6.667 ns.
+
+.. table:: Stage budget at the slow corner
+
+   =============================== ======= ==========================================
+   item                            ns      note
+   =============================== ======= ==========================================
+   period                          6.667
+   setup uncertainty               -0.200  leaves 6.467 ns
+   5% derate                       -0.308  6.467 / 1.05 = 6.16 ns register to register
+   clock to Q                      -0.44   derated
+   setup                           -0.23
+   scan mux                        -0.18
+   logic a stage                   5.31
+   =============================== ======= ==========================================
+
+We size every stage for about 5.3 ns of logic, and long paths are pipelined
+in the RTL rather than left to the flow.
+
+SRAM read and hold timing
+-------------------------
+
+Clock to ``A_DOUT`` is 5.26 to 5.57 ns at the slow corner. Derated by 5% and
+with 0.23 ns of setup, the read needs 6.08 ns of the 6.467 ns left after
+uncertainty, which leaves 0.39 ns for the wire to the capturing register and
+for skew. Read data therefore goes into a register at the macro pins with no
+logic before it, and the SRAM clock branch runs about 0.5 to 0.8 ns early,
+which raises that margin to about 0.9 to 1.2 ns.
+
+Hold on the SRAM inputs is about 1 ns at the slow corner and 0.5 to 0.6 ns
+at the fast corner. It applies to ``A_DIN``, ``A_ADDR`` and the enables of
+both ports, 119 pins a macro or 2,380 in all. The bit masks (``A_BM``,
+``A_BIST_BM``) and ``A_DLY`` are tied in the wrapper and carry no path. The
+early branch adds its 0.5 to 0.8 ns to every one of these hold paths, on top
+of the launching register's clock to Q, and delay cells in the channels make
+up the rest. The inputs come straight from registers at the pins, so the
+setup they give up to the early clock is spare.
+
+Outline
+-------
+
+The outline holds the cells and the twenty SRAMs at 62% utilization and is
+1.6 times as wide as it is tall:
+
+``H = sqrt((A_cells + 20 * A_sram) / (0.62 * 1.6))``, ``W = 1.6 * H``
+
+with ``A_sram = 596.48 x 118.78 = 70,849.89 um2`` (1.417 mm2 for twenty).
+The estimate ``A_cells = 1.8 mm2`` gives 5.19 mm2, ``H = 1801 um`` and
+``W = 2881 um``, which we take as 2880 x 1800 um (estimate): 6000 sites of
+0.48 um across and 476 rows of 3.78 um. The first synthesis gives the real
+cell area, and the outline from it becomes a limit at RTL freeze.
+
+Always-on strip
+---------------
+
+The always-on domain is the bottom 20 rows, 20 x 3.78 = 75.6 um, over the
+full width (0.218 mm2). An even row count puts the boundary on a VSS rail,
+so no rail is cut and the n-wells of the two domains never meet.
+
+The strip holds, from west to east, the input registers and the packet
+decoder, then the bypass, the frame and power control and the test logic,
+then the clamps, the output select and the output registers. The pixel pins
+sit in the strip's rows on the west and east edges. The other pins are on
+the south edge near the middle. The strip's units come to about 4,500 cells,
+about 0.08 mm2 or 36% of it (estimate).
+
+SRAM strips and channels
+------------------------
+
+The SRAM is 596.48 x 118.78 um, with its signal pins on Metal2 along one long
+edge and obstructions on Metal1 to Metal4. Rotated by 90 degrees it stands
+as a vertical strip 118.78 um wide and 596.48 um tall, so Metal5 runs east to
+west over it, along the data flow. The two strips of a pair are mirrored to
+face one pin channel, and pairs stand 5 um apart. The channel mouths face the
+middle band.
+
+.. table:: SRAM tiers
+
+   ============ ========================== ======== ==================================== ================= ===============
+   tier         strips                     channel  width (um)                           x (um)            y (um)
+   ============ ========================== ======== ==================================== ================= ===============
+   line buffer  12, one pair a row slot    70 um    6 x (2 x 118.78 + 70) + 5 x 5        10 to 1880.36     1200 to 1796.48
+                (its two halves)                    = 1870.36
+   tensor       8, in four pairs           65 um    4 x (2 x 118.78 + 65) + 3 x 5        60 to 1285.24     90 to 686.48
+                                                    = 1225.24
+   ============ ========================== ======== ==================================== ================= ===============
+
+A 70 um channel has about 145 tracks on each of Metal2 and Metal4 (0.48 um
+pitch), and a 65 um channel about 135. A line-buffer channel carries about
+120 functional nets out of its mouth: the read data muxed between the two
+halves, the address, the write data, the enables and the BIST inputs. The
+memory test reads every SRAM's data on its own, which adds the other half's
+48 read bits unless the comparison is made beside the channel (estimate).
+
+Regions
+-------
+
+.. table:: Regions of the first floorplan
+
+   ================ ============================ ============== ======= ======================================== ===========
+   region           x (um)                       y (um)         mm2     contents                                 cells
+                                                                                                                 (estimate)
+   ================ ============================ ============== ======= ======================================== ===========
+   always-on strip  0 to 2880                    0 to 75.6      0.22    as above                                 4,500
+   west lane        0 to 60                      75.6 to 687    0.04    input stream from the strip to the
+                                                                        input stage
+   tensor tier      60 to 1285                   90 to 686.5    0.73    8 SRAMs, read registers in the channels
+   middle band      0 to 1880                    687 to 1200    0.96    input stage and line-buffer control      35,000
+                                                                        (west), memory test, tensor unit over
+                                                                        the tensor channels, solver, window
+                                                                        (east end)
+   line-buffer tier 10 to 1880                   1200 to 1796.5 1.12    12 SRAMs, read registers in the channels
+   array region     1885 to 2880, and 1290 to    75.6 to 1800   2.08    regression lanes, adder trees,           65,000
+                    1885 below y = 687                                  dividers, output stage at the south-east
+   ================ ============================ ============== ======= ======================================== ===========
+
+At about 17 um2 a cell (1.8 mm2 over about 105,000 cells), the array region
+is at 54% before scan and the middle band at 62% of its own area (estimate).
+The middle band is the fullest region on this estimate. Its cells can use
+the channel mouths and the west end of the array region, and the first
+placement's density map shows whether the band must grow. The window sits
+where the middle band meets the array region, so the sample buses to the
+2 x TAPS lanes are short. The solver's three coefficients reach the lanes
+through two register levels.
+
+Clocks
+------
+
+- pix_clk enters on the south edge near the middle, and its root is in the
+  strip. The always-on branch serves the strip, including the input and
+  output registers at its west and east ends.
+- The switched branch passes an always-on clock gate (``hdr_clock_gate``) in
+  the strip, which the power control closes while the domain is
+  off. The gated clock stops low, so it needs no input gate. The switched
+  tree's buffers stand in the switched region and belong to VDD_HDR. The
+  regression lanes, the tensor store and the memory test have their own
+  gates below it.
+- The SRAM branch (``A_CLK`` and ``A_BIST_CLK`` of every SRAM) leaves the
+  switched branch ahead of the register leaves and arrives about 0.5 to
+  0.8 ns earlier than they do.
+- pm_clk enters on the south edge and drives only the power control, in the
+  middle of the strip. Its crossings with pix_clk go through two-flop
+  synchronizers, with a maximum delay of one pix_clk period.
+- In scan shift both clocks run at 25 MHz, and every clock gate is held
+  open by its test enable.
+
+Power grid and IR budget
+------------------------
+
+Both regions use Metal1 followpins, Metal5 horizontal straps 3 um wide every
+30 um and TopMetal1 vertical straps 4 um wide every 50 um, for each net.
+Each region has its own straps, and each region's grid reaches about 0.7 um
+past the boundary, or the boundary rail's vias are added by script, because
+the grid generator drops the outer rail's vias of a region that ends exactly
+on a row edge. The Metal5 straps of the two nets take 6 um of every 30 um
+(20%) of Metal5. Over the SRAM tiers the TopMetal1 straps stand over the
+strips and not over the channels, and they reach the SRAM supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4, horizontal once rotated)
+through stacked vias. Both SRAM supplies join VDD_HDR. TopMetal2 is the
+chip's.
+
+Each supply net has four taps on TopMetal1. The VDD_AON taps are spread
+along the strip, and the VDD_HDR and VSS taps stand near the quadrant
+centres of the switched region. Sign-off feeds the nets at these pins only.
+
+The limit is 2% static drop at 1.25 times the peak workload's power. Static
+drop is linear in current, so this equals 2% / 1.25 = 1.6% at the
+workload's own power, or 19.2 mV of 1.2 V. The first estimate of VDD_HDR's
+current at the workload is 100 to 125 mA, about 30 mA a tap (estimate).
+
+We solved the strap mesh of VDD_HDR alone as a resistor network: 57
+TopMetal1 and 57 Metal5 straps, a uniform load of 125 mA, ideal taps at the
+quadrant centres, 12 TopVia1 cuts of 4 ohm at each crossing, followpins and
+the lower via stacks left out. It gave about 14 mV worst drop, against the
+19.2 mV limit (estimate). VSS carries the return of both rails and will sit
+a little higher. The first IR run on the placed design sets the final
+widths.
+
+.. table:: Current density, first grid at 125 mA (estimate)
+
+   =========== ============= ============= ============================== =========
+   layer       DC limit      70% of limit  worst in the mesh solve        of limit
+   =========== ============= ============= ============================== =========
+   Metal5      2 mA/um       1.4 mA/um     2.5 mA in a 3 um strap         42%
+   TopVia1     1.4 mA a cut  0.98 mA       4.9 mA over 12 cuts at a tap   29%
+   TopMetal1   15 mA/um      10.5 mA/um    13 mA in a 4 um strap at a tap 22%
+   =========== ============= ============= ============================== =========
+
+The limits are the DCCURRENTDENSITY AVERAGE values of the kit's technology
+LEF (Metal5 2, TopVia1 1.4, TopMetal1 15). The LEF gives no units. The kit's
+process specification (SG13G2 Process Specification, section 2.15 Maximum
+Current Densities) gives the same figures in mA per um of width and mA a
+via, for 11 years at 105 C, below the 125 C of the slow corner. We apply
+them as given, and the sign-off current reports are held under 70% of them.
