@@ -130,7 +130,7 @@ a power-down.
    0x0F    SLOPE3        8      16      segment 3
    0x10    KERNEL_SCALE  8      16      gamma, four fraction bits
    0x11    REGULARIZER   16     64      lambda added to the tensor diagonal
-   0x12    FRAME_ROWS    12     2048    rows per frame, taken as the even value clamped to 8..2048
+   0x12    FRAME_ROWS    12     2048    rows per frame, taken with bit 0 cleared, then clamped to 8..2048
    ======= ============= ====== ======= =========================================================
 
 Frame mode
