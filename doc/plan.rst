@@ -69,24 +69,24 @@ the samples wait in the window while the coefficients are formed.
 
 .. table:: Latency budget in clocks
 
-   ============================================================ ======
-   step                                                         clocks
-   ============================================================ ======
-   input register (always-on) and input-stage register               2
-   linearize, then window entry (exposure scale and flags)           3
-   look-ahead to the right edge of the tensor support (pair k+2)     2
-   quad value and its log2                                           2
-   gradient                                                          1
-   tensor products and 3x3 smoothing                                 2
-   steering solver                                                  10
-   coefficient broadcast to the lanes                                1
-   lane weight (quadratic form and table)                            2
-   product                                                           1
-   adder trees                                                       3
-   normalizing divide                                                6
-   output select and output register (always-on)                     1
-   total                                                            36
-   ============================================================ ======
+   ================================================================ ======
+   step                                                             clocks
+   ================================================================ ======
+   input register (always-on) and input-stage register                   2
+   linearize, then window entry (exposure scale and flags)               3
+   look-ahead to the right edge of the tensor support (pair k+2)         2
+   quad value and its log2                                               2
+   gradient                                                              1
+   tensor products and 3x3 smoothing                                     2
+   steering solver                                                      10
+   coefficient broadcast to the lanes                                    1
+   lane weight (quadratic form and table)                                2
+   product                                                               1
+   adder trees                                                           3
+   normalizing divide                                                    6
+   output select and output register (always-on)                         1
+   total                                                                36
+   ================================================================ ======
 
 In bypass the output follows the input by exactly ``B = 3`` clocks (input
 register, bypass register, output register).
@@ -408,18 +408,18 @@ outputs pass the clamps. Its ports:
    clk                 in    1       pix_clk behind the domain clock gate
    rst_n               in    1       switched reset, synchronized in hdr_aon
    scan_en, test_mode  in    1 each  scan controls
-   scan_in, scan_out   in/out 8      switched chains (outputs tied low until stitched)
+   scan_in, scan_out   inout 8       switched chains (outputs tied low until stitched)
    in_valid            in    1       a pair of an HDR frame (packets and bypass frames removed)
    in_sof, in_eol      in    1 each  markers of that pair
    in_data             in    24      the pair, as on pi_data
    cfg_ratio           in    32      {RATIO3, RATIO2, RATIO1, RATIO0}, working copy
-   cfg_sat_level       in    12
-   cfg_noise_level     in    12
+   cfg_sat_level       in                                           12
+   cfg_noise_level     in                                           12
    cfg_knee            in    36      {KNEE3, KNEE2, KNEE1}
    cfg_base            in    36      {BASE3, BASE2, BASE1}
    cfg_slope           in    32      {SLOPE3, SLOPE2, SLOPE1, SLOPE0}
-   cfg_kernel_scale    in    8
-   cfg_regularizer     in    16
+   cfg_kernel_scale    in                                            8
+   cfg_regularizer     in                                           16
    cfg_frame_rows      in    12      already even and within 8..2048
    bist_go             in    1       one-clock pulse: run the memory test now
    bist_busy           out   1       the memory test is running
@@ -427,7 +427,7 @@ outputs pass the clamps. Its ports:
    bist_fail           out   1       valid with bist_end
    out_valid           out   1       output pair (from register 35)
    out_sof, out_eol    out   1 each
-   out_data            out   40
+   out_data            out                                          40
    frame_done          out   1       one-clock pulse with the last output pair of a frame
    =================== ===== ======= ===============================================
 
