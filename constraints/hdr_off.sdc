@@ -1,0 +1,17 @@
+set pix_period 6.667
+source constraints/clocks.sdc
+
+# MODE
+# Test mode is static and low in function.
+set_case_analysis 0 [get_ports test_mode]
+# The switched domain is off: both the input gates and the output clamps
+# stay closed, so only always-on logic and the bypass are timed.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical {*u_input_enable_sync.q*}] -filter "name == Q"]
+# The switched domain is off: both the input gates and the output clamps
+# stay closed, so only always-on logic and the bypass are timed.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical {*u_output_enable_sync.q*}] -filter "name == Q"]
+# Every frame is a bypass frame while the switched domain is off.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical {*u_frame_ctrl.hdr_frame*}] -filter "name == Q"]
+
+source constraints/interfaces.sdc
+source constraints/functional_ports.sdc
