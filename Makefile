@@ -1,0 +1,92 @@
+DESIGN := teignmouth_hdr
+BUILD_DIR := build/$(DESIGN)
+SIGNOFF := signoff/$(DESIGN).toml
+FLOW := flow/$(DESIGN)
+
+include tools/tools.mk
+
+DESIGN_TOP := $(DESIGN)
+MACRO_NAME := RM_IHPSG13_1P_256x48_c2_bm_bist
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILE := constraints/hdr_on.sdc
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+
+export BUILD_DIR DESIGN_TOP MACRO_NAME RTL_FILES SDC_FILE
+export NETLIST := $(BUILD_DIR)/synth.v
+export REPORTS_DIR := $(BUILD_DIR)/reports
+LOGS := $(BUILD_DIR)/logs
+
+.PHONY: all synth floorplan place early check-floorplan check-grid test-floorplan-check ci clean FORCE
+all: place
+
+# Each stage's inputs are hashed into a stamp, which changes only when
+# their content does, so a stage reruns from the first one that changed.
+define stamp
+	@mkdir -p $(@D) $(REPORTS_DIR) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD_DIR)/synth.inputs: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk design.json FORCE
+	$(stamp)
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
+	$(call synthesize,$(LOGS)/synth.run.json,$(LOGS)/synth.log)
+	python3 scripts/cell_counts.py $@ $(LEF_FILES) > $(REPORTS_DIR)/synth_units.rpt
+	cat $(REPORTS_DIR)/synth_units.rpt
+
+synth: $(BUILD_DIR)/synth.v
+
+# FLOORPLAN, SCAN FLOPS AND GRID
+$(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
+	$(call pnr,$(FLOW)/floorplan.tcl,$(LOGS)/floorplan.log)
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+# PLACEMENT
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.odb $(FLOW)/place.tcl FORCE
+	$(stamp)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
+	$(call pnr,$(FLOW)/place.tcl,$(LOGS)/place.log)
+	python3 scripts/density_map.py $(BUILD_DIR)/place.def $(REPORTS_DIR)/place_density.png $(LEF_FILES) --boundary 83.16
+	cat $(REPORTS_DIR)/place_summary.rpt $(REPORTS_DIR)/place_paths_by_unit.rpt
+
+place: $(BUILD_DIR)/place.odb
+
+# CHECKS
+early: $(BUILD_DIR)/place.odb
+	signoff run $(SIGNOFF) --early $(BUILD_DIR)/place.def
+
+check-grid: $(BUILD_DIR)/place.odb
+	$(call pnr,flow/lib/check_grid.tcl,$(LOGS)/check_grid.log)
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	CHECK_DEF=$(BUILD_DIR)/place.def CHECK_SETUP=$(FLOW)/setup.tcl \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|note|check_floorplan):' $(LOGS)/check_floorplan.log | tee $(REPORTS_DIR)/check_floorplan.rpt; exit $$status
+
+# The check must also be seen to fail on a floorplan with known faults.
+test-floorplan-check: check-floorplan
+	@if CHECK_DEF=tests/cases/floorplan_faults.def CHECK_SETUP=$(FLOW)/setup.tcl \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_faults.log 2>&1; then \
+	    echo "check_floorplan passed a floorplan with known faults"; exit 1; \
+	else \
+	    grep FAIL $(LOGS)/check_floorplan_faults.log; echo "check_floorplan: faults found as expected"; \
+	fi
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-grid
+	$(MAKE) test-floorplan-check
+
+clean:
+	rm -rf $(BUILD_DIR)

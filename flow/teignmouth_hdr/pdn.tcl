@@ -1,0 +1,90 @@
+source flow/lib/grid.tcl
+
+# SUPPLY NETS
+set block [ord::get_db_block]
+foreach {name type} {VDD_AON POWER VDD_HDR POWER VSS GROUND} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    $net setSpecial
+    $net setSigType $type
+}
+
+# No rows under the SRAMs, their halos or in slivers too narrow to feed
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10
+connect_domain_supplies
+
+# DOMAINS
+# The core domain is the switched one. The strip's grid region reaches
+# 0.7 um past the boundary, because pdngen drops a region's outer-rail
+# vias when the region ends exactly on a row edge (PDN-0195). That region
+# serves the grid only and is removed once the grid is built.
+set reach 0.7
+set grid_region [odb::dbRegion_create $block aon_grid_region]
+odb::dbBox_create $grid_region [um $core_x0] [um $core_y0] [um $core_x1] [um [expr {$strip_top + $reach}]]
+set_voltage_domain -power VDD_HDR -ground VSS
+set_voltage_domain -name AON -region aon_grid_region -power VDD_AON -ground VSS
+
+# Per net: Metal5 straps 3 um wide every 30.24 um (eight rows, so each
+# stays centred on a rail of its own net and the rail vias pass it) and
+# TopMetal1 straps 4 um wide every 50 um. Ground straps stand at the same
+# places in both grids, so that they can be joined across the boundary.
+# The TopMetal1 pitch is regular, so some straps cross the pin channels
+# rather than standing only over the strips: the strips cut the rails on
+# both sides of a channel, and its rails are fed by those straps alone.
+set top_pitch 50.0
+set ground_offset 10.0
+
+# SWITCHED GRID
+define_pdn_grid -name hdr_grid
+add_pdn_stripe -grid hdr_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid hdr_grid -layer TopMetal1 -width 4.0 -pitch $top_pitch -offset $ground_offset -spacing 21.0
+add_pdn_connect -grid hdr_grid -layers {Metal1 TopMetal1}
+
+# Metal5 runs parallel to the rails, so it stands in a grid of its own:
+# in the rails' grid pdngen finds no strap above them and stops.
+define_pdn_grid -name hdr_spread
+add_pdn_stripe -grid hdr_spread -layer Metal5 -width 3.0 -pitch 30.24 -offset 6.06 -spacing 8.34
+add_pdn_connect -grid hdr_spread -layers {Metal5 TopMetal1}
+
+# SRAM supply pins on Metal4, east to west once turned, joined to the
+# TopMetal1 straps that cross them
+define_pdn_grid -macro -name sram_grid -cells $sram_master -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
+
+# ALWAYS-ON GRID
+define_pdn_grid -name aon_grid -voltage_domains AON
+add_pdn_stripe -grid aon_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid aon_grid -layer TopMetal1 -width 4.0 -pitch $top_pitch -offset $ground_offset -spacing 8.5
+add_pdn_connect -grid aon_grid -layers {Metal1 TopMetal1}
+
+pdngen -dont_add_pins
+odb::dbRegion_destroy $grid_region
+
+# Strip straps on Metal5, centred on the ground rails of rows 2, 10 and 18
+# and the always-on rails of rows 5 and 13
+set ground_centres {}
+set supply_centres {}
+for {set row 0} {$row <= $strip_rows} {incr row} {
+    set y [expr {$core_y0 + $row * $row_height}]
+    if {$row % 8 == 2} { lappend ground_centres $y }
+    if {$row % 8 == 5} { lappend supply_centres $y }
+}
+add_strip_straps VSS $ground_centres $core_x0 $core_x1 3.0 via5_6_4000_3000_*
+add_strip_straps VDD_AON $supply_centres $core_x0 $core_x1 3.0 via5_6_4000_3000_*
+bridge_ground_straps VSS $strip_top 8.0
+
+# SUPPLY PINS
+# Four taps per net on TopMetal1: the always-on ones spread along the
+# strip, the switched supply and ground near the quadrants' centres.
+set strip_middle [expr {($core_y0 + $strip_top) / 2.0}]
+foreach index {0 1 2 3} {
+    puts "pin: [add_supply_pin VDD_AON $index [expr {$die_width * (2 * $index + 1) / 8.0}] $strip_middle 10.0]"
+}
+set index 0
+foreach {fx fy} {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75} {
+    set x [expr {$die_width * $fx}]
+    set y [expr {$die_height * $fy}]
+    puts "pin: [add_supply_pin VDD_HDR $index $x $y 10.0]"
+    puts "pin: [add_supply_pin VSS $index $x $y 10.0]"
+    incr index
+}

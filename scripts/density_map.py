@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Cell density of a placed DEF as a PNG: standard-cell area per bin, SRAMs in grey."""
+import argparse
+import re
+import struct
+import zlib
+
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+MACRO = re.compile(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", re.M | re.S)
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        with open(path) as handle:
+            for name, width, height in MACRO.findall(handle.read()):
+                sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def colour(density):
+    """Blue (empty) through green and yellow to red (full)."""
+    density = max(0.0, min(1.0, density))
+    stops = [(0.0, (20, 30, 90)), (0.35, (30, 150, 80)), (0.65, (240, 220, 40)), (1.0, (220, 30, 30))]
+    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
+        if density <= high:
+            share = (density - low) / (high - low)
+            return [round(a + (b - a) * share) for a, b in zip(low_rgb, high_rgb)]
+    return list(stops[-1][1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png")
+    parser.add_argument("lef", nargs="+")
+    parser.add_argument("--bin", type=float, default=10.0, help="bin size in um")
+    parser.add_argument("--boundary", type=float, action="append", default=[], help="y in um of a line to draw")
+    args = parser.parse_args()
+    sizes = read_sizes(args.lef)
+    text = open(args.def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    columns = int(die[2] // args.bin) + 1
+    rows = int(die[3] // args.bin) + 1
+    area = [[0.0] * columns for _ in range(rows)]
+    blocked = [[False] * columns for _ in range(rows)]
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for _, master, x, y, orient in COMPONENT.findall(components):
+        if master not in sizes or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        width, height = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        x0, y0 = int(x) / units, int(y) / units
+        if not master.startswith("sg13g2_"):
+            for row in range(int(y0 // args.bin), min(rows, int((y0 + height) // args.bin) + 1)):
+                for column in range(int(x0 // args.bin), min(columns, int((x0 + width) // args.bin) + 1)):
+                    blocked[row][column] = True
+            continue
+        area[int((y0 + height / 2) // args.bin)][int((x0 + width / 2) // args.bin)] += width * height
+    bin_area = args.bin * args.bin
+    lines = {int(value // args.bin) for value in args.boundary}
+    pixels = []
+    for row in reversed(range(rows)):
+        line = []
+        for column in range(columns):
+            if row in lines:
+                rgb = [255, 255, 255]
+            elif blocked[row][column]:
+                rgb = [110, 110, 110]
+            else:
+                rgb = colour(area[row][column] / bin_area)
+            line.extend(rgb)
+        pixels.append(line)
+    write_png(args.png, columns, rows, pixels)
+    print(f"density_map: {columns} x {rows} bins of {args.bin} um written to {args.png}")
+
+
+if __name__ == "__main__":
+    main()
