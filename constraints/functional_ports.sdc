@@ -29,8 +29,8 @@ set_input_delay {*}$pix_outside -max 3.0 $pix_scan_inputs
 set_input_delay {*}$pix_outside -min 0.0 $pix_scan_inputs
 # Scan enable changes only between shift and capture, under the tester's
 # control, and reaches every scan flop of both domains through a tree
-# that spans the die: it gets the whole period here.
-set_input_delay {*}$pix_outside -max 0.0 [get_ports scan_en]
+# that spans the die: it gets most of the period, 1.0 ns outside.
+set_input_delay {*}$pix_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$pix_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$pm_outside -max 16.0 [get_ports scan_in[9]]
 set_input_delay {*}$pm_outside -min 0.0 [get_ports scan_in[9]]

@@ -287,7 +287,72 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$scan_flops > 0 && $plain_flops == 0}] "every flop is a scan flop ($scan_flops scan, $plain_flops plain)"
 verdict [expr {$clock_gates > 0}] "clock gates of the RTL are in the netlist ($clock_gates)"
-puts "note: chains are stitched by location with the clock tree; until then each scan input holds its own flop"
+# Chains: from each scan_in through buffers, input gates and scan inputs
+# of flops to the scan_out of the same number, in one domain
+proc chain_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || $net in $seen} continue
+        lappend seen $net
+        foreach bterm [$net getBTerms] { lappend sinks [list port [$bterm getName]] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match "sg13g2_sdf*" $master] && $pin eq "SCD"} {
+                lappend sinks [list flop $inst]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ($master eq "sg13g2_and2_1" && $pin eq "A")} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} { lappend pending [$out getNet] }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+set on_chain {}
+set chain_faults {}
+for {set chain 0} {$chain < 10} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} {
+        lappend chain_faults "no scan_in\[$chain\]"
+        continue
+    }
+    set domain [expr {$chain < 8 ? "hdr" : "aon"}]
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    set end ""
+    while {$length <= $scan_flops} {
+        set flops {}
+        foreach sink [chain_sinks $net] {
+            lassign $sink kind object
+            if {$kind eq "flop"} { lappend flops $object } elseif {[string match "scan_out*" $object]} { set end $object }
+        }
+        if {![llength $flops]} break
+        if {[llength $flops] > 1} {
+            lappend chain_faults "chain $chain forks at [[lindex $flops 0] getName]"
+            break
+        }
+        set flop [lindex $flops 0]
+        if {[$flop getGroup] eq "NULL" || [[$flop getGroup] getName] ne $domain} { lappend chain_faults "chain $chain leaves its domain at [$flop getName]" }
+        lappend on_chain [$flop getName]
+        set last $flop
+        set net [[$flop findITerm Q] getNet]
+        incr length
+    }
+    if {$end ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at '$end'" }
+    if {$last ne "" && [string match "*first_stage*" [$last getName]]} { lappend chain_faults "chain $chain ends on a synchronizer's first stage" }
+    set chain_length($chain) $length
+}
+set lengths [lmap chain [lsort -integer [array names chain_length]] { set chain_length($chain) }]
+verdict [expr {[llength $chain_faults] == 0 && [llength [lsort -unique $on_chain]] == $scan_flops && [llength $on_chain] == $scan_flops}] \
+    "ten scan chains, each in one domain, hold all $scan_flops scan flops (lengths $lengths)[expr {[llength $chain_faults] ? ": [lindex $chain_faults 0]" : ""}]"
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -63,3 +63,129 @@ proc swap_scan_flops {enable_port} {
     puts "scan: $swapped flops swapped to scan flops"
     return $swapped
 }
+
+# Net of a port, as odb names it
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    return [$bterm getNet]
+}
+
+proc inst_location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Output net of a flop for the chain; a flop that drives only Q_N gets a
+# net on Q.
+proc scan_output_net {flop} {
+    set q [$flop findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+# Chain the flops in the order given: the first takes the chain's input
+# net, each next one the output of the one before. Returns the last
+# flop's output net.
+proc chain_flops {flops input_net} {
+    set previous $input_net
+    foreach flop $flops {
+        set scd [$flop findITerm SCD]
+        $scd disconnect
+        $scd connect $previous
+        set previous [scan_output_net $flop]
+    }
+    return $previous
+}
+
+# A chain must not end on a synchronizer's first stage.
+proc keep_synchronizer_off_end {flops} {
+    set last [lindex $flops end]
+    if {[string match "*first_stage*" [$last getName]] && [llength $flops] > 1} {
+        set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
+    }
+    return $flops
+}
+
+# Serpentine order through columns of the die, so that neighbours on a
+# chain are neighbours in the layout
+proc order_by_location {flops columns} {
+    set placed {}
+    foreach flop $flops { lappend placed [list $flop {*}[inst_location $flop]] }
+    set placed [lsort -integer -index 1 $placed]
+    set size [expr {max(1, int(ceil([llength $placed] / double($columns))))}]
+    set ordered {}
+    for {set column 0} {$column * $size < [llength $placed]} {incr column} {
+        set slice [lsort -integer -index 2 [lrange $placed [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]]
+        if {$column % 2} { set slice [lreverse $slice] }
+        foreach item $slice { lappend ordered [lindex $item 0] }
+    }
+    return $ordered
+}
+
+# The output port's clamp or tie is replaced by the chain: the switched
+# chains' outputs pass their output clamps, the always-on ones go straight
+# to the port.
+proc finish_chain {port last_net through_clamp} {
+    set port_driver {}
+    foreach iterm [[port_net $port] getITerms] {
+        if {[$iterm isOutputSignal]} { set port_driver [$iterm getInst] }
+    }
+    if {$through_clamp} {
+        if {$port_driver eq "" || [[$port_driver getMaster] getName] ne "sg13g2_and2_1"} {
+            error "scan: $port is not driven by an output clamp"
+        }
+        set kept [$port_driver isDoNotTouch]
+        $port_driver setDoNotTouch 0
+        set pin [$port_driver findITerm A]
+        $pin disconnect
+        $pin connect $last_net
+        $port_driver setDoNotTouch $kept
+    } else {
+        set bterm [[ord::get_db_block] findBTerm $port]
+        set old [$bterm getNet]
+        $bterm disconnect
+        $bterm connect $last_net
+        if {$port_driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+            odb::dbInst_destroy $port_driver
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+# Ten chains, none across a clock or a domain: scan_in[0..7] the switched
+# pix_clk flops in eight columns of the die, scan_in[8] the always-on
+# pix_clk flops, scan_in[9] the pm_clk flops.
+proc stitch_scan_chains {} {
+    set pm_flops {}
+    foreach cell [all_registers -clock pm_clk -cells] {
+        lappend pm_flops [[ord::get_db_block] findInst [get_full_name $cell]]
+    }
+    set switched {}
+    set always_on {}
+    foreach cell [all_registers -clock pix_clk -cells] {
+        set flop [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {![string match "sg13g2_sdf*" [[$flop getMaster] getName]]} continue
+        if {$flop in $pm_flops} { error "scan: [$flop getName] is on both clocks" }
+        if {[[$flop getGroup] getName] eq "hdr"} { lappend switched $flop } else { lappend always_on $flop }
+    }
+
+    set ordered [order_by_location $switched 8]
+    set size [expr {int(ceil([llength $ordered] / 8.0))}]
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set flops [keep_synchronizer_off_end [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]]
+        set input [input_gate_output [port_net "scan_in\[$chain\]"]]
+        finish_chain "scan_out\[$chain\]" [chain_flops $flops $input] 1
+        puts "scan: chain $chain, switched pix_clk, [llength $flops] flops"
+    }
+    set flops [keep_synchronizer_off_end [order_by_location $always_on 1]]
+    finish_chain "scan_out\[8\]" [chain_flops $flops [port_net "scan_in\[8\]"]] 0
+    puts "scan: chain 8, always-on pix_clk, [llength $flops] flops"
+    set flops [keep_synchronizer_off_end [order_by_location $pm_flops 1]]
+    finish_chain "scan_out\[9\]" [chain_flops $flops [port_net "scan_in\[9\]"]] 0
+    puts "scan: chain 9, pm_clk, [llength $flops] flops"
+}

@@ -19,6 +19,11 @@ puts "place: [llength $kept_cells] clamp and clock-gate cells kept"
 # cover every row. Repair follows once the cells stand.
 global_placement -timing_driven -virtual_cts -density 0.70 -keep_resize_below_overflow 0
 
+# SCAN CHAINS
+# Stitched by location once the cells stand
+source flow/lib/scan.tcl
+stitch_scan_chains
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
