@@ -18,8 +18,8 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place early check-floorplan check-grid test-floorplan-check ci clean FORCE
-all: place
+.PHONY: all synth floorplan place clock early check-floorplan check-grid test-floorplan-check ci clean FORCE
+all: clock
 
 # Each stage's inputs are hashed into a stamp, which changes only when
 # their content does, so a stage reruns from the first one that changed.
@@ -60,6 +60,16 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 
 place: $(BUILD_DIR)/place.odb
 
+# CLOCK TREE
+$(BUILD_DIR)/clock.inputs: $(BUILD_DIR)/place.odb $(FLOW)/clock.tcl FORCE
+	$(stamp)
+
+$(BUILD_DIR)/clock.odb: $(BUILD_DIR)/clock.inputs
+	$(call pnr,$(FLOW)/clock.tcl,$(LOGS)/clock.log)
+	cat $(REPORTS_DIR)/clock_summary.rpt $(REPORTS_DIR)/clock_paths_by_unit.rpt
+
+clock: $(BUILD_DIR)/clock.odb
+
 # CHECKS
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/place.def
@@ -87,6 +97,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-grid
 	$(MAKE) test-floorplan-check
+	$(MAKE) clock
 
 clean:
 	rm -rf $(BUILD_DIR)
