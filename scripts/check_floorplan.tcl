@@ -1,7 +1,3 @@
-# Holds a placed DEF and the flow's settings to the floorplan targets:
-#   CHECK_DEF=PLACED.def CHECK_SETUP=flow/BLOCK/setup.tcl openroad -exit check_floorplan.tcl
-# Prints one line per target and exits 1 if any fails.
-
 set def_file $::env(CHECK_DEF)
 set setup_file $::env(CHECK_SETUP)
 set flow_dir [file dirname $setup_file]

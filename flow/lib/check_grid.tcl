@@ -1,4 +1,3 @@
-# Every supply net of the placed design in one piece, with all its cells
 read_db $::env(BUILD_DIR)/place.odb
 set failed {}
 foreach net {VDD_AON VDD_HDR VSS} {

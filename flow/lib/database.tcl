@@ -1,5 +1,4 @@
-# Each stage leaves its own database, for restarts, and a DEF for the
-# open tools and sign-off.
+# A database for restarts and a DEF for the open tools and sign-off
 proc save_stage {name} {
     set build $::env(BUILD_DIR)
     write_db $build/$name.odb

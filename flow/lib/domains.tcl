@@ -1,7 +1,3 @@
-# Power domains by instance path: u_core is switched (VDD_HDR), all else
-# is always-on (VDD_AON). Cells that the flow adds take the domain of the
-# net they serve.
-
 proc domain_group {name} {
     set block [ord::get_db_block]
     set group [$block findGroup $name]
@@ -32,8 +28,8 @@ proc join_group {inst group} {
     [$group getRegion] addInst $inst
 }
 
-# Every cell of u_core goes to the switched group, every cell of u_aon
-# to the always-on group. Returns the cells of neither.
+# Every cell of u_core goes to the switched group (VDD_HDR), every cell
+# of u_aon to the always-on group (VDD_AON). Returns the cells of neither.
 proc assign_domains_by_path {switched always_on} {
     set rest {}
     set counts [dict create switched 0 always_on 0]

@@ -1,6 +1,3 @@
-# Supply wiring that pdngen cannot make across two domains: strip straps,
-# ground bridges and the block's supply pins.
-
 proc um {value} { ord::microns_to_dbu $value }
 
 # Stripe boxes {x0 y0 x1 y1} in dbu of one net on one layer

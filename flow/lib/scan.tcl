@@ -1,6 +1,3 @@
-# Scan flops by odb edits. The router has no scan commands of its own;
-# on this kit the swap must come before the power grid is built.
-
 # The switched domain takes an always-on signal only through its input
 # gate (an AND clamp in u_aon); its output net is found from the input.
 proc input_gate_output {net} {
