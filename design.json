@@ -15,7 +15,9 @@
     "rtl/hdr_aon.sv",
     "rtl/hdr_input_stage.sv",
     "rtl/hdr_line_buffer.sv",
+    "rtl/hdr_row_control.sv",
     "rtl/hdr_window.sv",
+    "rtl/hdr_tensor_store.sv",
     "rtl/hdr_tensor.sv",
     "rtl/hdr_solver.sv",
     "rtl/hdr_lane.sv",
@@ -28,24 +30,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 6.667, "target_ns": 6.667},
-    {"port": "pm_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    },
+    {
+      "port": "pm_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "pm_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pm_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "teignmouth_hdr_tb",
-    "files": ["model/hdr_model_pkg.sv", "tb/teignmouth_hdr_tb.sv"],
+    "files": [
+      "model/hdr_model_pkg.sv",
+      "tb/teignmouth_hdr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hdr_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/teignmouth_hdr/setup.tcl", "sdc": ["constraints/hdr_on.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/teignmouth_hdr/setup.tcl",
+    "sdc": [
+      "constraints/hdr_on.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
