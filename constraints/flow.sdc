@@ -1,0 +1,12 @@
+source constraints/hdr_on.sdc
+
+# SCAN ENABLE
+# The flow times shift and function together: scan enable is set free
+# again, so that hold repair sees the paths into the scan inputs.
+unset_case_analysis [get_ports scan_en]
+
+# Scan enable changes only between shift and capture, at the 25 MHz test
+# clock, so its paths have six pix_clk periods. Held to one, they would
+# drag its tree and the clock gates' test enables into setup repair.
+set_multicycle_path 6 -setup -from [get_ports scan_en] -to [get_clocks pix_clk]
+set_multicycle_path 5 -hold -from [get_ports scan_en] -to [get_clocks pix_clk]
