@@ -51,6 +51,13 @@ proc assign_domains_by_path {switched always_on} {
 
 proc is_supply_net {net} { expr {[$net getSigType] in {POWER GROUND}} }
 
+proc has_signal_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return 1 }
+    }
+    return 0
+}
+
 # Switched when its driver is switched, or when everything it drives is.
 # An always-on cell is needed only where an always-on driver reaches an
 # always-on load.
@@ -97,6 +104,15 @@ proc join_added_cells {} {
     }
     array set memo {}
     set counts [dict create switched 0 always_on 0]
+    set switched_top [[lindex [[$switched getRegion] getBoundaries] 0] yMax]
+    set switched_bottom [[lindex [[$switched getRegion] getBoundaries] 0] yMin]
+    foreach inst $added {
+        if {[has_signal_output $inst]} continue
+        # Diodes and fillers drive nothing: they belong where they stand.
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        set memo($inst) [expr {$middle >= $switched_bottom && $middle <= $switched_top}]
+    }
     foreach inst $added {
         if {[served_domain $inst hdr memo]} { set memo($inst) 1 }
     }
@@ -145,4 +161,45 @@ proc connect_domain_supplies {} {
     }
     puts "supplies: $joined(hdr) pins on VDD_HDR, $joined(aon) on VDD_AON, $joined(ground) on VSS"
     return [array get joined]
+}
+
+# Every cell must stand inside its own domain's region. Cells that the
+# flow added (names outside u_aon and u_core) are counted by domain.
+proc check_domain_placement {file} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach name {hdr aon} {
+        set region [[domain_group $name] getRegion]
+        dict set boxes $name [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    }
+    set counts [dict create]
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set group [$inst getGroup]
+        if {$group eq "NULL"} {
+            lappend outside "[$inst getName] (no domain)"
+            continue
+        }
+        set domain [$group getName]
+        set name [$inst getName]
+        set kind [expr {[string match u_* $name] ? "synthesized" : "added"}]
+        dict incr counts "$domain $kind"
+        set bbox [$inst getBBox]
+        set inside 0
+        foreach box [dict get $boxes $domain] {
+            lassign $box x0 y0 x1 y1
+            if {[$bbox xMin] >= $x0 && [$bbox yMin] >= $y0 && [$bbox xMax] <= $x1 && [$bbox yMax] <= $y1} { set inside 1 }
+        }
+        if {!$inside} { lappend outside "$name ($domain)" }
+    }
+    set out [open $file w]
+    foreach key [lsort [dict keys $counts]] { puts $out [format "%-22s %8d" $key [dict get $counts $key]] }
+    puts $out [format "%-22s %8d" "outside own region" [llength $outside]]
+    foreach name [lrange $outside 0 19] { puts $out "  $name" }
+    close $out
+    puts "domains: [dict get $counts {hdr added}] added cells in the switched region,\
+        [expr {[dict exists $counts {aon added}] ? [dict get $counts {aon added}] : 0}] in the always-on one,\
+        [llength $outside] outside their region"
+    if {[llength $outside]} { error "domains: [llength $outside] cells outside their region, such as [lindex $outside 0]" }
 }

@@ -24,6 +24,25 @@ global_placement -timing_driven -virtual_cts -density 0.70 -keep_resize_below_ov
 source flow/lib/scan.tcl
 stitch_scan_chains
 
+# SCAN ENABLE AND RESET TREES
+# Left to repair, these nets become chains of some 35 buffers across the
+# die (5 ns). Each gets a balanced tree instead: scan enable on both sides
+# of its input gate, and the reset of each domain.
+source flow/lib/trees.tcl
+set scan_enable [[ord::get_db_block] findBTerm scan_en]
+set tree_nets [list [$scan_enable getNet] [input_gate_output [$scan_enable getNet]] \
+    [main_reset_net aon] [main_reset_net hdr]]
+set tree_reports [open $reports/place_trees.rpt w]
+foreach net $tree_nets {
+    set name [$net getName]
+    puts $tree_reports "$name [build_fanout_tree $net 0.3]"
+}
+close $tree_reports
+
+# The tree builder leaves the clocks propagated; they stay ideal until
+# the clock tree is built.
+unset_propagated_clock [all_clocks]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -37,17 +56,11 @@ join_added_cells
 connect_domain_supplies
 detailed_placement
 check_placement
+check_domain_placement $reports/place_domains.rpt
 
 # REPORTS
 estimate_parasitics -placement
-set summary [open $reports/place_summary.rpt w]
-foreach corner {slow fast} {
-    set wns [worst_slack -max -corner $corner]
-    set tns [total_negative_slack -max -corner $corner]
-    puts $summary [format "setup %-4s WNS %8.3f ns  TNS %10.2f ns" $corner $wns $tns]
-}
-close $summary
-report_design_area >> $reports/place_summary.rpt
+report_stage_summary place
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 3 > $reports/place_setup_paths.rpt
 report_checks -path_delay max -corner slow -format end -group_path_count 1000 > $reports/place_setup_ends.rpt
 report_paths_by_unit slow 5000 $reports/place_paths_by_unit.rpt

@@ -32,18 +32,42 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 # high-fanout nets such as the switched reset get a real buffer tree.
 set flow_max_slew 0.6
 
+# CLOCK TREE
+# The SRAM clock pins lead the registers by 0.5 to 0.8 ns; registers on
+# port paths keep within 2% of the period of the mean arrival.
+set sram_clock_lead 0.65
+set port_clock_window 0.133
+
+# Hold repair keeps 0.1 ns in hand, which the SRAM inputs need.
+set sram_hold_margin 0.1
+
 # LAYERS
-set signal_layers Metal1-Metal5
+# Signals may use Metal1 to Metal5; Metal1 is left to the cells' pins and
+# rails, as the platform does.
+set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+
+# GLOBAL ROUTE
+# Capacity cut by layer: Metal2 and Metal3 keep room for pin access and
+# for the vias to the layers above.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# DETAILED ROUTE
+# Fill cells only: the decap cells break rule M1.b of the kit's deck.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 if {[[ord::get_db] getChip] ne "NULL"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 # RC
+# The extraction rules let the estimates foretell the extracted wires.
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 # CONSTRAINTS
-set main_sdc constraints/hdr_on.sdc
+set main_sdc constraints/flow.sdc
