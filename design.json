@@ -63,7 +63,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=packets",
+      "+test=contrast",
+      "+test=saturation",
+      "+test=frame_edges",
+      "+test=power",
+      "+test=resets",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
