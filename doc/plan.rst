@@ -232,7 +232,8 @@ Configuration
 Packets carry ``{address[7:0], data[15:0]}`` on ``pi_data[23:0]``. A packet
 writes the programmed register at its address at once. Unknown addresses
 are ignored. The programmed registers are copied into the working registers
-on the clock that takes a ``pi_sof``, and every unit reads only the working
+on the clock after the one that takes a ``pi_sof`` (so a packet on any clock
+before ``pi_sof`` counts for that frame), and every unit reads only the working
 registers, so every pixel of a frame sees one complete set. A packet in the
 same clock as nothing else is the only kind: a clock carries a pixel pair or
 a packet, never both. Registers are listed in the interface notes.
@@ -277,6 +278,20 @@ always-on signals through, opens the clock gate with the reset held,
 releases the reset, lifts isolation and raises ``pm_hdr_ack``. HDR resumes
 at the next start of frame.
 
+Each step of either sequence lasts four pm_clk cycles, so a wake takes
+about 30 pm_clk cycles (about 750 ns) from ``pm_hdr_req`` to ``pm_hdr_ack``,
+and a power-down ends within 32 pm_clk cycles of the drain report. The
+sequence is never abandoned halfway. A request that falls during a wake
+lets the wake finish, raises ``pm_hdr_ack`` and then powers down. A request
+that returns during a power-down lets it finish, drops ``pm_hdr_ack`` and
+then wakes. A frame whose ``pi_sof`` comes before the synchronized ON state
+reaches pix_clk is a bypass frame, which includes a frame that starts
+within two clocks of the end of a reset.
+
+The source must deliver whole frames. An HDR frame that stops short never
+gives its last output row, and power-down and the memory test then wait
+until a reset.
+
 Isolation and input gating
 --------------------------
 
@@ -316,7 +331,11 @@ switched domain is off when the request comes, the test cannot run and
 ``bist_done`` and ``bist_fail`` rise together at once.
 
 ``bist_done`` and ``bist_fail`` are always-on registers, cleared by the next
-request and held across a power-down. ``A_MEN`` and ``A_BIST_MEN`` are low in
+request and held across a power-down. A rising edge while a test is pending
+or running is ignored, and ``bist_start`` held high through a reset is not a
+request. If the switched domain goes down under a pending or running test
+(``pm_rst_n``), ``bist_done`` and ``bist_fail`` rise together. The test itself
+takes 5128 clocks. ``A_MEN`` and ``A_BIST_MEN`` are low in
 the clock before and after ``A_BIST_EN`` changes, as the SRAM datasheet
 requires.
 
