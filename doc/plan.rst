@@ -278,9 +278,15 @@ always-on signals through, opens the clock gate with the reset held,
 releases the reset, lifts isolation and raises ``pm_hdr_ack``. HDR resumes
 at the next start of frame.
 
-Each step of either sequence lasts four pm_clk cycles, so a wake takes
-about 30 pm_clk cycles (about 750 ns) from ``pm_hdr_req`` to ``pm_hdr_ack``,
-and a power-down ends within 32 pm_clk cycles of the drain report. The
+Each step of either sequence lasts four pm_clk cycles. ``pm_hdr_ack`` rises
+on the 19th rising edge of pm_clk after ``pm_hdr_req`` rises (two
+synchronizer edges, one edge to leave OFF and four steps of four), or on
+the 20th when the synchronizer resolves a cycle late, so a wake takes about
+770 ns. On power-down, pix_clk reports drained on the clock after the last
+output pair of the last HDR frame appears on ``po_*``, or within five clocks
+of ``pm_hdr_req`` falling when no HDR frame or memory test is in flight.
+``pm_hdr_ack`` falls on the 19th or 20th rising edge of pm_clk after that
+report. The
 sequence is never abandoned halfway. A request that falls during a wake
 lets the wake finish, raises ``pm_hdr_ack`` and then powers down. A request
 that returns during a power-down lets it finish, drops ``pm_hdr_ack`` and
