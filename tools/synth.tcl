@@ -39,7 +39,9 @@ set_dont_touch $kept_cells
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # BUILD
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the layout's netlist.
+file delete -force $env(SYNTH_STAGES)
+synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES)
 
 set reports $env(REPORTS_DIR)
 report_results > $reports/synth_results.rpt

@@ -10,7 +10,8 @@ SYNTH_EFFORT ?= medium
 SYNTH_KEEP_MODULES ?= hdr_aon hdr_core hdr_pkt_decoder* hdr_config* hdr_bypass* hdr_frame_ctrl* \
     hdr_power_ctrl* hdr_out_select* hdr_input_stage* hdr_line_buffer* hdr_window* hdr_tensor* \
     hdr_solver* hdr_regression* hdr_bist*
-export SYNTH_THREADS SYNTH_EFFORT SYNTH_KEEP_MODULES
+SYNTH_STAGES ?= $(BUILD_DIR)/synth_stages
+export SYNTH_THREADS SYNTH_EFFORT SYNTH_KEEP_MODULES SYNTH_STAGES
 # $(1): run record, then the log
 synthesize = gatesyn --run-record $(1) tools/synth.tcl > $(2) 2>&1
 
@@ -19,8 +20,26 @@ PNR_THREADS ?= 8
 # $(1): stage script, $(2): log
 pnr = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
 
-# SIMULATION (poppy) and EQUIVALENCE (eqcheck)
+# SIMULATION (poppy)
 SIM_THREADS ?= 2
 simulate = poppy sim
+
+# EQUIVALENCE (eqcheck) of a layout's netlist against the RTL
+# eqcheck refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the build folder's real path with its inputs one
+# folder below. The scan outputs, which the RTL ties low, come off both
+# designs, and scan enable is held low.
 EQUIV_THREADS ?= 8
-equivalence = eqcheck --threads $(EQUIV_THREADS)
+EQUIV_WALL_S ?= 1800
+# $(1): netlist, $(2): working folder, $(3): folder of synthesis stages
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top $(DESIGN_TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib --remove-port scan_out \
+	    -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
+	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/net.v
+	cp -r $(3) $(2)/in/stages
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/equivalence.yaml > $(2)/job.yaml
+	cd $(2) && eqcheck --config job.yaml > equivalence.log 2>&1; status=$$?; tail -5 equivalence.log; exit $$status
+endef
