@@ -5,10 +5,12 @@ FLOW := flow/$(DESIGN)
 
 include tools/tools.mk
 
+PYTHON_EXE ?= python3
+
 DESIGN_TOP := $(DESIGN)
 MACRO_NAME := RM_IHPSG13_1P_256x48_c2_bm_bist
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FILE := constraints/hdr_on.sdc
+SDC_FILE := constraints/flow.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
@@ -18,8 +20,8 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock early check-floorplan check-grid test-floorplan-check ci clean FORCE
-all: clock
+.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check ci signoff clean FORCE
+all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
 # their content does, so a stage reruns from the first one that changed.
@@ -49,8 +51,12 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 
+# Every layout stage also reads the setup, the flow library and the
+# constraints.
+STAGE_INPUTS := $(FLOW)/setup.tcl $(FLOW_LIBRARY) $(CONSTRAINTS)
+
 # PLACEMENT
-$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.odb $(FLOW)/place.tcl FORCE
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.odb $(FLOW)/place.tcl $(STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
@@ -61,14 +67,63 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 place: $(BUILD_DIR)/place.odb
 
 # CLOCK TREE
-$(BUILD_DIR)/clock.inputs: $(BUILD_DIR)/place.odb $(FLOW)/clock.tcl FORCE
+$(BUILD_DIR)/clock.inputs: $(BUILD_DIR)/place.odb $(FLOW)/clock.tcl $(STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/clock.odb: $(BUILD_DIR)/clock.inputs
 	$(call pnr,$(FLOW)/clock.tcl,$(LOGS)/clock.log)
-	cat $(REPORTS_DIR)/clock_summary.rpt $(REPORTS_DIR)/clock_paths_by_unit.rpt
+	cat $(REPORTS_DIR)/clock_summary.rpt $(REPORTS_DIR)/clock_arrivals.rpt $(REPORTS_DIR)/clock_paths_by_unit.rpt
 
 clock: $(BUILD_DIR)/clock.odb
+
+# GLOBAL ROUTE
+$(BUILD_DIR)/groute.inputs: $(BUILD_DIR)/clock.odb $(FLOW)/groute.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.inputs
+	$(call pnr,$(FLOW)/groute.tcl,$(LOGS)/groute.log)
+	python3 scripts/congestion.py $(LOGS)/groute.log $(REPORTS_DIR)/groute_congestion.rpt $(BUILD_DIR)/groute.def \
+	    > $(REPORTS_DIR)/groute_overflow.rpt
+	cat $(REPORTS_DIR)/groute_summary.rpt $(REPORTS_DIR)/groute_overflow.rpt
+
+groute: $(BUILD_DIR)/groute.odb
+
+# DETAILED ROUTE
+$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/groute.odb $(FLOW)/route.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
+	$(call pnr,$(FLOW)/route.tcl,$(LOGS)/route.log)
+	cat $(REPORTS_DIR)/route_summary.rpt
+	grep -h "violations" $(LOGS)/route.log | tail -1
+
+route: $(BUILD_DIR)/route.odb
+
+# ECO
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.odb $(FLOW)/eco.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
+	$(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco.log)
+	cat $(REPORTS_DIR)/eco_summary.rpt
+
+eco: $(BUILD_DIR)/eco.odb
+
+# FINAL LAYOUT: database, DEF, netlist, GDS with the SRAMs, picture
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb $(FLOW)/final.tcl scripts/merge_gds.py scripts/layout_image.tcl FORCE
+	$(stamp)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
+	$(call pnr,$(FLOW)/final.tcl,$(LOGS)/final.log)
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DIR)/final.def $@ $(PLATFORM_DIR) $(MACRO_NAME) > $(LOGS)/merge_gds.log 2>&1
+	LAYOUT_DEF=$(BUILD_DIR)/final.def LAYOUT_IMAGE=$(REPORTS_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+
+final: $(BUILD_DIR)/final.gds
+
+# EQUIVALENCE of the routed netlist against the RTL
+equiv: $(BUILD_DIR)/route.odb
+	$(call equivalence,$(BUILD_DIR)/route.v,$(shell readlink -f $(BUILD_DIR))/equivalence,$(SYNTH_STAGES))
 
 # CHECKS
 early: $(BUILD_DIR)/place.odb
@@ -91,13 +146,23 @@ test-floorplan-check: check-floorplan
 	    grep FAIL $(LOGS)/check_floorplan_faults.log; echo "check_floorplan: faults found as expected"; \
 	fi
 
+# The routed layout must hold no router violation and no negative slack
+# that signoff/pending does not list.
+check-route: $(BUILD_DIR)/route.odb
+	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(DESIGN)
+
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench
-	$(MAKE) place
+	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) check-grid
 	$(MAKE) test-floorplan-check
-	$(MAKE) clock
+	$(MAKE) check-route
+	$(MAKE) equiv
+
+# SIGN-OFF of the final layout, outside CI
+signoff: $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -89,6 +89,30 @@ def main():
         pixels.append(line)
     write_png(args.png, columns, rows, pixels)
     print(f"density_map: {columns} x {rows} bins of {args.bin} um written to {args.png}")
+    report_regions(area, blocked, args.bin, die, args.boundary)
+
+
+def report_regions(area, blocked, size, die, boundaries):
+    """Cell density of the first floorplan's regions, scaled in x to this die, over their free bins."""
+    scale = die[2] / 2880.0
+    strip_top = boundaries[0] if boundaries else 75.6
+    regions = {
+        "always-on strip": [(0, 0, 2880, strip_top)],
+        "array region": [(1885, strip_top, 2880, die[3]), (1290, strip_top, 1885, 687)],
+        "middle band": [(0, 687, 1885, 1200)],
+        "SRAM tiers and channels": [(0, 1200, 1885, die[3]), (0, strip_top, 1290, 687)],
+    }
+    print(f"{'region':26s} {'cell density':>12s}")
+    for name, boxes in regions.items():
+        used = free = 0.0
+        for x0, y0, x1, y1 in boxes:
+            for row in range(int(y0 // size), int(y1 // size)):
+                for column in range(int(x0 * scale // size), int(x1 * scale // size)):
+                    if row >= len(area) or column >= len(area[0]) or blocked[row][column]:
+                        continue
+                    used += area[row][column]
+                    free += size * size
+        print(f"{name:26s} {used / free if free else 0.0:12.2f}")
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ proc supply_stripes {net_name layer_name} {
     set boxes {}
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            if {[$sbox isVia]} continue
+            if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL"} continue
             if {[[$sbox getTechLayer] getName] ne $layer_name} continue
             lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
@@ -103,4 +103,152 @@ proc add_supply_pin {net_name index x y length} {
     odb::dbBox_create $bpin $layer $x0 [expr {[um $y] - $half}] $x1 [expr {[um $y] + $half}]
     $bpin setPlacementStatus FIRM
     return [format "%s_%d at (%.2f, %.2f)" $net_name $index [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] $y]
+}
+
+# Pin channels: the gap between the two strips of each pair, as boxes
+# {x0 y0 x1 y1} in dbu, from where the SRAMs stand
+proc pin_channels {srams min_gap} {
+    set tiers [dict create]
+    foreach inst $srams {
+        set box [$inst getBBox]
+        dict lappend tiers [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set channels {}
+    dict for {y strips} $tiers {
+        set strips [lsort -integer -index 0 $strips]
+        foreach west [lrange $strips 0 end-1] east [lrange $strips 1 end] {
+            if {[lindex $east 0] - [lindex $west 2] < [um $min_gap]} continue
+            lappend channels [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+        }
+    }
+    return $channels
+}
+
+# A copy of one of the grid's via arrays with fewer cut columns
+proc narrow_via {pattern columns} {
+    set block [ord::get_db_block]
+    set old [find_block_via $pattern]
+    set name "[$old getName]_narrow$columns"
+    set via [$block findVia $name]
+    if {$via ne "NULL"} { return $via }
+    set params [$old getViaParams]
+    $params setNumCutCols $columns
+    set via [odb::dbVia_create $block $name]
+    $via setViaGenerateRule [$old getViaGenerateRule]
+    $via setViaParams $params
+    return $via
+}
+
+# The regular TopMetal1 pitch puts two or three straps over each pin
+# channel, and their via stacks to every rail block 8 tracks of Metal2
+# to Metal4 each along the whole channel. Each channel gets one narrow
+# strap per net down its middle instead, with a stack to every rail of
+# its net. The Metal5 straps stop at the strips, so the narrow straps run
+# on past the channel's mouth into the middle band to meet those of the
+# main mesh; the regular straps give way over that stretch too.
+proc narrow_channel_straps {channels nets width gap reach} {
+    set tech [[ord::get_db] getTech]
+    set die_middle [expr {[[[ord::get_db_block] getDieArea] yMax] / 2}]
+    set top_layer [$tech findLayer TopMetal1]
+    set rail_stack [lmap pattern {via1_2_4000_440_* via2_3_4000_440_* via3_4_4000_440_* via4_5_4000_440_*} { narrow_via $pattern 5 }]
+    set rail_top [narrow_via via5_6_4000_440_* 2]
+    set strap_top [narrow_via via5_6_4000_3000_* 2]
+    set clearance [um 5.0]
+    set shortest [um 10.0]
+    set removed 0
+    set stacks 0
+    foreach channel $channels {
+        lassign $channel cx0 cy0 cx1 cy1
+        set middle [expr {($cx0 + $cx1) / 2}]
+        if {($cy0 + $cy1) / 2 > $die_middle} {
+            set sy0 [expr {$cy0 - [um $reach]}]
+            set sy1 $cy1
+        } else {
+            set sy0 $cy0
+            set sy1 [expr {$cy1 + [um $reach]}]
+        }
+        foreach net_name $nets offset [list [expr {-($width + $gap) / 2.0}] [expr {($width + $gap) / 2.0}]] {
+            set net [[ord::get_db_block] findNet $net_name]
+            foreach swire [$net getSWires] {
+                set cut {}
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
+                    if {[$sbox xMax] <= $cx0 || [$sbox xMin] >= $cx1 || [$sbox yMax] <= $sy0 || [$sbox yMin] >= $sy1} continue
+                    lappend cut [list $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+                foreach item $cut {
+                    lassign $item sbox x0 y0 x1 y1
+                    # Remnants too short to keep go with the cut
+                    set zy0 [expr {$sy0 - $clearance}]
+                    set zy1 [expr {$sy1 + $clearance}]
+                    if {$zy0 - $y0 < $shortest} { set zy0 $y0 }
+                    if {$y1 - $zy1 < $shortest} { set zy1 $y1 }
+                    foreach other [$swire getWires] {
+                        if {![$other isVia] && [$other getWireShapeType] ne "DRCFILL"} continue
+                        set vx [expr {([$other xMin] + [$other xMax]) / 2}]
+                        set vy [expr {([$other yMin] + [$other yMax]) / 2}]
+                        if {$vx > $x0 && $vx < $x1 && $vy >= $zy0 && $vy <= $zy1} { odb::dbSBox_destroy $other }
+                    }
+                    odb::dbSBox_destroy $sbox
+                    if {$zy0 > $y0} { odb::dbSBox_create $swire $top_layer $x0 $y0 $x1 $zy0 STRIPE }
+                    if {$zy1 < $y1} { odb::dbSBox_create $swire $top_layer $x0 $zy1 $x1 $y1 STRIPE }
+                    incr removed
+                }
+            }
+            set x [expr {$middle + [um $offset]}]
+            set half [expr {[um $width] / 2}]
+            set swire [odb::dbSWire_create $net ROUTED]
+            odb::dbSBox_create $swire $top_layer [expr {$x - $half}] $sy0 [expr {$x + $half}] $sy1 STRIPE
+            set metal5 {}
+            foreach box [supply_stripes $net_name Metal5] {
+                lassign $box x0 y0 x1 y1
+                if {$x0 < $x && $x1 > $x && $y0 >= $sy0 && $y1 <= $sy1} { lappend metal5 [expr {($y0 + $y1) / 2}] }
+            }
+            foreach y $metal5 { odb::dbSBox_create $swire $strap_top $x $y STRIPE }
+            # Every rail that the channel's edges cut short gets a stack
+            foreach box [supply_stripes $net_name Metal1] {
+                lassign $box x0 y0 x1 y1
+                set y [expr {($y0 + $y1) / 2}]
+                if {$x0 >= $x || $x1 <= $x || $y < $sy0 || $y > $sy1} continue
+                if {$x0 < $cx0 - $clearance || $x1 > $cx1 + $clearance} continue
+                foreach via $rail_stack { odb::dbSBox_create $swire $via $x $y STRIPE }
+                if {[lsearch -exact $metal5 $y] < 0} { odb::dbSBox_create $swire $rail_top $x $y STRIPE }
+                incr stacks
+            }
+        }
+    }
+    puts "grid: $removed TopMetal1 straps cut back at [llength $channels] pin channels, $stacks rail stacks under their narrow straps"
+}
+
+# Where a rail stack ends under a Metal5 strap's own TopVia1 array, the
+# two arrays' cuts can stand too close (where a strap is clipped at the
+# domain boundary, say). The rail stack's top via goes there: the strap's
+# array joins both.
+proc drop_covered_vias {net_names} {
+    set dropped 0
+    foreach net_name $net_names {
+        set net [[ord::get_db_block] findNet $net_name]
+        foreach swire [$net getSWires] {
+            set rail_tops {}
+            set strap_tops {}
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] || [$sbox getTechVia] ne "NULL"} continue
+                set name [[$sbox getBlockVia] getName]
+                if {![string match via5_6_* $name]} continue
+                if {[$sbox yMax] - [$sbox yMin] > [um 2.0]} { lappend strap_tops $sbox } else { lappend rail_tops $sbox }
+            }
+            foreach rail $rail_tops {
+                set x [expr {([$rail xMin] + [$rail xMax]) / 2}]
+                set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+                foreach strap $strap_tops {
+                    if {$x > [$strap xMin] && $x < [$strap xMax] && $y >= [$strap yMin] && $y <= [$strap yMax]} {
+                        odb::dbSBox_destroy $rail
+                        incr dropped
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "grid: $dropped rail-stack TopVia1 arrays under strap arrays dropped"
 }

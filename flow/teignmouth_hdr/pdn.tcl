@@ -28,9 +28,9 @@ set_voltage_domain -name AON -region aon_grid_region -power VDD_AON -ground VSS
 # stays centred on a rail of its own net and the rail vias pass it) and
 # TopMetal1 straps 4 um wide every 50 um. Ground straps stand at the same
 # places in both grids, so that they can be joined across the boundary.
-# The TopMetal1 pitch is regular, so some straps cross the pin channels
-# rather than standing only over the strips: the strips cut the rails on
-# both sides of a channel, and its rails are fed by those straps alone.
+# An offset of 7.56 um puts the first Metal5 strap on a ground rail; at
+# 6.06 um they stood 1.5 um off, and their TopVia1 arrays broke the cut
+# spacing beside those of the rail stacks (13,114 router markers).
 set top_pitch 50.0
 set ground_offset 10.0
 
@@ -43,7 +43,7 @@ add_pdn_connect -grid hdr_grid -layers {Metal1 TopMetal1}
 # Metal5 runs parallel to the rails, so it stands in a grid of its own:
 # in the rails' grid pdngen finds no strap above them and stops.
 define_pdn_grid -name hdr_spread
-add_pdn_stripe -grid hdr_spread -layer Metal5 -width 3.0 -pitch 30.24 -offset 6.06 -spacing 8.34
+add_pdn_stripe -grid hdr_spread -layer Metal5 -width 3.0 -pitch 30.24 -offset 7.56 -spacing 8.34
 add_pdn_connect -grid hdr_spread -layers {Metal5 TopMetal1}
 
 # SRAM supply pins on Metal4, east to west once turned, joined to the
@@ -59,6 +59,12 @@ add_pdn_connect -grid aon_grid -layers {Metal1 TopMetal1}
 
 pdngen -dont_add_pins
 odb::dbRegion_destroy $grid_region
+
+# PIN CHANNELS
+# TopMetal1 stands over the strips: the straps that the pitch puts over
+# a channel give way to one narrow strap per net down its middle.
+narrow_channel_straps [pin_channels $srams 30.0] {VSS VDD_HDR} 2.4 2.0 35.0
+drop_covered_vias {VSS VDD_HDR}
 
 # Strip straps on Metal5, centred on the ground rails of rows 2, 10 and 18
 # and the always-on rails of rows 5 and 13
