@@ -1,0 +1,8 @@
+run,record,stage reached,setup WNS slow (ns),setup TNS slow (ns),setup WNS fast (ns),hold WNS slow (ns),hold WNS fast (ns),global-route overflow (tracks),router violations,synthesized cells,area at last stage (um2),commit
+r01,r01_first_tree.rst,clock tree,-0.395,-7.26,2.071,0.141,0.100,,,98152,3149597,46b5dbe
+r02,r02_trees_and_first_global_route.rst,global route,-0.260,-1.41,2.183,0.188,0.059,5292,,98152,3120694,dd6ffd6
+r03,r03_channel_straps.rst,global route,-0.283,-1.16,2.353,0.112,0.040,628,,98138,3111227,50d61bd
+r04,r04_channel_density_limit.rst,global route (failed),-0.638,-43.78,2.282,0.177,0.100,failed,,98138,3100130,not kept
+r05a,r05_first_detailed_routes.rst,detailed route,,,,,,628,13143,98138,3111227,50d61bd
+r05b,r05_first_detailed_routes.rst,detailed route,,,,,,749,394,98138,3106779,50d61bd
+r06,r06_clean_route_and_eco.rst,ECO and GDS,0.147,0.00,2.389,0.288,0.110,645,0,98138,3122343,9f47241
