@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import csv
+import glob
+import json
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+SUPPLY_VOLTS = 1.2
+DROP_LIMIT_PCT = 1.6  # 2 % at 1.25 times the workload's power, since drop is linear in current
+DENSITY_LIMIT_PCT = 70.0
+REPORT_TOLERANCE_PCT = 0.01
+BUCKET = 10000  # DEF units a side of the squares that index instance outlines
+RECT = r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)"
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LEFS = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef", f"{KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+        f"{KIT}/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"]
+FIXTURE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "supply_overload")
+
+
+# LEF
+def blocks(text, keyword):
+    return re.findall(rf"^\s*{keyword}\s+(\S+)[^\n;]*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
+
+
+def boxes_by_layer(body):
+    parts = re.split(r"\bLAYER\s+(\S+)\s*;", body)
+    return {layer: [tuple(map(float, box)) for box in re.findall(RECT, shapes)]
+            for layer, shapes in zip(parts[1::2], parts[2::2])}
+
+
+def make_via(boxes, lef):
+    routing = sorted((layer for layer in boxes if lef["kind"].get(layer) == "ROUTING"), key=lef["order"].index)
+    cut = [layer for layer in boxes if lef["kind"].get(layer) == "CUT"]
+    if len(routing) != 2 or len(cut) != 1:
+        return None
+    pads = [(layer, box) for layer in routing for box in boxes[layer]]
+    return routing[0], routing[1], cut[0], len(boxes[cut[0]]), pads
+
+
+def read_lef(paths):
+    lef = {"kind": {}, "limit": {}, "order": [], "vias": {}, "macros": {}}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", open(path).read())
+        for name, body in blocks(text, "LAYER"):
+            kind = re.search(r"\bTYPE\s+(\w+)", body)
+            limit = re.search(r"\bDCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)\s*;", body)
+            lef["kind"][name] = kind.group(1) if kind else ""
+            lef["limit"][name] = float(limit.group(1)) if limit else None
+            lef["order"].append(name)
+        for name, body in blocks(text, "VIA"):
+            lef["vias"][name] = make_via(boxes_by_layer(body), lef)
+        for name, body in blocks(text, "MACRO"):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            narrowest = defaultdict(lambda: 1e9)
+            for _, pin in blocks(body, "PIN"):
+                supply = re.search(r"\bUSE\s+(POWER|GROUND)\b", pin)
+                for layer, boxes in boxes_by_layer(pin).items() if supply else ():
+                    for x0, y0, x1, y1 in boxes:
+                        narrowest[layer] = round(min(abs(x1 - x0), abs(y1 - y0), narrowest[layer]), 4)
+            kind = "SRAM" if re.search(r"\bCLASS\s+BLOCK\b", body) else "cell"
+            lef["macros"][name] = (float(size.group(1)), float(size.group(2)), dict(narrowest), kind)
+    return lef
+
+
+# DEF
+class Layout:
+    def __init__(self, lef):
+        self.lef, self.units, self.use, self.errors = lef, 1000, {}, []
+        self.vias = {name: via for name, via in lef["vias"].items() if via}
+        self.wires, self.placed, self.outlines = defaultdict(lambda: defaultdict(list)), {}, defaultdict(list)
+
+    def add_via_definition(self, words):
+        text = " ".join(words)
+        numbers = {key: [int(value) for value in values.split()]
+                   for key, values in re.findall(r"\+ (CUTSIZE|CUTSPACING|ENCLOSURE|ROWCOL) ([-\d ]+)", text)}
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+        if layers and "CUTSIZE" in numbers and not re.search(r"\+ (ORIGIN|OFFSET) ", text):
+            (rows, columns), (width, height) = numbers.get("ROWCOL", [1, 1]), numbers["CUTSIZE"]
+            spacing, enclosure = numbers.get("CUTSPACING", [0, 0]), numbers.get("ENCLOSURE", [0, 0, 0, 0])
+            half = ((columns * width + (columns - 1) * spacing[0]) / 2, (rows * height + (rows - 1) * spacing[1]) / 2)
+            pads = [tuple(value / self.units for value in (-half[0] - x, -half[1] - y, half[0] + x, half[1] + y))
+                    for x, y in (enclosure[:2], enclosure[2:])]
+            boxes = {layers[1]: pads[:1], layers[2]: [()] * (rows * columns), layers[3]: pads[1:]}
+            self.vias[words[1]] = make_via(boxes, self.lef)
+        if not self.vias.get(words[1]):
+            self.errors.append(f"via {words[1]}: only generated vias without ORIGIN or OFFSET are read")
+
+    def add_component(self, words):
+        if words[2] not in self.lef["macros"] or "(" not in words:
+            self.errors.append(f"{words[1]}: master {words[2]} is in no LEF or is not placed")
+            return
+        at = words.index("(")
+        width, height = self.lef["macros"][words[2]][:2]
+        width, height = (height, width) if words[at + 4] in ("E", "W", "FE", "FW") else (width, height)
+        x, y = int(words[at + 1]), int(words[at + 2])
+        box = (x, y, x + round(width * self.units), y + round(height * self.units), words[2])
+        for column in range(x // BUCKET, box[2] // BUCKET + 1):
+            for row in range(y // BUCKET, box[3] // BUCKET + 1):
+                self.outlines[(column, row)].append(box)
+
+    def add_wire(self, kind, net, layer, axis, centre, start, end, width, shape):
+        self.wires[(kind, net, layer, axis)][centre].append((start, end, width, shape))
+
+    def add_special_net(self, words):
+        net, layer, width, shape, last, in_path, index = words[1], None, 0, "", None, False, 2
+        while words[index] != ";":
+            word, index = words[index], index + 1
+            if word == "NEW" or word == "+" and words[index] in ("ROUTED", "FIXED", "COVER"):
+                index += word == "+"
+                layer, width, shape, last, in_path = words[index], int(words[index + 1]), "", None, True
+                index += 2
+            elif word == "+" and words[index] in ("SHAPE", "STYLE", "MASK"):
+                shape, index = words[index + 1] if words[index] == "SHAPE" else shape, index + 2
+            elif word == "+":
+                self.use[net] = words[index + 1] if words[index] == "USE" else self.use.get(net)
+                if words[index] in ("RECT", "POLYGON", "VIA"):
+                    self.errors.append(f"{net}: + {words[index]} shapes are not read")
+                in_path = False
+            elif word == "(" and in_path:
+                point = tuple(last[axis] if value == "*" else int(value)
+                              for axis, value in enumerate(words[index:index + 2]))
+                if last and last[0] != point[0] and last[1] != point[1]:
+                    self.errors.append(f"{net}: diagonal wire on {layer} from {last} to {point}")
+                elif last and last[1] == point[1]:
+                    self.add_wire("wire", net, layer, "H", point[1], *sorted((last[0], point[0])), width, shape)
+                elif last:
+                    self.add_wire("wire", net, layer, "V", point[0], *sorted((last[1], point[1])), width, shape)
+                last, index = point, words.index(")", index) + 1
+            elif word == "(":
+                index = words.index(")", index) + 1
+            elif in_path and word in self.vias and last:
+                bottom, top, cut, cuts, pads = self.vias[word]
+                key = (net, bottom, top) + last
+                self.placed[key] = max(self.placed.get(key, (cut, 0)), (cut, cuts), key=lambda via: via[1])
+                for pad_layer, box in pads:
+                    x0, y0, x1, y1 = (round(value * self.units) + last[axis % 2] for axis, value in enumerate(box))
+                    self.add_wire("pad", net, pad_layer, "H", (y0 + y1) / 2, x0, x1, y1 - y0, "via metal")
+                    self.add_wire("pad", net, pad_layer, "V", (x0 + x1) / 2, y0, y1, x1 - x0, "via metal")
+            elif in_path:
+                self.errors.append(f"{net}: cannot read '{word}' in the wiring of {layer}")
+
+    def find_wire(self, kind, net, layer, axis, across, low, high):
+        centres, shapes, reach = self.lookup.get((kind, net, layer, axis), ([], {}, 0))
+        best = None
+        for at in range(bisect.bisect_left(centres, min(across) - reach), len(centres)):
+            if centres[at] > max(across) + reach:
+                break
+            for start, end, width, shape in shapes[centres[at]]:
+                inside = all(abs(centres[at] - value) <= width / 2 for value in across)
+                if inside and start - width / 2 <= low and high <= end + width / 2:
+                    best = max(best or (0, ""), (width, shape))
+        return best
+
+    def pin_width(self, x, y, layer):
+        masters = [self.lef["macros"][name][2:] for left, bottom, right, top, name
+                   in self.outlines.get((x // BUCKET, y // BUCKET), ()) if left <= x <= right and bottom <= y <= top]
+        widths = [(narrowest[layer], kind) for narrowest, kind in masters if layer in narrowest]
+        return min(widths) if widths else None
+
+
+def read_def(path, lef):
+    layout, section, words = Layout(lef), None, []
+    readers = {"VIAS": layout.add_via_definition, "COMPONENTS": layout.add_component,
+               "SPECIALNETS": layout.add_special_net}
+    for line in open(path):
+        line_words = line.split()
+        if line_words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            layout.units = int(line_words[3])
+        elif line_words[:1] == ["END"] and line_words[1:2] == [section]:
+            section, words = None, []
+        elif line_words[:1] and line_words[0] in readers:
+            section = line_words[0]
+        elif section and line_words:
+            words += line_words
+            if words[-1] == ";":
+                if words[0] == "-":
+                    readers[section](words)
+                words = []
+    layout.lookup = {key: (sorted(centres), centres, max(item[2] for items in centres.values() for item in items) / 2)
+                     for key, centres in layout.wires.items()}
+    return layout
+
+
+# DROP
+def worst_drop(path, ground):
+    worst, rows, unread = None, 0, []
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        unread += [] if next(reader, [])[5:6] == ["Voltage"] else ["header"]
+        for row in reader:
+            try:
+                drop = float(row[5]) if ground else SUPPLY_VOLTS - float(row[5])
+            except (IndexError, ValueError):
+                unread.append(",".join(row))
+                continue
+            rows += 1
+            if not worst or drop > worst[0]:
+                worst = (drop, row[0], row[3], row[4])
+    return worst, rows, unread
+
+
+def reported_drop(report, net):
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    text = next((item.get("text", "") for item in items if item.get("name") == f"drop/{net}"), "")
+    match = re.match(r"\s*([\d.]+) %", text)
+    return float(match.group(1)) if match else None
+
+
+# CURRENT DENSITY
+def carrier(row, net, layout):
+    layer0, layer1, units = row[0], row[3], layout.units
+    x0, y0, x1, y1 = (round(float(row[column]) * units) for column in (1, 2, 4, 5))
+    if layer0 != layer1:
+        lower, upper = sorted((layer0, layer1), key=layout.lef["order"].index)
+        # The analysis moves each end of a via to the nearest node of its own layer, so the via
+        # stands at a corner of the box that the two nodes span.
+        corners = {(net, lower, upper, x, y) for x in (x0, x1) for y in (y0, y1)}
+        vias = [layout.placed[key] for key in corners if key in layout.placed]
+        return min(vias, key=lambda via: via[1]) + ("",) if vias else None
+    axis, across, along = ("H", (y0, y1), (x0, x1)) if abs(x1 - x0) >= abs(y1 - y0) else ("V", (x0, x1), (y0, y1))
+    found = layout.find_wire("wire", net, layer0, axis, across, min(along), max(along)) or \
+        layout.find_wire("pad", net, layer0, axis, across, min(along), max(along))
+    # Segments off the DEF's wiring run through the supply pins of cells and SRAMs, which the DEF
+    # does not hold, so they take the narrowest supply-pin width of the master's LEF.
+    ends = [] if found else [layout.pin_width(x0, y0, layer0), layout.pin_width(x1, y1, layer0)]
+    if ends and all(ends):
+        found = (min(ends)[0] * units, f"{min(ends)[1]} supply pin")
+    return (layer0, found[0] / units, found[1]) if found else None
+
+
+def check_density(path, net, layout):
+    limits, worst, counts, over, on_pins = layout.lef["limit"], {}, Counter(), Counter(), Counter()
+    unmatched, unread = [], []
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        unread += [] if next(reader, [])[6:7] == ["Current"] else ["header"]
+        for row in reader:
+            try:
+                found, milliamps = carrier(row, net, layout), abs(float(row[6])) * 1000
+            except (IndexError, ValueError):
+                unread.append(",".join(row))
+                continue
+            if not found or not limits.get(found[0]):
+                (unread if found else unmatched).append(",".join(row))
+                continue
+            layer, size, kind = found
+            on_pins[kind] += kind.endswith("pin")
+            percent = 100 * milliamps / size / limits[layer]
+            counts[layer] += 1
+            over[layer] += percent > DENSITY_LIMIT_PCT
+            if percent > worst.get(layer, (-1,))[0]:
+                where = f"({row[1]}, {row[2]})" + (f" to ({row[4]}, {row[5]})" if row[1:3] != row[4:6] else "")
+                worst[layer] = (percent, milliamps / size, "mA/um" if kind else "mA/cut",
+                                f"{where} on {size:g} um {kind}" if kind else f"{where} on {size} cuts")
+    return worst, counts, over, unmatched, unread, +on_pins
+
+
+def run(folder, def_path, lef_paths):
+    layout = read_def(def_path, read_lef(lef_paths))
+    failures, drops = [], []
+    if layout.errors:
+        failures.append(f"{len(layout.errors)} DEF statements not read, e.g. {layout.errors[:3]}")
+    report_path = os.path.join(folder, "report.json")
+    report = json.load(open(report_path)) if os.path.exists(report_path) else {}
+    failures += [] if report else [f"no {report_path} to cross-check the drop against"]
+    supplies = sorted(net for net, use in layout.use.items() if use in ("POWER", "GROUND"))
+    files = {os.path.basename(path) for path in glob.glob(os.path.join(folder, "ir", "*.csv"))}
+    expected = {f"{net}.{kind}.csv" for net in supplies for kind in ("voltage", "current")}
+    failures += [f"ir/{name} is missing" for name in sorted(expected - files)]
+    failures += [f"ir/{name} is for no supply net of the DEF" for name in sorted(files - expected)]
+
+    print(f"STATIC DROP (limit {DROP_LIMIT_PCT} % of {SUPPLY_VOLTS} V at the workload's power)")
+    for net in (net for net in supplies if f"{net}.voltage.csv" in files):
+        worst, rows, unread = worst_drop(os.path.join(folder, "ir", f"{net}.voltage.csv"), layout.use[net] == "GROUND")
+        if unread or not worst:
+            failures.append(f"{net}: {len(unread)} voltage rows not read of {rows + len(unread)}, e.g. {unread[:3]}")
+            continue
+        percent, in_report = 100 * worst[0] / SUPPLY_VOLTS, reported_drop(report, net)
+        drops.append(percent)
+        verdict = "pass" if percent <= DROP_LIMIT_PCT else "FAIL"
+        print(f"  {net:8} {1000 * worst[0]:6.2f} mV {percent:6.3f} %  {verdict}  at {worst[1]} ({worst[2]}, {worst[3]})"
+              f" of {rows} pins, report.json {in_report} %")
+        if percent > DROP_LIMIT_PCT:
+            failures.append(f"{net}: drop {percent:.3f} % over {DROP_LIMIT_PCT} %")
+        if in_report is None or abs(in_report - percent) > REPORT_TOLERANCE_PCT:
+            failures.append(f"{net}: report.json gives {in_report} % for the drop, the voltages {percent:.4f} %")
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if not drops or figure is None or abs(figure - max(drops)) > REPORT_TOLERANCE_PCT:
+        failures.append(f"report.json's ir_drop_pct {figure} is not the worst net's drop")
+
+    print(f"CURRENT DENSITY (limit {DENSITY_LIMIT_PCT:g} % of the LEF's DCCURRENTDENSITY AVERAGE)")
+    print(f"  {'net':8} {'layer':9} {'segments':>8} {'worst':>16} {'of limit':>8} {'over':>5}  where")
+    for net in (net for net in supplies if f"{net}.current.csv" in files):
+        path = os.path.join(folder, "ir", f"{net}.current.csv")
+        worst, counts, over, unmatched, unread, on_pins = check_density(path, net, layout)
+        for layer in sorted(worst, key=layout.lef["order"].index):
+            percent, density, unit, where = worst[layer]
+            print(f"  {net:8} {layer:9} {counts[layer]:8d} {density:9.3f} {unit:6} {percent:7.1f} % {over[layer]:5d}"
+                  f"  {where}")
+            if over[layer]:
+                failures.append(f"{net}: {over[layer]} {layer} segments over {DENSITY_LIMIT_PCT:g} %,"
+                                f" worst {percent:.1f} %")
+        if on_pins:
+            counted = " and ".join(f"{count} segments on {kind}s" for kind, count in sorted(on_pins.items()))
+            print(f"  {net:8} {counted}, which the DEF does not hold, take the narrowest supply-pin width of their"
+                  " master's LEF")
+        for kind, rows in (("unmatched", unmatched), ("not read", unread)):
+            if rows:
+                failures.append(f"{net}: {len(rows)} current rows {kind}, e.g. {' | '.join(rows[:3])}")
+    return failures
+
+
+def self_test():
+    failures = run(FIXTURE, os.path.join(FIXTURE, "grid.def"), LEFS)
+    print("\n".join(f"  expected fault: {failure}" for failure in failures))
+    expected = [r"VDD: 1 Metal5 segments over 70 %", r"VDD: 1 current rows unmatched, e\.g\. Metal5,20\.0000,45\.0000"]
+    if len(failures) != 2 or not all(re.match(pattern, failure) for pattern, failure in zip(expected, failures)):
+        print("check_supply self-test: FAIL, wanted one strap over the limit and one unmatched segment")
+        return 1
+    print("check_supply self-test: 1 passed, 0 failed")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check static drop and supply current density of a sign-off run.")
+    parser.add_argument("folder", nargs="?", help="sign-off output folder, holding report.json and ir/")
+    parser.add_argument("def_file", nargs="?", help="the routed layout's DEF")
+    parser.add_argument("--lef", action="append", help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--self-test", action="store_true", help="run on the fixture, which must fail")
+    args = parser.parse_args()
+    if args.self_test:
+        sys.exit(self_test())
+    if not args.def_file:
+        parser.error("give the sign-off folder and the DEF")
+    failures = run(args.folder, args.def_file, args.lef or LEFS)
+    print("check_supply: " + ("FAIL\n" + "\n".join(f"  {failure}" for failure in failures) if failures else "PASS"))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
