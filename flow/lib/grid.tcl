@@ -141,11 +141,12 @@ proc narrow_via {pattern columns} {
 
 # The regular TopMetal1 pitch puts two or three straps over each pin
 # channel, and their via stacks to every rail block 8 tracks of Metal2
-# to Metal4 each along the whole channel. Each channel gets one narrow
-# strap per net down its middle instead, with a stack to every rail of
-# its net. The Metal5 straps stop at the strips, so the narrow straps run
-# on past the channel's mouth into the middle band to meet those of the
-# main mesh; the regular straps give way over that stretch too.
+# to Metal4 each along the whole channel. Over the tier those straps are
+# cut back, and each channel gets one narrow strap per net instead, with
+# a stack to every rail that the channel's edges cut short. The Metal5
+# straps stop at the strips, so the narrow straps run on past the
+# channel's mouth into the middle band to meet those of the main mesh,
+# in the widest gap between the regular straps there.
 proc narrow_channel_straps {channels nets width gap reach} {
     set tech [[ord::get_db] getTech]
     set die_middle [expr {[[[ord::get_db_block] getDieArea] yMax] / 2}]
@@ -155,11 +156,11 @@ proc narrow_channel_straps {channels nets width gap reach} {
     set strap_top [narrow_via via5_6_4000_3000_* 2]
     set clearance [um 5.0]
     set shortest [um 10.0]
+    set pair [expr {2 * [um $width] + [um $gap]}]
     set removed 0
     set stacks 0
     foreach channel $channels {
         lassign $channel cx0 cy0 cx1 cy1
-        set middle [expr {($cx0 + $cx1) / 2}]
         if {($cy0 + $cy1) / 2 > $die_middle} {
             set sy0 [expr {$cy0 - [um $reach]}]
             set sy1 $cy1
@@ -167,22 +168,42 @@ proc narrow_channel_straps {channels nets width gap reach} {
             set sy0 $cy0
             set sy1 [expr {$cy1 + [um $reach]}]
         }
+
+        # Widest gap between the regular straps over the channel
+        set taken {}
+        foreach net_name $nets {
+            foreach box [supply_stripes $net_name TopMetal1] {
+                lassign $box x0 y0 x1 y1
+                if {$x1 > $cx0 && $x0 < $cx1 && $y0 < $sy1 && $y1 > $sy0} { lappend taken [list $x0 $x1] }
+            }
+        }
+        set edge [expr {$cx0 + $clearance}]
+        set best_width -1
+        foreach span [concat [lsort -integer -index 0 $taken] [list [list [expr {$cx1 - $clearance}] $cx1]]] {
+            lassign $span x0 x1
+            if {$x0 - $edge > $best_width} {
+                set best_width [expr {$x0 - $edge}]
+                set middle [expr {($edge + $x0) / 2}]
+            }
+            set edge [expr {max($edge, $x1)}]
+        }
+        if {$best_width < $pair + 2 * $clearance} { error "grid: no room for the narrow straps at x [ord::dbu_to_microns $cx0]" }
+
         foreach net_name $nets offset [list [expr {-($width + $gap) / 2.0}] [expr {($width + $gap) / 2.0}]] {
             set net [[ord::get_db_block] findNet $net_name]
+            # Cut the regular straps back to the tier's edges
             foreach swire [$net getSWires] {
                 set cut {}
                 foreach sbox [$swire getWires] {
                     if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
-                    if {[$sbox xMax] <= $cx0 || [$sbox xMin] >= $cx1 || [$sbox yMax] <= $sy0 || [$sbox yMin] >= $sy1} continue
+                    if {[$sbox xMax] <= $cx0 || [$sbox xMin] >= $cx1 || [$sbox yMax] <= $cy0 || [$sbox yMin] >= $cy1} continue
                     lappend cut [list $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
                 }
                 foreach item $cut {
                     lassign $item sbox x0 y0 x1 y1
                     # Remnants too short to keep go with the cut
-                    set zy0 [expr {$sy0 - $clearance}]
-                    set zy1 [expr {$sy1 + $clearance}]
-                    if {$zy0 - $y0 < $shortest} { set zy0 $y0 }
-                    if {$y1 - $zy1 < $shortest} { set zy1 $y1 }
+                    set zy0 [expr {$cy0 - $y0 < $shortest ? $y0 : $cy0}]
+                    set zy1 [expr {$y1 - $cy1 < $shortest ? $y1 : $cy1}]
                     foreach other [$swire getWires] {
                         if {![$other isVia] && [$other getWireShapeType] ne "DRCFILL"} continue
                         set vx [expr {([$other xMin] + [$other xMax]) / 2}]
@@ -195,6 +216,7 @@ proc narrow_channel_straps {channels nets width gap reach} {
                     incr removed
                 }
             }
+
             set x [expr {$middle + [um $offset]}]
             set half [expr {[um $width] / 2}]
             set swire [odb::dbSWire_create $net ROUTED]

@@ -37,7 +37,11 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-repair_design
+# Sign-off's extraction reads SRAM input slews up to a tenth above the
+# router's, and the SRAM's limits at the typical and fast corners are a
+# fifth and a third tighter than at the slow one: a quarter of each
+# limit is kept in hand.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $sram_hold_margin
 join_added_cells

@@ -128,10 +128,12 @@ set tensor_x1 [place_tier $tensor_srams $tensor_x0 $tensor_y0 $strip_width $tens
 foreach inst $srams { $inst setPlacementStatus FIRM }
 
 # KEEP-OUTS
-# A hard 2 um halo round every strip keeps cells off the SRAM edges, and
+# A hard 2.5 um halo round every strip keeps cells off the SRAM edges, and
 # the gap between the line-buffer tier and the core edge is closed. The
 # pin channels stay open: the registers at the SRAM pins belong there.
-set halo 2.0
+# At 2 um the n-wells of the cells and of the SRAM stood 1.5 to 1.8 um
+# apart, under the deck's 1.8 um (rule NW.b1, 869 markers).
+set halo 2.5
 foreach inst $srams {
     set box [$inst getBBox]
     set x0 [expr {max($core_x0, [ord::dbu_to_microns [$box xMin]] - $halo)}]

@@ -10,7 +10,7 @@ foreach {name type} {VDD_AON POWER VDD_HDR POWER VSS GROUND} {
 }
 
 # No rows under the SRAMs, their halos or in slivers too narrow to feed
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 connect_domain_supplies
 
 # DOMAINS

@@ -56,6 +56,9 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
+# ECO
+set eco_slew_margin 25
+
 # DETAILED ROUTE
 # Fill cells only: the decap cells break rule M1.b of the kit's deck.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
