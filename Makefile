@@ -20,7 +20,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check ci signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply ci signoff clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -151,8 +151,31 @@ test-floorplan-check: check-floorplan
 check-route: $(BUILD_DIR)/route.odb
 	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(DESIGN)
 
+# Every net into the switched domain passes an input gate or the domain
+# clock gate, and every net out of it loads only output clamps.
+BOUNDARY_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
+
+check-boundary: $(BUILD_DIR)/synth.v
+	python3 scripts/check_domain_boundary.py $(NETLIST) $(BOUNDARY_LIBS) | tee $(REPORTS_DIR)/check_boundary.rpt
+
+test-boundary-check: check-boundary
+	@if python3 scripts/check_domain_boundary.py tests/cases/domain_boundary_faults.v $(BOUNDARY_LIBS); then \
+	    echo "check_domain_boundary passed a netlist with known faults"; exit 1; \
+	else \
+	    echo "check_domain_boundary: faults found as expected"; \
+	fi
+
+# Static drop and current density of the grid, from the sign-off run's
+# supply files.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+
+check-supply:
+	python3 scripts/check_supply.py --self-test
+	python3 scripts/check_supply.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
+	$(MAKE) test-boundary-check
 	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) check-grid
@@ -162,7 +185,11 @@ ci:
 
 # SIGN-OFF of the final layout, outside CI
 signoff: $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff
+	status=0; \
+	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) test-boundary-check || status=1; \
+	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
