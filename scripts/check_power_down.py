@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+import argparse
+from pathlib import Path
+
+import netlist_sim as sim
+
+NAME = "check_power_down"
+BENCH = Path("tests/netlist/power_down_tb.sv")
+MODEL = Path("model/hdr_model_pkg.sv")
+FLOPS = r"sg13g2_s?dfrbpq?_\d+"
+TREE_CELLS = {"sg13g2_buf": "X", "sg13g2_inv": "Y"}
+SRAM_WORDS = 256
+SRAM_BITS = 48
+SWITCHED_CHAINS = 8
+CLAMPS = "u_aon.u_out_clamp.*"
+INPUT_GATES = "u_aon.u_in_gate.*"
+CLOCK_GATE = "u_aon.u_core_clock_gate.*"
+
+
+def tree_output(instance, pin):
+    for prefix, output in TREE_CELLS.items():
+        if instance.cell.startswith(prefix) and pin == "A":
+            return instance.net(output)
+    return None
+
+
+# Pins of the switched flops that a net reaches through buffers and
+# inverters, counted by name
+def reached_pins(netlist, net, pin_name):
+    count = 0
+    frontier = [net]
+    seen = set(frontier)
+    while frontier:
+        for instance, pin in netlist.loads[frontier.pop()]:
+            if pin == pin_name and instance.name.startswith("u_core."):
+                count += 1
+            following = tree_output(instance, pin)
+            if following and following not in seen:
+                seen.add(following)
+                frontier.append(following)
+    return count
+
+
+# The one input gate whose output reaches the given pin of switched flops
+def input_gate(netlist, pin_name):
+    found = [(gate, reached_pins(netlist, gate.net("X"), pin_name)) for gate in netlist.match(INPUT_GATES)]
+    found = [(gate, count) for gate, count in found if count]
+    if len(found) != 1:
+        raise sim.CheckError(f"{pin_name} of the switched flops comes from {len(found)} input gates, not one")
+    return found[0]
+
+
+# The input gate that a scan_in port reaches through buffers
+def scan_gate(netlist, chain):
+    frontier = [f"scan_in[{chain}]"]
+    while frontier:
+        for instance, pin in netlist.loads[frontier.pop()]:
+            if pin == "A" and instance.name.startswith("u_aon.u_in_gate."):
+                return instance
+            following = tree_output(instance, pin)
+            if following:
+                frontier.append(following)
+    raise sim.CheckError(f"scan_in[{chain}] reaches no input gate")
+
+
+# A rail that is off: every switched flop and SRAM holds X. Forcing or
+# writing into each of thousands of cell models slows the simulator a
+# hundredfold, so X is shifted in through the switched chains instead, with
+# forces on the few nets that the domain takes from its input gates and
+# clock gate. The always-on side never sees those nets. The reset then
+# stays at X until wake, when its release leaves it low, so the flops with
+# a reset clear and the others stay X until they load data.
+def rail_include(netlist):
+    flops = netlist.cells(prefix="u_core.", cell_pattern=FLOPS)
+    memories = netlist.cells(prefix="u_core.", cell_pattern=r"RM_IHPSG13_1P_\w+")
+    clamps = netlist.match(CLAMPS)
+    clock_gates = [gate for gate in netlist.match(CLOCK_GATE) if "GCLK" in gate.pins]
+    if not flops or not memories or not clamps or len(clock_gates) != 1:
+        raise sim.CheckError(f"found {len(flops)} flops, {len(memories)} SRAMs, {len(clamps)} clamps and "
+                             f"{len(clock_gates)} domain clock gates")
+    reset, resets = input_gate(netlist, "RESET_B")
+    enable, enables = input_gate(netlist, "SCE")
+    scan_inputs = [scan_gate(netlist, chain) for chain in range(SWITCHED_CHAINS)]
+    longest = max(len(netlist.chain(chain)) for chain in range(SWITCHED_CHAINS))
+    reference = lambda cell, pin: f"dut.{sim.sv_name(cell.name)}.{pin}"
+
+    lines = [f"localparam int RAIL_FLOPS = {len(flops)};", f"localparam int MEMORIES = {len(memories)};",
+             f"localparam int FLUSH_CLOCKS = {longest + 16};", ""]
+    bits = [reference(clamp, "X") for clamp in reversed(clamps)]
+    lines += [f"wire [{len(bits) - 1}:0] boundary = {{", ",\n".join(f"  {bit}" for bit in bits), "};", ""]
+
+    lines += ["task automatic rail_flush();",
+              f"  force {reference(reset, 'X')} = 1'b1;",
+              f"  force {reference(enable, 'X')} = 1'b1;"]
+    lines += [f"  force {reference(gate, 'X')} = 1'bx;" for gate in scan_inputs]
+    lines.append(f"  force {reference(clock_gates[0], 'GCLK')} = pix_clk;")
+    for memory in memories:
+        path = f"dut.{sim.sv_name(memory.name)}.i_SRAM_1P_behavioral_bm_bist"
+        lines.append(f"  for (int word = 0; word < {SRAM_WORDS}; word++)")
+        lines.append(f"    {path}.memory[word] = {{{SRAM_BITS}{{1'bx}}}};")
+        lines.append(f"  {path}.dr_r = {{{SRAM_BITS}{{1'bx}}}};")
+    lines += ["endtask", "", "task automatic rail_hold();",
+              f"  release {reference(clock_gates[0], 'GCLK')};",
+              f"  release {reference(enable, 'X')};"]
+    lines += [f"  release {reference(gate, 'X')};" for gate in scan_inputs]
+    lines += [f"  force {reference(reset, 'X')} = 1'bx;", "endtask", "",
+              "task automatic rail_on();", f"  release {reference(reset, 'X')};", "endtask", "",
+              "function automatic int rail_unknown();", "  int count = 0;"]
+    lines += [f"  count += $isunknown({reference(flop, 'Q')});" for flop in flops]
+    lines += ["  return count;", "endfunction", ""]
+    summary = (f"rail off shifts X through {SWITCHED_CHAINS} chains into {len(flops)} flops ({longest + 16} clocks) "
+               f"and clears {len(memories)} SRAMs; reset from {reset.name} ({resets} flops), scan enable from "
+               f"{enable.name} ({enables} pins); {len(clamps)} clamp outputs watched")
+    return "\n".join(lines), summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("build_dir", type=Path)
+    parser.add_argument("work_dir", type=Path)
+    parser.add_argument("--fault", help="fault case to put into a copy of the netlist")
+    parser.add_argument("--seed", type=int, default=1)
+    options = parser.parse_args()
+    options.work_dir.mkdir(parents=True, exist_ok=True)
+
+    try:
+        netlist_path, stage = sim.latest_netlist(options.build_dir, options.work_dir)
+        print(f"{NAME}: netlist {netlist_path} ({stage})")
+        netlist = sim.Netlist(netlist_path)
+        text, summary = rail_include(netlist)
+        (options.work_dir / "rail.svh").write_text(text)
+        print(f"{NAME}: {summary}")
+        if options.fault:
+            change = sim.apply_fault(netlist, sim.read_fault(options.fault), options.work_dir / "faulty.v")
+            print(f"{NAME}: fault {options.fault}: {change}")
+            netlist_path = options.work_dir / "faulty.v"
+
+        log = options.work_dir / "power_down.log"
+        status, seconds = sim.simulate(options.work_dir, [MODEL, netlist_path, BENCH], "power_down_tb",
+                                       [f"+seed={options.seed}"], log)
+        passed, verdict, failures = sim.bench_result(log, status)
+        for line in log.read_text(errors="replace").splitlines():
+            if line.startswith(("wake:", "power-down:", "rail off:")):
+                print(f"{NAME}: {line}")
+        print(f"{NAME}: simulation took {seconds:.0f} s")
+    except sim.CheckError as error:
+        sim.could_not_run(NAME, error)
+    sim.finish(NAME, passed, verdict, failures)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,225 @@
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from pathlib import Path
+
+STAGES = ["place", "clock", "groute", "route", "eco", "final"]
+PHYSICAL_CELLS = "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8"
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
+SIM_TIMEOUT_S = 1800
+
+# Exit codes: a fault found, or a check that could not run. Both fail.
+FOUND = 1
+NOT_RUN = 2
+
+
+class CheckError(Exception):
+    """The check could not run."""
+
+
+# LATEST NETLIST
+def write_netlist(def_file, netlist):
+    netlist.parent.mkdir(parents=True, exist_ok=True)
+    environment = dict(os.environ, NETLIST_DEF=str(def_file), NETLIST_OUT=str(netlist), PHYSICAL_CELLS=PHYSICAL_CELLS)
+    log = netlist.with_suffix(".log")
+    with open(log, "w") as handle:
+        result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2",
+                                 "scripts/write_netlist.tcl"], stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    if result.returncode != 0 or not netlist.exists():
+        raise CheckError(f"could not write a netlist from {def_file} (see {log})")
+
+
+def latest_netlist(build_dir, work_dir):
+    """The netlist of the stage whose DEF the flow wrote last; a later stage wins a tie."""
+    written = []
+    for order, stage in enumerate(STAGES):
+        def_file = build_dir / f"{stage}.def"
+        if def_file.exists():
+            written.append((def_file.stat().st_mtime, order, stage, def_file))
+    if not written:
+        raise CheckError(f"no placed or later layout in {build_dir}")
+    _, _, stage, def_file = max(written)
+    netlist = build_dir / f"{stage}.v"
+    if netlist.exists() and netlist.stat().st_mtime >= def_file.stat().st_mtime:
+        return netlist, stage
+    netlist = work_dir / f"{stage}.v"
+    if not netlist.exists() or netlist.stat().st_mtime < def_file.stat().st_mtime:
+        write_netlist(def_file, netlist)
+    return netlist, stage
+
+
+# NETLIST
+def clean_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        text = text[1:].strip()
+    return text
+
+
+def sv_name(name):
+    """A name as a hierarchical reference takes it: escaped unless it is a plain identifier."""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
+
+
+class Instance:
+    def __init__(self, cell, name, pins, start, end):
+        self.cell = cell
+        self.name = name
+        self.pins = pins          # pin -> connection as written
+        self.start = start
+        self.end = end
+
+    def net(self, pin):
+        return clean_name(self.pins.get(pin, ""))
+
+
+class Netlist:
+    STATEMENT = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+    PIN = re.compile(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)")
+
+    def __init__(self, path):
+        self.path = Path(path)
+        self.text = self.path.read_text()
+        self.instances = {}
+        self.loads = defaultdict(list)
+        for match in self.STATEMENT.finditer(self.text):
+            cell = match.group(1)
+            if cell in KEYWORDS:
+                continue
+            name = clean_name(match.group(2))
+            pins = {pin: connection.strip() for pin, connection in self.PIN.findall(match.group(3))}
+            instance = Instance(cell, name, pins, match.start(), match.end())
+            self.instances[name] = instance
+            for pin, connection in pins.items():
+                if not connection.startswith("{"):
+                    self.loads[clean_name(connection)].append((instance, pin))
+        if not self.instances:
+            raise CheckError(f"no cell read from {path}")
+
+    def cells(self, prefix="", cell_pattern=".*"):
+        pattern = re.compile(cell_pattern)
+        return [instance for name, instance in sorted(self.instances.items())
+                if name.startswith(prefix) and pattern.fullmatch(instance.cell)]
+
+    def match(self, pattern):
+        """Instances named by a pattern whose only wildcard is *."""
+        expression = re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+        return [instance for name, instance in sorted(self.instances.items()) if expression.match(name)]
+
+    def scan_flops(self):
+        return self.cells(cell_pattern=r"sg13g2_sdf\w+")
+
+    def chain(self, number):
+        """Flops of one chain in shift order, from scan_in through buffers and the input gate."""
+        flops = []
+        seen = set()
+        net = f"scan_in[{number}]"
+        while True:
+            found = []
+            frontier = [net]
+            while frontier:
+                for instance, pin in self.loads[frontier.pop()]:
+                    if pin == "SCD" and instance.cell.startswith("sg13g2_sdf"):
+                        found.append(instance)
+                    elif pin == "A" and (BUFFER.match(instance.cell) or
+                                         (not flops and instance.name.startswith("u_aon.u_in_gate."))):
+                        frontier.append(instance.net("X"))
+            if len(found) != 1 or found[0].name in seen:
+                return flops
+            flops.append(found[0])
+            seen.add(found[0].name)
+            net = found[0].net("Q")
+
+
+# FAULTS
+def apply_fault(netlist, fault, out_path):
+    """Write a copy of the netlist with the fault's one edit; return a line that says what changed."""
+    kind = fault.get("kind")
+    if kind == "scan_hold":
+        flops = netlist.chain(fault["chain"])
+        position = fault["position"]
+        if position >= len(flops):
+            raise CheckError(f"chain {fault['chain']} traces to {len(flops)} flops, not past {position}")
+        target = flops[position]
+        pin, connection = "SCD", target.pins["Q"] + " "
+        change = f"scan input of {target.name} (flop {position} of chain {fault['chain']}) taken from its own output"
+    elif kind == "tie_pin":
+        found = netlist.match(fault["instance"])
+        if len(found) != 1:
+            raise CheckError(f"{fault['instance']} matches {len(found)} cells, not one")
+        target = found[0]
+        pin, connection = fault["pin"], f"1'b{fault['value']}"
+        change = f"{target.name} pin {pin} tied to {fault['value']}"
+    else:
+        raise CheckError(f"fault kind {kind!r} is not a netlist edit")
+    if pin not in target.pins:
+        raise CheckError(f"{target.name} has no pin {pin}")
+    statement = netlist.text[target.start:target.end]
+    edited, count = re.subn(r"\." + pin + r"\s*\(((?:[^()]|\([^()]*\))*)\)", lambda _: f".{pin}({connection})",
+                            statement)
+    if count != 1:
+        raise CheckError(f"could not edit pin {pin} of {target.name}")
+    out_path.parent.mkdir(parents=True, exist_ok=True)
+    out_path.write_text(netlist.text[:target.start] + edited + netlist.text[target.end:])
+    return change
+
+
+def read_fault(path):
+    try:
+        return json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read fault {path}: {error}")
+
+
+# SIMULATION
+def simulate(work_dir, sources, top, plusargs, log_path):
+    """Run one bench on the netlist; return the exit code and the seconds taken."""
+    template = os.environ.get("NETLIST_SIM")
+    if not template:
+        raise CheckError("NETLIST_SIM is not set (run the check through make)")
+    command = template.format(include=shlex.quote(str(work_dir)),
+                              sources=" ".join(shlex.quote(str(source)) for source in sources),
+                              top=top, plusargs=" ".join(shlex.quote(arg) for arg in plusargs))
+    (work_dir / "command.txt").write_text(command + "\n")
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=SIM_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"simulation ran past {SIM_TIMEOUT_S} s (see {log_path})")
+    return result.returncode, time.monotonic() - start
+
+
+def bench_result(log_path, status):
+    """PASS only with exit 0 and a last RESULT line that says PASS; the FAIL lines come back for the report."""
+    lines = Path(log_path).read_text(errors="replace").splitlines()
+    results = [line for line in lines if line.startswith("RESULT ")]
+    failures = [line for line in lines if line.startswith("FAIL ")]
+    if not results:
+        return False, f"the bench gave no result (exit {status}, see {log_path})", failures
+    word, _, verdict = results[-1][len("RESULT "):].partition(" ")
+    passed = status == 0 and word == "PASS" and not any(line.startswith("RESULT FAIL") for line in results)
+    if status != 0 and word == "PASS":
+        verdict += f" (but the simulator exited with {status})"
+    return passed, verdict, failures
+
+
+def finish(name, passed, text, failures=(), limit=8):
+    for line in list(failures)[:limit]:
+        print(f"{name}: {line}")
+    print(f"{name}: {'PASS' if passed else 'FAIL'} {text}")
+    sys.exit(0 if passed else FOUND)
+
+
+def could_not_run(name, error):
+    print(f"{name}: FAIL could not run: {error}")
+    sys.exit(NOT_RUN)
