@@ -4,6 +4,8 @@ SIGNOFF := signoff/$(DESIGN).toml
 FLOW := flow/$(DESIGN)
 
 include tools/tools.mk
+include tools/netlist_sims.mk
+include scripts/netlist_sims.mk
 
 PYTHON_EXE ?= python3
 
@@ -181,6 +183,7 @@ ci:
 	$(MAKE) check-grid
 	$(MAKE) test-floorplan-check
 	$(MAKE) check-route
+	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
 
 # SIGN-OFF of the final layout, outside CI
@@ -189,6 +192,7 @@ signoff: $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) test-boundary-check || status=1; \
 	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) test-netlist-checks || status=1; \
 	exit $$status
 
 clean:
