@@ -30,7 +30,7 @@ set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pix_clk] -to $sync_i
 set_false_path -hold -from [get_clocks pix_clk] -to $sync_inputs
 
 # SWITCHED RESET
-set reset_sync_clears [get_pins -of_objects [get_cells -hierarchical *reset_sync.*_stage*] -filter "name =~ RESET*"]
+set reset_sync_clears [get_pins -of_objects [get_cells -hierarchical *u_core_reset_sync.*_stage*] -filter "name =~ RESET*"]
 
 # The power control (pm_clk) releases the switched reset into a pix_clk
 # reset synchronizer and holds the next step for four pm_clk cycles, so
@@ -41,10 +41,10 @@ set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pm_clk] -to $reset_s
 set_false_path -hold -from [get_clocks pm_clk] -to $reset_sync_clears
 
 # Synthesis folds the synchronizer's test-mode mux into an AND with the
-# reset request, so the release also reaches the switched reset pins
-# around the synchronizer, through the input gates. Only an assertion can
-# pass that way, since the second stage is still low on a release, so it
-# is held to the same bound as the way into the synchronizer.
+# reset request, so the power control's release also reaches the switched
+# reset pins around the synchronizer, through the input gates. Only an
+# assertion can pass that way, since the second stage is still low on a
+# release, so it is held to the bound of the way into the synchronizer.
 set input_gates [get_pins -of_objects [get_cells -hierarchical *u_in_gate*] -filter "direction == output"]
 set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pm_clk] -through $input_gates -to [get_clocks pix_clk]
 # Removal against an unrelated clock is settled by the synchronizer.
