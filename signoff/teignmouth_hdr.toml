@@ -1,5 +1,7 @@
 include = "signoff/teignmouth_hdr.limits.toml"
 design = "design.json"
+# About 100,000 cells and twenty SRAMs: every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/teignmouth_hdr/synth.v"
@@ -8,6 +10,17 @@ gds = "build/teignmouth_hdr/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The SRAM's slow view gives its read data outputs a max_capacitance of
+# 6.4e-14 in a library whose unit is the picofarad, a limit that no load
+# meets; the read registers at the pins are the only loads.
+[[timing.macro_pin]]
+name = ["*u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty's A_DOUT max_capacitance of 6.4e-14 pF is a value in farads, which no load meets"
+
+# Over 10,000 cells the kit's extra rules run on one core for hours.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]
