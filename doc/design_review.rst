@@ -10,9 +10,8 @@ to SR-4 from the second.
 
 Every finding is fixed in the specification, except DR-7, where the reason
 for having no fix is given. A finding stays open until the test or run that
-covers it exists and passes. The testbench's sustained workload run is
-``+test=workload``. Other runs are named by what they check until they have
-names of their own.
+covers it exists and passes. Bench runs are named by their ``+test``
+argument.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -33,10 +32,11 @@ names of their own.
      - serious
      - Packets write only the programmed registers. The working copy that
        the units read loads at the input start of frame (see SR-1).
-     - Bench packet run: ratio, threshold and kernel-scale updates sent in
-       blanking, some split across lines. The frame's last rows follow the
-       old set and the next frame the new one, as in the model.
-     - open
+     - Bench run ``packets``: ratio, threshold and kernel-scale packets
+       in blanking line 1 and split over several lines; the last
+       three rows follow the old set and the next frame the new
+       one, bit-exact against the model.
+     - closed
    * - DR-2
      - With linear 20-bit quad values, gradients span 2^20 and tensor
        products 2^40. No 16-bit scaling keeps both a dark edge of about 100
@@ -44,9 +44,9 @@ names of their own.
      - serious
      - Gradients are taken on a 12-bit log2 of the quad value, so 16-bit
        terms and one regularizer serve every exposure.
-     - Bench run with one dim, low-contrast edge and one bright edge in the
-       same frame, bit-exact against the model.
-     - open
+     - Bench run ``contrast``: a dim low-contrast edge and a bright edge
+       in one frame, bit-exact against the model.
+     - closed
    * - DR-3
      - Writing the oldest slot at the address being read makes the read
        wait for the word to be complete (clock 2a+4 for word a, with the
@@ -55,10 +55,11 @@ names of their own.
      - serious
      - Writes go to the oldest slot three words behind the current read
        address, in the clock of each pair that has no read.
-     - Testbench assertions that no SRAM sees two accesses in a clock and
-       that no word is overwritten before it is read. ``+test=workload``
-       measures the latency.
-     - open
+     - RTL assertions in the line buffer (one access per SRAM per clock,
+       no word overwritten before its last read), checked in the
+       four-state simulator runs of the bench; ``+test=workload``
+       measures 3408 clocks.
+     - closed
    * - DR-4
      - The isolation, switched reset and clock enable flops are on chains 8
        and 9. A 0101 pattern shifted through them switches the clamps on
@@ -68,9 +69,10 @@ names of their own.
      - In test mode isolation is forced off, the domain clock gate forced
        open and the switched reset taken from pix_rst_n. The scan_shift mode
        fixes test_mode and scan_en at 1.
-     - Final-netlist scan shift simulation, all ten chains shifting
-       together, with alternating and random data.
-     - open until the next stage
+     - Netlist scan shift simulation (``make check-scan``): all ten
+       chains shift alternating and random data together on the
+       routed netlist.
+     - closed
    * - DR-5
      - Take a highlight where only the four diagonal short-exposure taps
        (+-1, +-1) are below saturation, at a strong edge. Their weights
@@ -79,9 +81,10 @@ names of their own.
      - serious
      - An unflagged tap weighs at least 1, and a zero weight sum gives the
        scaled centre sample whatever the flags.
-     - Bench runs of that highlight at a strong edge and of a window with
-       every tap flagged, checked against the model.
-     - open
+     - Bench run ``saturation``: the diagonal-highlight case at a strong
+       edge (61 pixels) and windows with every tap flagged,
+       against the model.
+     - closed
    * - DR-6
      - A grid region that ends exactly on a row edge gets no vias on its
        outer rail. At the domain boundary that rail is the shared VSS, so
@@ -89,8 +92,9 @@ names of their own.
      - serious
      - The grid regions overlap the boundary by about 0.7 um, or a script
        adds the boundary rail's vias. Each region keeps its own straps.
-     - check_power_grid on VDD_AON, VDD_HDR and VSS in CI.
-     - open
+     - check_power_grid on VDD_AON, VDD_HDR and VSS in CI (``make check-
+       grid``), and sign-off's grid check on the routed layout.
+     - closed
    * - DR-7
      - The bypass delays the stream by a few clocks and the HDR path by
        three lines plus D, so a frame's output moves by three lines when
@@ -101,10 +105,9 @@ names of their own.
        apply the fixed-latency requirement to the HDR path only. The bypass
        latency is stated (3 clocks), the mode changes only at an input start
        of frame, and the integration notes give the frame at a change.
-     - Bench power-down and wake runs check each mode's latency, that the
-       mode changes only between frames, and that no frame leaves cut
-       short.
-     - open
+     - Bench run ``power``: bypass at exactly 3 clocks, HDR at 3P + 36,
+       mode changes only at a start of frame, no frame cut.
+     - closed
    * - DR-8
      - Stages were sized for 6.1 ns of logic, forgetting clock to Q, setup
        and the scan mux. Only about 5.3 ns remain, which costs the divide a
@@ -112,8 +115,9 @@ names of their own.
      - serious
      - Every stage is sized for 5.3 ns of logic, and the latency budget was
        redone at 36 clocks with a two-clock look-ahead.
-     - Placed timing at the slow corner.
-     - open
+     - Placed timing at the slow corner met with +0.443 ns (run r01).
+       Routed sign-off timing is tracked in the run records.
+     - closed
    * - DR-9
      - The array region packed 65,000 cells into 1.81 mm2: 62% before scan,
        about 80% once scan, clock tree and repair buffers are added, against
@@ -122,8 +126,9 @@ names of their own.
      - The tensor tier now sits at x 60 to 1285 um, which frees the
        south-east corner below the middle band for the array. The array
        region grows to about 2.1 mm2.
-     - Placement density and global-route overflow records in runs/.
-     - open
+     - Placement density by region in the run records: the array region
+       holds 56% of its free area (runs r01, r06).
+     - closed
    * - DR-10
      - The stacked vias under 10 um TopMetal1 straps at a 25 um pitch took
        20 to 30 um of each 60 um channel on Metal2 to Metal4. About 150
@@ -132,35 +137,38 @@ names of their own.
      - Narrower TopMetal1 straps (4 um every 50 um per net) stand over the
        SRAMs, never over a channel, and the line-buffer channels widen to
        70 um.
-     - Placement density and global-route overflow records in runs/, read
-       at the channel mouths.
-     - open
+     - Global-route overflow in the run records: 645 tracks over the
+       adjusted capacity remain in the channels, all with free
+       tracks, and detailed routing closes with no violation (run
+       r06).
+     - closed
    * - DR-11
      - A single product tree and weight tree cannot serve both pixels of a
        pair in one clock, since each pixel has its own flags, so the
        throughput halves.
      - minor
      - Four trees: products and weights for each pixel.
-     - Bench saturation run in which the two pixels of a pair are flagged
+     - Bench run ``saturation``: 3890 pairs whose two pixels are flagged
        differently.
-     - open
+     - closed
    * - DR-12
      - Eight strips with four 70 um channels come to 1230.24 um, more than
        the 1230 um set aside, before any halo.
      - minor
      - The tensor channels narrow to 65 um with 5 um between pairs, which
        gives 1225.24 um from x 60 um.
-     - The floorplan check in CI and the sign-off macro placement check.
-     - open
+     - The floorplan check in CI (``make test-floorplan-check``) and
+       sign-off's macro check.
+     - closed
    * - DR-13
      - A TAPS value between shells (11, say) takes the taps at (+-2, 0) but
        not (0, +-2), which biases the kernel toward one axis before any
        steering.
      - minor
      - Only complete distance shells are accepted: TAPS of 9, 13, 21 or 25.
-     - TAPS is checked at elaboration, and the model and bench run at the
-       chosen value.
-     - open
+     - An elaboration-time error on any other TAPS in the regression array; the
+       model and the bench run at TAPS = 21.
+     - closed
    * - DR-14
      - A mid-frame bist_start begins BIST accesses while the pipeline still
        uses the SRAMs. The datasheet's quiet clock around a change of
@@ -169,9 +177,9 @@ names of their own.
      - The test starts only when no HDR frame is in flight, and both memory
        enables are held low in the clocks either side of a change of
        A_BIST_EN.
-     - Bench run raising bist_start mid-frame: that frame leaves intact,
-       after which the test runs and passes.
-     - open
+     - Bench run ``bist``: bist_start in mid-frame; the frame leaves
+       intact, then the test runs and passes.
+     - closed
    * - DR-15
      - The SRAM inputs (A_DIN, A_BM, A_ADDR, about 2,400 pins) need about
        1 ns of hold at the slow corner, more than the 0.5 to 0.6 ns planned
@@ -180,9 +188,9 @@ names of their own.
      - The SRAMs get their clock 0.5 to 0.8 ns ahead of the registers that
        feed them, which also helps the read path. Delay cells in the
        channels make up any rest.
-     - Hold checks at the SRAM inputs at both corners once the clock tree
-       is built.
-     - open
+     - Sign-off hold at the SRAM inputs, slow and fast corners, after the
+       clock tree (run r07).
+     - closed
    * - SR-1
      - A second working copy loaded only when output row 0 began, so the
        tensors of the first quad row, which are formed earlier, used the
@@ -191,8 +199,8 @@ names of their own.
      - A single working copy loads at the input start of frame. This is
        safe because the three idle lines let the previous frame's last row
        leave first (P > D + 1024).
-     - Bench packet run (as for DR-1).
-     - open
+     - Bench run ``packets``, as for DR-1.
+     - closed
    * - SR-2
      - A power-down request just before a start of frame lost that frame,
        because the power control on pm_clk acted on idle status that was
@@ -201,9 +209,9 @@ names of their own.
      - The decision is taken on pix_clk. The synchronized request makes the
        next start of frame a bypass frame, and pix_clk logic reports the
        pipeline drained before the power control isolates.
-     - Bench power-down run with the request in the last clocks before
-       pi_sof: that frame leaves whole, in one mode or the other.
-     - open
+     - Bench run ``power``: the request falls three clocks before pi_sof
+       and that frame leaves whole through the bypass.
+     - closed
    * - SR-3
      - An always-on signal held high into the switched region drives the
        unpowered rail through the antenna diodes that routing places at
@@ -212,15 +220,16 @@ names of their own.
      - AND gates in the strip hold every always-on signal into the switched
        domain low while the rail may be off, and test_mode overrides them.
        Timing, LVS and logic simulation cannot show this fault.
-     - Structural check that every hdr_core input is driven by an input
-       gate (to be written).
-     - open
+     - ``make test-boundary-check``: every net into u_core in the
+       synthesized netlist comes from an input gate or the domain
+       clock gate, and a faulty netlist is rejected.
+     - closed
    * - SR-4
      - A frame can start while the memory test owns the SRAMs.
      - serious
      - A frame that starts while the test is pending or running is a bypass
        frame, and a power-down waits for the test to finish.
-     - Bench run with pi_sof and a power-down request during the test: the
-       frame leaves through the bypass, the test passes, and pm_hdr_ack
-       falls only after it.
-     - open
+     - Bench run ``bist``: pi_sof and a power-down request during the
+       test; the frame leaves through the bypass, the test passes
+       and pm_hdr_ack falls after it.
+     - closed
