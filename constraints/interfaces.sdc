@@ -39,13 +39,3 @@ set reset_sync_clears [get_pins -of_objects [get_cells -hierarchical *u_core_res
 set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pm_clk] -to $reset_sync_clears
 # Removal against an unrelated clock is settled by the synchronizer.
 set_false_path -hold -from [get_clocks pm_clk] -to $reset_sync_clears
-
-# Synthesis folds the synchronizer's test-mode mux into an AND with the
-# reset request, so the power control's release also reaches the switched
-# reset pins around the synchronizer, through the input gates. Only an
-# assertion can pass that way, since the second stage is still low on a
-# release, so it is held to the bound of the way into the synchronizer.
-set input_gates [get_pins -of_objects [get_cells -hierarchical *u_in_gate*] -filter "direction == output"]
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pm_clk] -through $input_gates -to [get_clocks pix_clk]
-# Removal against an unrelated clock is settled by the synchronizer.
-set_false_path -hold -from [get_clocks pm_clk] -through $input_gates -to [get_clocks pix_clk]
