@@ -31,9 +31,9 @@ set_keep_hierarchy -in_place {*}$env(SYNTH_KEEP_MODULES)
 read_rtl -top $top {*}$env(RTL_FILES)
 link_design
 
-# Instantiated clamps and clock gates stay as written.
-set kept_cells [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1 || ref_name == sg13g2_slgcp_1"]
-puts "synth: dont_touch on [llength $kept_cells] clamp and clock-gate cells"
+# Instantiated clamps, clock gates and reset test muxes stay as written.
+set kept_cells [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1 || ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1"]
+puts "synth: dont_touch on [llength $kept_cells] clamp, clock-gate and reset-mux cells"
 set_dont_touch $kept_cells
 
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
