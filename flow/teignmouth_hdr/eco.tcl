@@ -37,13 +37,46 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-# Sign-off's extraction reads SRAM input slews up to a tenth above the
-# router's, and the SRAM's limits at the typical and fast corners are a
-# fifth and a third tighter than at the slow one: a quarter of each
-# limit is kept in hand.
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin 0.0
+repair_design
+
+# The SRAM's read outputs may drive 64 fF, a limit that its Liberty gives
+# in farads, so repair cannot see it: a read net that runs far gets a
+# buffer at the pin.
+set read_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire getLength] < [ord::microns_to_dbu $sram_read_reach]} continue
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name sram_read_buffer -net_name sram_read_net
+        incr read_buffers
+    }
+}
+puts "eco: $read_buffers SRAM read outputs buffered"
+
+# Sign-off's extraction reads setup at the slow corner up to 0.22 ns
+# worse than the router's, so that much is kept in hand.
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $sram_hold_margin
+
+# Sign-off's extraction reads SRAM input slews above the router's, and
+# the SRAM's limits at the typical and fast corners are a fifth and a
+# third tighter than at the slow one, so each SRAM input slower than
+# 0.45 ns gets a buffer of its own. This comes after hold repair, whose
+# delay cells switch slowly, and the new nets are estimated first. A
+# margin on every slew limit instead strung buffers along long control
+# nets and cost 0.27 ns of setup, and buffering every SRAM input on a
+# long net cost 0.17 ns on the SRAM inputs' own paths.
+estimate_parasitics -placement
+set input_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"] {
+    if {[sta::is_clock $pin] || [get_property $pin slew_max] <= $sram_input_slew} continue
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name sram_input_buffer -net_name sram_input_net
+    incr input_buffers
+}
+puts "eco: $input_buffers SRAM inputs buffered"
 join_added_cells
 connect_domain_supplies
 

@@ -43,6 +43,34 @@ close $tree_reports
 # the clock tree is built.
 unset_propagated_clock [all_clocks]
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, which repairs leave in
+# place; clock ports and ports under case analysis get none.
+buffer_ports
+# buffer_ports passes over some ports, the scan inputs and the outputs
+# that kept clamps drive among them: each port that still meets logic
+# gets a buffer of its own.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_name $source] }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [is_supply_net $net] || [$bterm getName] in $clock_ports} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [is_repeater [[lindex $pins 0] getInst]]} continue
+    if {[$bterm getIoType] ni {INPUT OUTPUT}} continue
+    # A kept clamp may drive the port: it stays as it is, with the buffer
+    # behind it.
+    set kept {}
+    foreach pin $pins {
+        if {[$pin isOutputSignal] && [[$pin getInst] isDoNotTouch]} { lappend kept [$pin getInst] }
+    }
+    foreach inst $kept { $inst setDoNotTouch 0 }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_net
+    foreach inst $kept { $inst setDoNotTouch 1 }
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -57,7 +57,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # ECO
-set eco_slew_margin 25
+set sram_input_slew 0.45
+set eco_setup_margin 0.25
+set sram_read_reach 250.0
 
 # DETAILED ROUTE
 # Fill cells only: the decap cells break rule M1.b of the kit's deck.
