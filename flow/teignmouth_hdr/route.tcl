@@ -36,8 +36,3 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digit
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/route_hold_paths.rpt
 report_paths_by_unit slow 5000 $reports/route_paths_by_unit.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.rpt
-
-# Recovery paths from the power control around the reset synchronizer,
-# which the constraints bound through the input gates
-set input_gates [get_pins -of_objects [get_cells -hierarchical *u_in_gate*] -filter "direction == output"]
-report_checks -path_delay max -from [get_clocks pm_clk] -through $input_gates -group_path_count 5 -digits 3 > $reports/route_reset_release.rpt
