@@ -6,3 +6,8 @@ r04,r04_channel_density_limit.rst,global route (failed),-0.638,-43.78,2.282,0.17
 r05a,r05_first_detailed_routes.rst,detailed route,,,,,,628,13143,98138,3111227,50d61bd
 r05b,r05_first_detailed_routes.rst,detailed route,,,,,,749,394,98138,3106779,50d61bd
 r06,r06_clean_route_and_eco.rst,ECO and GDS,0.147,0.00,2.389,0.288,0.110,645,0,98138,3122343,9f47241
+r07a,r07_signoff.rst,sign-off run 1,-9.945 (recovery scan_shift),,,0.097,,645,0,98138,3122343,9f47241
+r07b,r07_signoff.rst,sign-off run 2,-4.026 (recovery hdr_on),,,0.036,,721,0,98138,,9edd60b
+r07c,r07_signoff.rst,sign-off run 3,-0.169,-0.67,,,,604,0,98138,,455ecc0
+r07d,r07_signoff.rst,sign-off run 4,-0.421,-3.66,,,,629,0,98138,,ecee4c0
+r07e,r07_signoff.rst,sign-off run 5 (present layout),-0.410,-10.86,,0.024,,3236,0,98144,3100547,ec04fe4
