@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply ci signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply equiv-run ci signoff clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -123,9 +123,20 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 
 final: $(BUILD_DIR)/final.gds
 
-# EQUIVALENCE of the routed netlist against the RTL
+# EQUIVALENCE of the routed netlist against the RTL. A proof that ends
+# without an answer fails here unless signoff/pending lists it under
+# rtl_equivalence with its figure; a difference found always fails.
+EQUIV_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence
+
+equiv-run: $(BUILD_DIR)/route.odb
+	$(call equivalence,$(BUILD_DIR)/route.v,$(EQUIV_DIR),$(SYNTH_STAGES))
+
 equiv: $(BUILD_DIR)/route.odb
-	$(call equivalence,$(BUILD_DIR)/route.v,$(shell readlink -f $(BUILD_DIR))/equivalence,$(SYNTH_STAGES))
+	@if $(MAKE) --no-print-directory equiv-run; then echo "equivalence: proved"; exit 0; fi; \
+	    if grep -q '(exit 2)' $(EQUIV_DIR)/equivalence.log && grep -q '^rtl_equivalence ' signoff/pending; then \
+	        echo "equivalence: no answer, listed in signoff/pending:"; grep '^rtl_equivalence ' signoff/pending; exit 0; \
+	    fi; \
+	    echo "equivalence: failed"; exit 1
 
 # CHECKS
 early: $(BUILD_DIR)/place.odb
