@@ -11,3 +11,4 @@ r07b,r07_signoff.rst,sign-off run 2,-4.026 (recovery hdr_on),,,0.036,,721,0,9813
 r07c,r07_signoff.rst,sign-off run 3,-0.169,-0.67,,,,604,0,98138,,455ecc0
 r07d,r07_signoff.rst,sign-off run 4,-0.421,-3.66,,,,629,0,98138,,ecee4c0
 r07e,r07_signoff.rst,sign-off run 5 (present layout),-0.410,-10.86,,0.024,,3236,0,98144,3100547,ec04fe4
+r08,r08_equivalence.rst,equivalence of routed netlist and RTL (no answer),,,,,,,,98124,,353996f
