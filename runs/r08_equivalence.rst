@@ -1,6 +1,6 @@
-=============================================
+==============================================
 r08: equivalence of the routed netlist and RTL
-=============================================
+==============================================
 
 CI proves the routed netlist against a reference written from the RTL,
 with the synthesis stages as hints, scan enable held low and the scan
