@@ -30,7 +30,7 @@ simulate = poppy sim
 # folder below. The scan outputs, which the RTL ties low, come off both
 # designs, and scan enable is held low.
 EQUIV_THREADS ?= 8
-EQUIV_WALL_S ?= 1800
+EQUIV_WALL_S ?= 1200
 # $(1): netlist, $(2): working folder, $(3): folder of synthesis stages
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
