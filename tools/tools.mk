@@ -30,6 +30,8 @@ simulate = poppy sim
 # folder below. The scan outputs, which the RTL ties low, come off both
 # designs, and scan enable is held low.
 EQUIV_THREADS ?= 8
+# The verdict line of a proof that ended without an answer.
+EQUIV_UNDECIDED := (exit 2)
 EQUIV_WALL_S ?= 1200
 # $(1): netlist, $(2): working folder, $(3): folder of synthesis stages
 define equivalence
