@@ -133,7 +133,7 @@ equiv-run: $(BUILD_DIR)/route.odb
 
 equiv: $(BUILD_DIR)/route.odb
 	@if $(MAKE) --no-print-directory equiv-run; then echo "equivalence: proved"; exit 0; fi; \
-	    if grep -q '(exit 2)' $(EQUIV_DIR)/equivalence.log && grep -q '^rtl_equivalence ' signoff/pending; then \
+	    if grep -qF '$(EQUIV_UNDECIDED)' $(EQUIV_DIR)/equivalence.log && grep -q '^rtl_equivalence ' signoff/pending; then \
 	        echo "equivalence: no answer, listed in signoff/pending:"; grep '^rtl_equivalence ' signoff/pending; exit 0; \
 	    fi; \
 	    echo "equivalence: failed"; exit 1
