@@ -19,6 +19,10 @@ synthesize = gatesyn --run-record $(1) tools/synth.tcl > $(2) 2>&1
 PNR_THREADS ?= 8
 # $(1): stage script, $(2): log
 pnr = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
+# laypnr's own commands and options, which the stages read after their
+# constraints
+PNR_SETTINGS ?= tools/pnr_settings.tcl
+export PNR_SETTINGS
 
 # SIMULATION (poppy)
 SIM_THREADS ?= 2
