@@ -55,7 +55,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 
 # Every layout stage also reads the setup, the flow library and the
 # constraints.
-STAGE_INPUTS := $(FLOW)/setup.tcl $(FLOW_LIBRARY) $(CONSTRAINTS)
+STAGE_INPUTS := $(FLOW)/setup.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) $(PNR_SETTINGS)
 
 # PLACEMENT
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.odb $(FLOW)/place.tcl $(STAGE_INPUTS) FORCE

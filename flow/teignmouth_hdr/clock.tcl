@@ -1,6 +1,7 @@
 read_db $::env(BUILD_DIR)/place.odb
 source flow/teignmouth_hdr/setup.tcl
 read_sdc $main_sdc
+apply_tool_settings
 set_max_transition $flow_max_slew [current_design]
 set_dont_use $dont_use_cells
 
@@ -28,6 +29,7 @@ detailed_placement
 # measure port delays from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $main_sdc
+apply_tool_settings
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ read_db $::env(BUILD_DIR)/route.odb
 source flow/teignmouth_hdr/setup.tcl
 set ::clock_tree_built 1
 read_sdc $main_sdc
+apply_tool_settings
 set_propagated_clock [all_clocks]
 set_max_transition $flow_max_slew [current_design]
 set_dont_use $dont_use_cells
@@ -21,6 +22,15 @@ if {$spef_dir ne "" && [file exists [dict get $spef_files slow]] && [file exists
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 report_stage_summary eco_before
+
+# SRAM inputs slow on the routed extraction, before any edit
+set routed_slews [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"] {
+    if {![sta::is_clock $pin] && [get_property $pin slew_max] > $sram_routed_slew} {
+        dict set routed_slews [get_full_name $pin] [get_property $pin slew_max]
+    }
+}
+puts "eco: [dict size $routed_slews] SRAM inputs over $sram_routed_slew ns on the routed extraction"
 
 # Cell places and masters before the edits, to find what changed
 proc cell_states {} {
@@ -61,22 +71,33 @@ puts "eco: $read_buffers SRAM read outputs buffered"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $sram_hold_margin
 
-# Sign-off's extraction reads SRAM input slews above the router's, and
-# the SRAM's limits at the typical and fast corners are a fifth and a
-# third tighter than at the slow one, so each SRAM input slower than
-# 0.45 ns gets a buffer of its own. This comes after hold repair, whose
-# delay cells switch slowly, and the new nets are estimated first. A
-# margin on every slew limit instead strung buffers along long control
-# nets and cost 0.27 ns of setup, and buffering every SRAM input on a
-# long net cost 0.17 ns on the SRAM inputs' own paths.
+# Sign-off's extraction reads SRAM input slews up to 0.27 ns above the
+# router's on the tensor store's write data, whose nets run 1.3 mm to four
+# SRAMs, and the SRAM's limits at the typical and fast corners are a fifth
+# and a third tighter than at the slow one. So each SRAM input slower than
+# 0.35 ns on the routed extraction, or 0.45 ns once the edits are
+# estimated, gets a buffer of its own beside the pin. A margin on every
+# slew limit instead strung buffers along long control nets and cost 0.27
+# ns of setup, and buffering every SRAM input on a long net cost 0.17 ns
+# on the SRAM inputs' own paths.
 estimate_parasitics -placement
-set input_buffers 0
+set slow_inputs [dict create]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"] {
-    if {[sta::is_clock $pin] || [get_property $pin slew_max] <= $sram_input_slew} continue
-    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name sram_input_buffer -net_name sram_input_net
-    incr input_buffers
+    if {[sta::is_clock $pin]} continue
+    set name [get_full_name $pin]
+    if {[get_property $pin slew_max] > $sram_input_slew || [dict exists $routed_slews $name]} {
+        dict set slow_inputs $name $pin
+    }
 }
-puts "eco: $input_buffers SRAM inputs buffered"
+dict for {name pin} $slow_inputs {
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name sram_input_buffer -net_name sram_input_net
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] eq "OUTPUT" && $found} { [$driver getInst] setLocation $x $y }
+    }
+}
+puts "eco: [dict size $slow_inputs] SRAM inputs buffered beside the pin"
 join_added_cells
 connect_domain_supplies
 

@@ -2,6 +2,7 @@ read_db $::env(BUILD_DIR)/clock.odb
 source flow/teignmouth_hdr/setup.tcl
 set ::clock_tree_built 1
 read_sdc $main_sdc
+apply_tool_settings
 set_propagated_clock [all_clocks]
 set_max_transition $flow_max_slew [current_design]
 set_dont_use $dont_use_cells
@@ -19,9 +20,11 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_summary groute_first
 
-# ANTENNAS
-# Diodes join the domain they stand in, then the routes are mended.
+# REPAIR AND ANTENNAS
+# Setup is repaired on the global routes, then diodes go in; new cells
+# join the domain they stand in, and the routes are mended.
 global_route -start_incremental
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 join_added_cells
 connect_domain_supplies

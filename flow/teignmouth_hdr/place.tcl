@@ -1,6 +1,7 @@
 read_db $::env(BUILD_DIR)/floorplan.odb
 source flow/teignmouth_hdr/setup.tcl
 read_sdc $main_sdc
+apply_tool_settings
 set_max_transition $flow_max_slew [current_design]
 set_dont_use $dont_use_cells
 
@@ -78,8 +79,10 @@ join_added_cells
 connect_domain_supplies
 detailed_placement
 
+# Setup reads about 0.5 ns worse at global route than here, and repair
+# there is slow, so placement keeps some of that in hand.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $place_setup_margin
 join_added_cells
 connect_domain_supplies
 detailed_placement

@@ -2,6 +2,7 @@ read_db $::env(BUILD_DIR)/groute.odb
 source flow/teignmouth_hdr/setup.tcl
 set ::clock_tree_built 1
 read_sdc $main_sdc
+apply_tool_settings
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -56,8 +56,13 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
+# SETUP MARGINS
+set place_setup_margin 0.2
+set groute_setup_margin 0.1
+
 # ECO
 set sram_input_slew 0.45
+set sram_routed_slew 0.35
 set eco_setup_margin 0.25
 set sram_read_reach 250.0
 
@@ -76,3 +81,12 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 # CONSTRAINTS
 set main_sdc constraints/flow.sdc
+
+# The place-and-route tool's own settings stand with the tool layer, which
+# names them in PNR_SETTINGS; each timed stage reads them after the
+# constraints.
+proc apply_tool_settings {} {
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(PNR_SETTINGS)]
+    }
+}
