@@ -48,6 +48,12 @@ The block needs, from its source:
 - at least three idle line periods between the last row of a frame and the
   next ``pi_sof``.
 
+A source may send more rows than the frame has (embedded-data rows, for
+example). An HDR frame ignores every row after row ``R-1`` until the next
+``pi_sof``. Such rows may take the place of the three idle line periods, so
+the next ``pi_sof`` may still come ``4P`` clocks after the first pair of row
+``R-1``. A bypass frame passes them like any other row.
+
 Configuration packets (``pi_pkt`` with ``pi_valid``) may arrive on any clock
 without a pixel, including in horizontal blanking inside a frame.
 
