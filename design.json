@@ -71,6 +71,7 @@
       "+test=power",
       "+test=resets",
       "+test=bist",
+      "+test=extra_rows",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
