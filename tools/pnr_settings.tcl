@@ -1,8 +1,10 @@
 # laypnr's own settings, read after the constraints in every timed stage
 
 # Repairs and reports aim at sign-off's reading of the timing, which ran
-# 0.2 to 0.3 ns below the router's own at the slow corner.
-set_signoff_aim
+# 0.2 to 0.3 ns below laypnr's own at the slow corner. Sign-off times by
+# the tables on extracted wires, without crosstalk: the default aim, which
+# adds crosstalk and 4% on late data, read placement 2.4 ns short.
+set_signoff_aim -plain
 
 # The core has room (about 70% of the free area is cells), and repair
 # stopped short of the margins at the default price of period in area.
