@@ -66,7 +66,8 @@ frame takes at its pi_sof. The source must keep to the requirements below.
                         frame, at least 1064 clocks
    vertical blanking    at least three idle line periods after the last row, so
                         the next pi_sof comes at least 4P clocks after the first
-                        pair of row R-1
+                        pair of row R-1; rows after row R-1 may fill them, and
+                        an HDR frame ignores such rows
    packets              on any clock that carries no pair
    ==================== =========================================================
 
