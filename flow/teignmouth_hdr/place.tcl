@@ -72,6 +72,34 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach inst $kept { $inst setDoNotTouch 1 }
 }
 
+# SHARED SRAM INPUTS
+# Write data, memory-test data and shared controls run to several SRAMs
+# over up to 1.6 mm, and sign-off read their slew at the pins up to 0.3 ns
+# above the router's extraction (0.65 ns against a limit of 0.60). Each
+# SRAM input on a net that reaches more than one SRAM gets a buffer of its
+# own beside the pin, and repair then buffers the net up to them.
+set shared_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_supply_net $net]} continue
+    set srams 0
+    foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $sram_master} { incr srams }
+    }
+    if {$srams > 1} { lappend shared_inputs $pin }
+}
+foreach pin $shared_inputs {
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 -buffer_name sram_pin_buffer -net_name sram_pin_net
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] eq "OUTPUT" && $found} { [$driver getInst] setLocation $x $y }
+    }
+}
+puts "place: [llength $shared_inputs] shared SRAM inputs buffered at the pin"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
