@@ -69,7 +69,7 @@ puts "eco: $read_buffers SRAM read outputs buffered"
 # Sign-off's extraction reads setup at the slow corner up to 0.22 ns
 # worse than the router's, so that much is kept in hand.
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $sram_hold_margin
+repair_timing -hold -hold_margin $sram_hold_margin {*}$eco_hold_options
 
 # Sign-off's extraction reads SRAM input slews up to 0.27 ns above the
 # router's on the tensor store's write data, whose nets run 1.3 mm to four

@@ -64,6 +64,7 @@ set groute_setup_margin 0.1
 set sram_input_slew 0.45
 set sram_routed_slew 0.35
 set eco_setup_margin 0.25
+set eco_hold_options {}
 set sram_read_reach 250.0
 
 # DETAILED ROUTE
