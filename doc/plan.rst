@@ -549,6 +549,12 @@ The estimate ``A_cells = 1.8 mm2`` gives 5.19 mm2, ``H = 1801 um`` and
 0.48 um across and 476 rows of 3.78 um. The first synthesis gives the real
 cell area, and the outline from it becomes a limit at RTL freeze.
 
+At RTL freeze (commit bcfc6f8) synthesis gives 1,394,094 um2 of cells,
+2,811,092 um2 with the SRAMs. At 62% that is a core of 4.534 mm2, which
+rounds to 5,617 sites and 444 rows, a core of 2696.16 x 1678.32 um (62.1%).
+With the margins of 6.72 um and 7.56 um the die is 2709.60 x 1693.44 um
+(4,588,545 um2, 1.600:1).
+
 Always-on strip
 ---------------
 
