@@ -109,6 +109,6 @@ reason = "scan flops are swapped in and stitched in the layout; the RTL has the 
 # Feed points are the block's TopMetal1 supply pins, four per net, where
 # the chip's mesh taps the block.
 [power]
-sources.VDD_AON = [["TopMetal1", 329.22, 45.36], ["TopMetal1", 1029.22, 45.36], ["TopMetal1", 1679.22, 45.36], ["TopMetal1", 2379.22, 45.36]]
+sources.VDD_AON = [["TopMetal1", 341.72, 45.36], ["TopMetal1", 991.72, 45.36], ["TopMetal1", 1691.72, 45.36], ["TopMetal1", 2391.72, 45.36]]
 sources.VDD_HDR = [["TopMetal1", 691.72, 423.36], ["TopMetal1", 2041.72, 423.36], ["TopMetal1", 691.72, 1270.08], ["TopMetal1", 2041.72, 1270.08]]
 sources.VSS = [["TopMetal1", 666.72, 423.36], ["TopMetal1", 2016.72, 423.36], ["TopMetal1", 666.72, 1270.08], ["TopMetal1", 2016.72, 1270.08]]

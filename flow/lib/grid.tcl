@@ -139,107 +139,69 @@ proc narrow_via {pattern columns} {
     return $via
 }
 
-# The regular TopMetal1 pitch puts two or three straps over each pin
-# channel, and their via stacks to every rail block 8 tracks of Metal2
-# to Metal4 each along the whole channel. Over the tier those straps are
-# cut back, and each channel gets one narrow strap per net instead, with
-# a stack to every rail that the channel's edges cut short. The Metal5
-# straps stop at the strips, so the narrow straps run on past the
-# channel's mouth into the middle band to meet those of the main mesh,
-# in the widest gap between the regular straps there.
-proc narrow_channel_straps {channels nets width gap reach} {
-    set tech [[ord::get_db] getTech]
-    set die_middle [expr {[[[ord::get_db_block] getDieArea] yMax] / 2}]
-    set top_layer [$tech findLayer TopMetal1]
-    set rail_stack [lmap pattern {via1_2_4000_440_* via2_3_4000_440_* via3_4_4000_440_* via4_5_4000_440_*} { narrow_via $pattern 5 }]
-    set rail_top [narrow_via via5_6_4000_440_* 2]
-    set strap_top [narrow_via via5_6_4000_3000_* 2]
-    set clearance [um 5.0]
-    set shortest [um 10.0]
-    set pair [expr {2 * [um $width] + [um $gap]}]
+# The TopMetal1 straps run whole over the pin channels, so that the
+# channels' logic draws from the mesh at both ends of the tier. pdngen's
+# stacks from each rail up to every strap above it would block Metal2 to
+# Metal4 across the channel, so inside a channel they give way to one
+# narrowed stack per rail and net, under the strap of that net with the
+# widest stretch inside the channel.
+proc thin_channel_stacks {channels nets strap_width clearance} {
+    set w [expr {int(round($strap_width * 1000))}]
+    set rail_stack [lmap pattern [list via1_2_${w}_440_* via2_3_${w}_440_* via3_4_${w}_440_* via4_5_${w}_440_*] { narrow_via $pattern 5 }]
+    set rail_top [narrow_via via5_6_${w}_440_* 2]
+    set clearance [um $clearance]
     set removed 0
     set stacks 0
     foreach channel $channels {
         lassign $channel cx0 cy0 cx1 cy1
-        if {($cy0 + $cy1) / 2 > $die_middle} {
-            set sy0 [expr {$cy0 - [um $reach]}]
-            set sy1 $cy1
-        } else {
-            set sy0 $cy0
-            set sy1 [expr {$cy1 + [um $reach]}]
-        }
-
-        # Widest gap between the regular straps over the channel
-        set taken {}
+        set ix0 [expr {$cx0 + $clearance}]
+        set ix1 [expr {$cx1 - $clearance}]
         foreach net_name $nets {
-            foreach box [supply_stripes $net_name TopMetal1] {
-                lassign $box x0 y0 x1 y1
-                if {$x1 > $cx0 && $x0 < $cx1 && $y0 < $sy1 && $y1 > $sy0} { lappend taken [list $x0 $x1] }
-            }
-        }
-        set edge [expr {$cx0 + $clearance}]
-        set best_width -1
-        foreach span [concat [lsort -integer -index 0 $taken] [list [list [expr {$cx1 - $clearance}] $cx1]]] {
-            lassign $span x0 x1
-            if {$x0 - $edge > $best_width} {
-                set best_width [expr {$x0 - $edge}]
-                set middle [expr {($edge + $x0) / 2}]
-            }
-            set edge [expr {max($edge, $x1)}]
-        }
-        if {$best_width < $pair + 2 * $clearance} { error "grid: no room for the narrow straps at x [ord::dbu_to_microns $cx0]" }
-
-        foreach net_name $nets offset [list [expr {-($width + $gap) / 2.0}] [expr {($width + $gap) / 2.0}]] {
             set net [[ord::get_db_block] findNet $net_name]
-            # Cut the regular straps back to the tier's edges
+            # pdngen's rail stacks inside the channel: vias under 2 um
+            # tall (a Metal5 strap's array is taller), centred in the
+            # channel
             foreach swire [$net getSWires] {
-                set cut {}
                 foreach sbox [$swire getWires] {
-                    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
-                    if {[$sbox xMax] <= $cx0 || [$sbox xMin] >= $cx1 || [$sbox yMax] <= $cy0 || [$sbox yMin] >= $cy1} continue
-                    lappend cut [list $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-                }
-                foreach item $cut {
-                    lassign $item sbox x0 y0 x1 y1
-                    # Remnants too short to keep go with the cut
-                    set zy0 [expr {$cy0 - $y0 < $shortest ? $y0 : $cy0}]
-                    set zy1 [expr {$y1 - $cy1 < $shortest ? $y1 : $cy1}]
-                    foreach other [$swire getWires] {
-                        if {![$other isVia] && [$other getWireShapeType] ne "DRCFILL"} continue
-                        set vx [expr {([$other xMin] + [$other xMax]) / 2}]
-                        set vy [expr {([$other yMin] + [$other yMax]) / 2}]
-                        if {$vx > $x0 && $vx < $x1 && $vy >= $zy0 && $vy <= $zy1} { odb::dbSBox_destroy $other }
-                    }
+                    if {![$sbox isVia] || [$sbox getTechVia] ne "NULL"} continue
+                    if {[$sbox yMax] - [$sbox yMin] > [um 2.0]} continue
+                    set vx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                    set vy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                    if {$vx <= $cx0 || $vx >= $cx1 || $vy < $cy0 || $vy > $cy1} continue
                     odb::dbSBox_destroy $sbox
-                    if {$zy0 > $y0} { odb::dbSBox_create $swire $top_layer $x0 $y0 $x1 $zy0 STRIPE }
-                    if {$zy1 < $y1} { odb::dbSBox_create $swire $top_layer $x0 $zy1 $x1 $y1 STRIPE }
                     incr removed
                 }
             }
-
-            set x [expr {$middle + [um $offset]}]
-            set half [expr {[um $width] / 2}]
-            set swire [odb::dbSWire_create $net ROUTED]
-            odb::dbSBox_create $swire $top_layer [expr {$x - $half}] $sy0 [expr {$x + $half}] $sy1 STRIPE
+            # The net's strap with the widest stretch inside the channel
+            set best_width 0
+            foreach box [supply_stripes $net_name TopMetal1] {
+                lassign $box x0 y0 x1 y1
+                if {$y0 > $cy0 + [um 10.0] || $y1 < $cy1 - [um 10.0]} continue
+                set lo [expr {max($x0, $ix0)}]
+                set hi [expr {min($x1, $ix1)}]
+                if {$hi - $lo > $best_width} {
+                    set best_width [expr {$hi - $lo}]
+                    set x [expr {($lo + $hi) / 2}]
+                }
+            }
+            if {$best_width < [um 4.0]} { error "grid: no $net_name strap over the channel at x [ord::dbu_to_microns $cx0]" }
             set metal5 {}
             foreach box [supply_stripes $net_name Metal5] {
                 lassign $box x0 y0 x1 y1
-                if {$x0 < $x && $x1 > $x && $y0 >= $sy0 && $y1 <= $sy1} { lappend metal5 [expr {($y0 + $y1) / 2}] }
+                if {$x0 < $x && $x1 > $x} { lappend metal5 [expr {($y0 + $y1) / 2}] }
             }
-            foreach y $metal5 { odb::dbSBox_create $swire $strap_top $x $y STRIPE }
-            # Every rail that the channel's edges cut short gets a stack
+            set swire [odb::dbSWire_create $net ROUTED]
             foreach box [supply_stripes $net_name Metal1] {
                 lassign $box x0 y0 x1 y1
                 set y [expr {($y0 + $y1) / 2}]
-                if {$x0 >= $x || $x1 <= $x || $y < $sy0 || $y > $sy1} continue
-                if {$x0 < $cx0 - $clearance || $x1 > $cx1 + $clearance} continue
+                if {$x0 >= $x || $x1 <= $x || $y < $cy0 || $y > $cy1} continue
                 foreach via $rail_stack { odb::dbSBox_create $swire $via $x $y STRIPE }
                 if {[lsearch -exact $metal5 $y] < 0} { odb::dbSBox_create $swire $rail_top $x $y STRIPE }
                 incr stacks
             }
         }
     }
-    puts "grid: $removed TopMetal1 straps cut back at [llength $channels] pin channels, $stacks rail stacks under their narrow straps"
+    puts "grid: $removed rail vias removed at [llength $channels] pin channels, $stacks narrowed rail stacks put in their place"
 }
 
 # Where a rail stack ends under a Metal5 strap's own TopVia1 array, the
@@ -273,4 +235,34 @@ proc drop_covered_vias {net_names} {
         }
     }
     puts "grid: $dropped rail-stack TopVia1 arrays under strap arrays dropped"
+}
+
+# pdngen gives each rail stack's TopVia1 as many columns as the lower
+# vias, and its Metal5 pad then runs 8 um along the rail under a 16 um
+# strap. Four columns, as under the 4 um straps, carry a rail's current.
+proc narrow_rail_tops {net_names columns} {
+    set narrowed 0
+    foreach net_name $net_names {
+        set net [[ord::get_db_block] findNet $net_name]
+        foreach swire [$net getSWires] {
+            set tops {}
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] || [$sbox getTechVia] ne "NULL"} continue
+                set via [$sbox getBlockVia]
+                if {![string match via5_6_*_440_* [$via getName]] || [string match *_narrow* [$via getName]]} continue
+                if {[[$via getViaParams] getNumCutCols] <= $columns} continue
+                lappend tops [list $sbox [$via getName]]
+            }
+            foreach item $tops {
+                lassign $item sbox name
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                set narrow [narrow_via $name $columns]
+                odb::dbSBox_destroy $sbox
+                odb::dbSBox_create $swire $narrow $x $y STRIPE
+                incr narrowed
+            }
+        }
+    }
+    puts "grid: $narrowed rail-stack TopVia1 arrays cut to $columns columns"
 }

@@ -26,19 +26,28 @@ set_voltage_domain -name AON -region aon_grid_region -power VDD_AON -ground VSS
 
 # Per net: Metal5 straps 3 um wide every 30.24 um (eight rows, so each
 # stays centred on a rail of its own net and the rail vias pass it) and
-# TopMetal1 straps 4 um wide every 50 um. Ground straps stand at the same
+# TopMetal1 straps 16 um wide every 50 um. Ground straps stand at the same
 # places in both grids, so that they can be joined across the boundary.
 # An offset of 7.56 um puts the first Metal5 strap on a ground rail; at
 # 6.06 um they stood 1.5 um off, and their TopVia1 arrays broke the cut
 # spacing beside those of the rail stacks (13,114 router markers).
+#
+# The TopMetal1 straps are 16 um wide, so that each net covers a third
+# of the layer: with 4 um the static drop was 2.7% of VDD_HDR and 2.8% of
+# VSS (bar 1.6%), most of it along the straps. The stacks from the rails
+# keep the 4 um straps' ten via columns, so that they block no more of
+# Metal2 to Metal4 than before.
 set top_pitch 50.0
+set top_width 16.0
+set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
+set rail_columns 10
 set ground_offset 10.0
 
 # SWITCHED GRID
 define_pdn_grid -name hdr_grid
 add_pdn_stripe -grid hdr_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid hdr_grid -layer TopMetal1 -width 4.0 -pitch $top_pitch -offset $ground_offset -spacing 21.0
-add_pdn_connect -grid hdr_grid -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid hdr_grid -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $ground_offset -spacing $top_spacing
+add_pdn_connect -grid hdr_grid -layers {Metal1 TopMetal1} -max_columns $rail_columns
 
 # Metal5 runs parallel to the rails, so it stands in a grid of its own:
 # in the rails' grid pdngen finds no strap above them and stops.
@@ -54,17 +63,18 @@ add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
 # ALWAYS-ON GRID
 define_pdn_grid -name aon_grid -voltage_domains AON
 add_pdn_stripe -grid aon_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid aon_grid -layer TopMetal1 -width 4.0 -pitch $top_pitch -offset $ground_offset -spacing 8.5
-add_pdn_connect -grid aon_grid -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid aon_grid -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $ground_offset -spacing $top_spacing
+add_pdn_connect -grid aon_grid -layers {Metal1 TopMetal1} -max_columns $rail_columns
 
 pdngen -dont_add_pins
 odb::dbRegion_destroy $grid_region
 
 # PIN CHANNELS
-# TopMetal1 stands over the strips: the straps that the pitch puts over
-# a channel give way to one narrow strap per net down its middle.
-narrow_channel_straps [pin_channels $srams 30.0] {VSS VDD_HDR} 2.4 2.0 35.0
+# The straps run whole over the channels; under them, one narrowed stack
+# per rail and net
+thin_channel_stacks [pin_channels $srams 30.0] {VSS VDD_HDR} $top_width 5.0
 drop_covered_vias {VSS VDD_HDR}
+narrow_rail_tops {VSS VDD_HDR VDD_AON} 4
 
 # Strip straps on Metal5, centred on the ground rails of rows 2, 10 and 18
 # and the always-on rails of rows 5 and 13
@@ -75,8 +85,8 @@ for {set row 0} {$row <= $strip_rows} {incr row} {
     if {$row % 8 == 2} { lappend ground_centres $y }
     if {$row % 8 == 5} { lappend supply_centres $y }
 }
-add_strip_straps VSS $ground_centres $core_x0 $core_x1 3.0 via5_6_4000_3000_*
-add_strip_straps VDD_AON $supply_centres $core_x0 $core_x1 3.0 via5_6_4000_3000_*
+add_strip_straps VSS $ground_centres $core_x0 $core_x1 3.0 via5_6_[expr {int($top_width * 1000)}]_3000_*
+add_strip_straps VDD_AON $supply_centres $core_x0 $core_x1 3.0 via5_6_[expr {int($top_width * 1000)}]_3000_*
 bridge_ground_straps VSS $strip_top 8.0
 
 # SUPPLY PINS
