@@ -72,6 +72,7 @@ class Layout:
         self.lef, self.units, self.use, self.errors = lef, 1000, {}, []
         self.vias = {name: via for name, via in lef["vias"].items() if via}
         self.wires, self.placed, self.outlines = defaultdict(lambda: defaultdict(list)), {}, defaultdict(list)
+        self.arrays = defaultdict(list)
 
     def add_via_definition(self, words):
         text = " ".join(words)
@@ -136,6 +137,11 @@ class Layout:
                 bottom, top, cut, cuts, pads = self.vias[word]
                 key = (net, bottom, top) + last
                 self.placed[key] = max(self.placed.get(key, (cut, 0)), (cut, cuts), key=lambda via: via[1])
+                outline = {}
+                for pad_layer, box in pads:
+                    x0, y0, x1, y1 = (round(value * self.units) + last[axis % 2] for axis, value in enumerate(box))
+                    outline[pad_layer] = (x0, y0, x1, y1)
+                self.arrays[(net, bottom, top)].append((outline, key))
                 for pad_layer, box in pads:
                     x0, y0, x1, y1 = (round(value * self.units) + last[axis % 2] for axis, value in enumerate(box))
                     self.add_wire("pad", net, pad_layer, "H", (y0 + y1) / 2, x0, x1, y1 - y0, "via metal")
@@ -152,7 +158,7 @@ class Layout:
             for start, end, width, shape in shapes[centres[at]]:
                 inside = all(abs(centres[at] - value) <= width / 2 for value in across)
                 if inside and start - width / 2 <= low and high <= end + width / 2:
-                    best = max(best or (0, ""), (width, shape))
+                    best = max(best or (0, ""), (width, shape, (kind, layer, axis, centres[at], start, end)))
         return best
 
     def pin_width(self, x, y, layer):
@@ -211,30 +217,68 @@ def reported_drop(report, net):
 
 
 # CURRENT DENSITY
+def via_array(net, lower, upper, ends, layout):
+    """The placed via whose pads hold both nodes, else the one whose pad holds either (a node on
+    an SRAM's pin can stand just off the array)."""
+    inside = lambda box, x, y: box and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+    (lx, ly), (ux, uy) = ends
+    either = None
+    for outline, key in layout.arrays.get((net, lower, upper), ()):
+        low, high = inside(outline.get(lower), lx, ly), inside(outline.get(upper), ux, uy)
+        if low and high:
+            return key
+        either = either or ((low or high) and key)
+    return either or None
+
+
 def carrier(row, net, layout):
     layer0, layer1, units = row[0], row[3], layout.units
     x0, y0, x1, y1 = (round(float(row[column]) * units) for column in (1, 2, 4, 5))
     if layer0 != layer1:
-        lower, upper = sorted((layer0, layer1), key=layout.lef["order"].index)
+        order = layout.lef["order"].index
+        lower, upper = sorted((layer0, layer1), key=order)
         # The analysis moves each end of a via to the nearest node of its own layer, so the via
-        # stands at a corner of the box that the two nodes span.
+        # stands at a corner of the box that the two nodes span; under a wide strap it splits an
+        # array into parts at nodes inside the array's pads.
         corners = {(net, lower, upper, x, y) for x in (x0, x1) for y in (y0, y1)}
-        vias = [layout.placed[key] for key in corners if key in layout.placed]
-        return min(vias, key=lambda via: via[1]) + ("",) if vias else None
-    axis, across, along = ("H", (y0, y1), (x0, x1)) if abs(x1 - x0) >= abs(y1 - y0) else ("V", (x0, x1), (y0, y1))
-    found = layout.find_wire("wire", net, layer0, axis, across, min(along), max(along)) or \
-        layout.find_wire("pad", net, layer0, axis, across, min(along), max(along))
+        keys = [key for key in corners if key in layout.placed]
+        ends = ((x0, y0), (x1, y1)) if order(layer0) < order(layer1) else ((x1, y1), (x0, y0))
+        key = min(keys, key=lambda key: layout.placed[key][1]) if keys else via_array(net, lower, upper, ends, layout)
+        return ("via", key) + layout.placed[key] if key else None
+    # A segment of a strap, a rail or a via's pad, both ends inside it: diagonal links inside a
+    # wide strap count along the strap's axis
+    along_x = abs(x1 - x0) >= abs(y1 - y0)
+    for axis in (("H", "V") if along_x else ("V", "H")):
+        across, along = ((y0, y1), (x0, x1)) if axis == "H" else ((x0, x1), (y0, y1))
+        found = layout.find_wire("wire", net, layer0, axis, across, min(along), max(along)) or \
+            layout.find_wire("pad", net, layer0, axis, across, min(along), max(along))
+        if found:
+            return ("wire", layer0, found[0] / units, found[1], found[2], along)
     # Segments off the DEF's wiring run through the supply pins of cells and SRAMs, which the DEF
     # does not hold, so they take the narrowest supply-pin width of the master's LEF.
-    ends = [] if found else [layout.pin_width(x0, y0, layer0), layout.pin_width(x1, y1, layer0)]
-    if ends and all(ends):
-        found = (min(ends)[0] * units, f"{min(ends)[1]} supply pin")
-    return (layer0, found[0] / units, found[1]) if found else None
+    ends = [layout.pin_width(x0, y0, layer0), layout.pin_width(x1, y1, layer0)]
+    if all(ends):
+        return ("pin", layer0, min(ends)[0], f"{min(ends)[1]} supply pin")
+    return None
 
 
 def check_density(path, net, layout):
+    """Each via array takes the sum of its parts' currents over its cuts. Each wire takes, at
+    every point along it, the sum of the currents of its segments that pass that point, over its
+    width; a segment on a cell's or SRAM's supply pin takes its own current."""
     limits, worst, counts, over, on_pins = layout.lef["limit"], {}, Counter(), Counter(), Counter()
     unmatched, unread = [], []
+    arrays, wires, over_by_kind = defaultdict(float), defaultdict(list), Counter()
+
+    def judge(layer, milliamps, size, kind, where):
+        percent = 100 * milliamps / size / limits[layer]
+        counts[layer] += 1
+        over[layer] += percent > DENSITY_LIMIT_PCT
+        over_by_kind[(layer, kind or "via")] += percent > DENSITY_LIMIT_PCT
+        if percent > worst.get(layer, (-1,))[0]:
+            worst[layer] = (percent, milliamps / size, "mA/um" if kind else "mA/cut",
+                            f"{where} on {size:g} um {kind}" if kind else f"{where} on {size} cuts")
+
     with open(path) as handle:
         reader = csv.reader(handle)
         unread += [] if next(reader, [])[6:7] == ["Current"] else ["header"]
@@ -244,19 +288,37 @@ def check_density(path, net, layout):
             except (IndexError, ValueError):
                 unread.append(",".join(row))
                 continue
-            if not found or not limits.get(found[0]):
+            layer = found and (found[2] if found[0] == "via" else found[1])
+            if not found or not limits.get(layer):
                 (unread if found else unmatched).append(",".join(row))
                 continue
-            layer, size, kind = found
-            on_pins[kind] += kind.endswith("pin")
-            percent = 100 * milliamps / size / limits[layer]
-            counts[layer] += 1
-            over[layer] += percent > DENSITY_LIMIT_PCT
-            if percent > worst.get(layer, (-1,))[0]:
+            if found[0] == "via":
+                arrays[found[1:]] += milliamps
+            elif found[0] == "wire":
+                _, layer, width, kind, wire, along = found
+                sign = 1 if along[1] >= along[0] else -1
+                wires[(layer, width, kind, wire)].append((min(along), max(along), sign * milliamps))
+            else:
+                _, layer, width, kind = found
+                on_pins[kind] += 1
                 where = f"({row[1]}, {row[2]})" + (f" to ({row[4]}, {row[5]})" if row[1:3] != row[4:6] else "")
-                worst[layer] = (percent, milliamps / size, "mA/um" if kind else "mA/cut",
-                                f"{where} on {size:g} um {kind}" if kind else f"{where} on {size} cuts")
-    return worst, counts, over, unmatched, unread, +on_pins
+                judge(layer, milliamps, width, kind, where)
+
+    for (key, cut, cuts), milliamps in arrays.items():
+        judge(cut, milliamps, cuts, "", f"({key[3] / layout.units:.4f}, {key[4] / layout.units:.4f})")
+    for (layer, width, kind, wire), parts in wires.items():
+        events = sorted([(low, current) for low, high, current in parts] +
+                        [(high, -current) for low, high, current in parts])
+        total, last = 0.0, None
+        for at, step in events:
+            if last is not None and at > last:
+                _, _, axis, centre, _, _ = wire
+                a, b = (last, at) if axis == "H" else (centre, centre)
+                c, d = (centre, centre) if axis == "H" else (last, at)
+                judge(layer, abs(total), width, kind,
+                      f"({a / layout.units:.4f}, {c / layout.units:.4f}) to ({b / layout.units:.4f}, {d / layout.units:.4f})")
+            total, last = total + step, at
+    return worst, counts, over, unmatched, unread, +on_pins, +over_by_kind
 
 
 def run(folder, def_path, lef_paths):
@@ -296,14 +358,15 @@ def run(folder, def_path, lef_paths):
     print(f"  {'net':8} {'layer':9} {'segments':>8} {'worst':>16} {'of limit':>8} {'over':>5}  where")
     for net in (net for net in supplies if f"{net}.current.csv" in files):
         path = os.path.join(folder, "ir", f"{net}.current.csv")
-        worst, counts, over, unmatched, unread, on_pins = check_density(path, net, layout)
+        worst, counts, over, unmatched, unread, on_pins, over_by_kind = check_density(path, net, layout)
         for layer in sorted(worst, key=layout.lef["order"].index):
             percent, density, unit, where = worst[layer]
             print(f"  {net:8} {layer:9} {counts[layer]:8d} {density:9.3f} {unit:6} {percent:7.1f} % {over[layer]:5d}"
                   f"  {where}")
             if over[layer]:
+                kinds = ", ".join(f"{count} on {kind}" for (on, kind), count in sorted(over_by_kind.items()) if on == layer)
                 failures.append(f"{net}: {over[layer]} {layer} segments over {DENSITY_LIMIT_PCT:g} %,"
-                                f" worst {percent:.1f} %")
+                                f" worst {percent:.1f} % ({kinds})")
         if on_pins:
             counted = " and ".join(f"{count} segments on {kind}s" for kind, count in sorted(on_pins.items()))
             print(f"  {net:8} {counted}, which the DEF does not hold, take the narrowest supply-pin width of their"
