@@ -14,6 +14,8 @@ DROP_LIMIT_PCT = 1.6  # 2 % at 1.25 times the workload's power, since drop is li
 DENSITY_LIMIT_PCT = 70.0
 REPORT_TOLERANCE_PCT = 0.01
 BUCKET = 10000  # DEF units a side of the squares that index instance outlines
+REACH = 10.0  # um from a via array's pad to a node that the solver gives it
+ARRAY_BUCKET = 20000  # DEF units a side of the squares that index via arrays, over REACH and half an array
 RECT = r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)"
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 LEFS = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef", f"{KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
@@ -141,7 +143,7 @@ class Layout:
                 for pad_layer, box in pads:
                     x0, y0, x1, y1 = (round(value * self.units) + last[axis % 2] for axis, value in enumerate(box))
                     outline[pad_layer] = (x0, y0, x1, y1)
-                self.arrays[(net, bottom, top)].append((outline, key))
+                self.arrays[(net, bottom, top, last[0] // ARRAY_BUCKET, last[1] // ARRAY_BUCKET)].append((outline, key))
                 for pad_layer, box in pads:
                     x0, y0, x1, y1 = (round(value * self.units) + last[axis % 2] for axis, value in enumerate(box))
                     self.add_wire("pad", net, pad_layer, "H", (y0 + y1) / 2, x0, x1, y1 - y0, "via metal")
@@ -160,6 +162,33 @@ class Layout:
                 if inside and start - width / 2 <= low and high <= end + width / 2:
                     best = max(best or (0, ""), (width, shape, (kind, layer, axis, centres[at], start, end)))
         return best
+
+    def cover(self, net, layer, x0, y0, x1, y1):
+        """Wires of the net on the layer that together hold the segment along its main axis, and
+        their narrowest extent across that axis; None where a gap is left."""
+        along_x = abs(x1 - x0) >= abs(y1 - y0)
+        low, high = sorted((x0, x1) if along_x else (y0, y1))
+        rects = []
+        for axis in ("H", "V"):
+            for centre, items in self.wires.get(("wire", net, layer, axis), {}).items():
+                for start, end, width, _ in items:
+                    box = (start, centre - width / 2, end, centre + width / 2) if axis == "H" else \
+                        (centre - width / 2, start, centre + width / 2, end)
+                    span = (box[0], box[2]) if along_x else (box[1], box[3])
+                    inside_across = all((box[1] <= y <= box[3]) if along_x else (box[0] <= x <= box[2])
+                                        for x, y in ((x0, y0), (x1, y1)))
+                    if inside_across and span[1] >= low and span[0] <= high:
+                        rects.append((span[0], span[1], (box[3] - box[1]) if along_x else (box[2] - box[0]), box))
+        reached, used = low, []
+        for start, end, width, box in sorted(rects):
+            if start > reached:
+                break
+            if end > reached:
+                reached = end
+                used.append((width, box))
+        if reached < high or len(used) < 2:
+            return None
+        return min(width for width, _ in used), tuple(box for _, box in used)
 
     def pin_width(self, x, y, layer):
         masters = [self.lef["macros"][name][2:] for left, bottom, right, top, name
@@ -186,9 +215,25 @@ def read_def(path, lef):
                 if words[0] == "-":
                     readers[section](words)
                 words = []
+    for centres in layout.wires.values():
+        for centre, items in centres.items():
+            centres[centre] = merge_collinear(items)
     layout.lookup = {key: (sorted(centres), centres, max(item[2] for items in centres.values() for item in items) / 2)
                      for key, centres in layout.wires.items()}
     return layout
+
+
+def merge_collinear(items):
+    """Wires of one width and shape on one centre line that touch or overlap are one wire, such as
+    a ground strap, its bridge across the domain boundary and the strap beyond."""
+    merged = []
+    for start, end, width, shape in sorted(items, key=lambda item: (item[2], item[3], item[0])):
+        last = merged[-1] if merged else None
+        if last and last[2:] == (width, shape) and start <= last[1]:
+            merged[-1] = (last[0], max(last[1], end), width, shape)
+        else:
+            merged.append((start, end, width, shape))
+    return merged
 
 
 # DROP
@@ -218,17 +263,22 @@ def reported_drop(report, net):
 
 # CURRENT DENSITY
 def via_array(net, lower, upper, ends, layout):
-    """The placed via whose pads hold both nodes, else the one whose pad holds either (a node on
-    an SRAM's pin can stand just off the array)."""
-    inside = lambda box, x, y: box and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+    """The placed via whose pads lie nearest the two nodes, within REACH of each: the solver's
+    nodes on an SRAM pin or a strap can stand a few um off the array."""
+    def off(box, x, y):
+        return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3]) if box else float("inf")
     (lx, ly), (ux, uy) = ends
-    either = None
-    for outline, key in layout.arrays.get((net, lower, upper), ()):
-        low, high = inside(outline.get(lower), lx, ly), inside(outline.get(upper), ux, uy)
-        if low and high:
-            return key
-        either = either or ((low or high) and key)
-    return either or None
+    best, nearest = None, 2 * REACH * layout.units
+    column, row = lx // ARRAY_BUCKET, ly // ARRAY_BUCKET
+    nearby = (item for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+              for item in layout.arrays.get((net, lower, upper, column + dx, row + dy), ()))
+    for outline, key in nearby:
+        low, high = off(outline.get(lower), lx, ly), off(outline.get(upper), ux, uy)
+        if low <= REACH * layout.units and high <= REACH * layout.units and low + high <= nearest:
+            best, nearest = key, low + high
+            if not nearest:
+                break
+    return best
 
 
 def carrier(row, net, layout):
@@ -259,6 +309,13 @@ def carrier(row, net, layout):
     ends = [layout.pin_width(x0, y0, layer0), layout.pin_width(x1, y1, layer0)]
     if all(ends):
         return ("pin", layer0, min(ends)[0], f"{min(ends)[1]} supply pin")
+    # A segment across the joint of two wires, such as a ground strap, its bridge over the domain
+    # boundary and the strap beyond, takes the narrowest cross-section of the wires on its way
+    joint = layout.cover(net, layer0, x0, y0, x1, y1)
+    if joint:
+        width, wires = joint
+        return ("wire", layer0, width / units, "joint", ("joint", layer0, "H" if along_x else "V", wires, 0, 0),
+                (x0, x1) if along_x else (y0, y1))
     return None
 
 
@@ -269,6 +326,7 @@ def check_density(path, net, layout):
     limits, worst, counts, over, on_pins = layout.lef["limit"], {}, Counter(), Counter(), Counter()
     unmatched, unread = [], []
     arrays, wires, over_by_kind = defaultdict(float), defaultdict(list), Counter()
+    rail_nodes = defaultdict(list)
 
     def judge(layer, milliamps, size, kind, where):
         percent = 100 * milliamps / size / limits[layer]
@@ -288,6 +346,9 @@ def check_density(path, net, layout):
             except (IndexError, ValueError):
                 unread.append(",".join(row))
                 continue
+            for node in (tuple(row[0:3]), tuple(row[3:6])):
+                if node[0] == "Metal1":
+                    rail_nodes[node].append(milliamps)
             layer = found and (found[2] if found[0] == "via" else found[1])
             if not found or not limits.get(layer):
                 (unread if found else unmatched).append(",".join(row))
@@ -313,12 +374,26 @@ def check_density(path, net, layout):
         for at, step in events:
             if last is not None and at > last:
                 _, _, axis, centre, _, _ = wire
+                centre = centre if wire[0] != "joint" else (centre[0][1] + centre[0][3] if axis == "H" else centre[0][0] + centre[0][2]) / 2
                 a, b = (last, at) if axis == "H" else (centre, centre)
                 c, d = (centre, centre) if axis == "H" else (last, at)
                 judge(layer, abs(total), width, kind,
                       f"({a / layout.units:.4f}, {c / layout.units:.4f}) to ({b / layout.units:.4f}, {d / layout.units:.4f})")
             total, last = total + step, at
-    return worst, counts, over, unmatched, unread, +on_pins, +over_by_kind
+    # Whatever the rows' directions, a node takes in or gives out at least its largest row less
+    # all the others: that much must be a cell's own current, if the rows are the whole solution.
+    unbalanced = sorted((max(0.0, 2 * max(currents) - sum(currents)), node) for node, currents in rail_nodes.items())
+    return worst, counts, over, unmatched, unread, +on_pins, +over_by_kind, unbalanced
+
+
+def largest_cell_milliamps(folder, cell_masters):
+    path = os.path.join(folder, "power", "instances.tsv")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    cells = [float(row["total_w"]) for row in rows if row["cell"] in cell_masters]
+    return 1000 * max(cells) / SUPPLY_VOLTS if cells else None
 
 
 def run(folder, def_path, lef_paths):
@@ -354,11 +429,12 @@ def run(folder, def_path, lef_paths):
     if not drops or figure is None or abs(figure - max(drops)) > REPORT_TOLERANCE_PCT:
         failures.append(f"report.json's ir_drop_pct {figure} is not the worst net's drop")
 
+    largest = largest_cell_milliamps(folder, {name for name, macro in layout.lef["macros"].items() if macro[3] == "cell"})
     print(f"CURRENT DENSITY (limit {DENSITY_LIMIT_PCT:g} % of the LEF's DCCURRENTDENSITY AVERAGE)")
     print(f"  {'net':8} {'layer':9} {'segments':>8} {'worst':>16} {'of limit':>8} {'over':>5}  where")
     for net in (net for net in supplies if f"{net}.current.csv" in files):
         path = os.path.join(folder, "ir", f"{net}.current.csv")
-        worst, counts, over, unmatched, unread, on_pins, over_by_kind = check_density(path, net, layout)
+        worst, counts, over, unmatched, unread, on_pins, over_by_kind, unbalanced = check_density(path, net, layout)
         for layer in sorted(worst, key=layout.lef["order"].index):
             percent, density, unit, where = worst[layer]
             print(f"  {net:8} {layer:9} {counts[layer]:8d} {density:9.3f} {unit:6} {percent:7.1f} % {over[layer]:5d}"
@@ -367,6 +443,11 @@ def run(folder, def_path, lef_paths):
                 kinds = ", ".join(f"{count} on {kind}" for (on, kind), count in sorted(over_by_kind.items()) if on == layer)
                 failures.append(f"{net}: {over[layer]} {layer} segments over {DENSITY_LIMIT_PCT:g} %,"
                                 f" worst {percent:.1f} % ({kinds})")
+        if largest is not None and unbalanced:
+            beyond = [gap for gap, _ in unbalanced if gap > largest]
+            gap, node = unbalanced[-1]
+            print(f"  {net:8} {len(beyond)} Metal1 nodes out of balance by more than the largest cell draws"
+                  f" ({1000 * largest:.0f} uA), up to {1000 * gap:.0f} uA at ({node[1]}, {node[2]})")
         if on_pins:
             counted = " and ".join(f"{count} segments on {kind}s" for kind, count in sorted(on_pins.items()))
             print(f"  {net:8} {counted}, which the DEF does not hold, take the narrowest supply-pin width of their"
