@@ -653,16 +653,26 @@ Power grid and IR budget
 ------------------------
 
 Both regions use Metal1 followpins, Metal5 horizontal straps 3 um wide every
-30 um and TopMetal1 vertical straps 4 um wide every 50 um, for each net.
+30 um and TopMetal1 vertical straps 16 um wide every 50 um, for each net.
 Each region has its own straps, and each region's grid reaches about 0.7 um
 past the boundary, or the boundary rail's vias are added by script, because
 the grid generator drops the outer rail's vias of a region that ends exactly
 on a row edge. The Metal5 straps of the two nets take 6 um of every 30 um
-(20%) of Metal5. Over the SRAM tiers the TopMetal1 straps stand over the
-strips and not over the channels, and they reach the SRAM supply pins
-(``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4, horizontal once rotated)
-through stacked vias. Both SRAM supplies join VDD_HDR. TopMetal2 is the
-chip's.
+(20%) of Metal5. Over the SRAM tiers the TopMetal1 straps reach the SRAM
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4, horizontal
+once rotated) through stacked vias. Both SRAM supplies join VDD_HDR.
+TopMetal2 is the chip's.
+
+The first grid had 4 um TopMetal1 straps over the SRAM strips only, and
+one 2.4 um strap per net down each pin channel, fed from its mouth. Its
+static drop was 2.66% on VDD_HDR and 2.83% on VSS (run r09), worst at the
+line-buffer logic in the channels. The straps are now 16 um wide and run
+whole over strips and channels (run r11). The channels keep what the
+review asked for (DR-10): inside a channel the stacks from the rails give
+way to one stack per rail and net, five via columns wide, as under the
+narrow straps before. Elsewhere the rail stacks keep the ten via columns
+and four TopVia1 columns that they had under 4 um straps, so Metal2 to
+Metal4 lose no more tracks than before.
 
 Each supply net has four taps on TopMetal1. The VDD_AON taps are spread
 along the strip, and the VDD_HDR and VSS taps stand near the quadrant
