@@ -103,19 +103,32 @@ limit, 303 of VDD_HDR and 238 of VSS lie on followpins and the rest on
 cell supply pins; most are in the middle band at y 1000 to 1070 um,
 below the line-buffer tier and east of the west taps.
 
-Those Metal1 currents do not agree with the cells' power. Whatever the
-rows' directions, a node takes in or gives out at least its largest row
-less all its others, and that must be a cell's own current. On this run
-21,614 Metal1 nodes of VDD_HDR (20,843 of VSS) are out of balance by more
-than the largest cell draws, 78 uA (a clock buffer, 93 uW at the
-workload), 12,975 of them by more than 100 uA, up to 655 uA (VSS 800 uA). On the first try, 0.286 mA
-ran along a 2 um stretch of a VDD_HDR rail at (584.4 to 586.6, 1009.3)
-into a node with no other row but one of 0.3 uA, beside a scan flop that
-draws 9 uA. We have not found out whether the files leave rows out or
-the solver's tolerance shows on short, low-resistance segments, so the
-Metal1 figures stand as measured and the row ``supply_check`` in
-``signoff/pending`` stays open. The check now prints the count of such
-nodes for each net.
+We could not tell from the files whether those Metal1 figures are the
+rails' real currents. What we read:
+
+- Whatever the rows' directions, a node takes in or gives out at least
+  its largest row less all its others; that remainder is current that
+  leaves the file's network there, into cells. 21,614 Metal1 nodes of
+  VDD_HDR (20,843 of VSS) have more than the largest cell draws, 78 uA (a
+  clock buffer, 93 uW at the workload), up to 655 uA (VSS 800 uA). So
+  the solver hangs the current of many cells on some nodes: on the first
+  try, 0.286 mA ran along 2 um of a VDD_HDR rail at (584.4 to 586.6,
+  1009.3) into a node with no other row but one of 0.3 uA, beside a scan
+  flop that draws 9 uA.
+- The cells' voltages along a rail come in steps, not slopes: on the
+  VDD_HDR rail at y 1039.50 um every cell from x 856 to 884 reads
+  1.194367 or 1.194368 V, and every cell from 888 to 899 1.192464 V.
+- A rail beside a Metal5 strap sees the same field. The worst Metal5 strap
+  carries 0.754 mA/um, which in Metal5 (0.103 ohm a square) is 78 uV/um;
+  on a 0.44 um Metal1 rail (0.135 ohm a square) that field drives 0.25 mA,
+  57% of the rail's limit, before the rail's own cells, which in 25 um of
+  the densest rows draw some tens of uA.
+
+So the rails are likely under 70% where the mesh is, and the segments
+over it likely lie where the solver lumps cells' currents; but neither
+is shown, and the Metal1 figures stand as measured. The row
+``supply_check`` in ``signoff/pending`` stays open. The check now prints
+the count of such nodes for each net.
 
 Sign-off excerpt
 ================

@@ -381,7 +381,7 @@ def check_density(path, net, layout):
                       f"({a / layout.units:.4f}, {c / layout.units:.4f}) to ({b / layout.units:.4f}, {d / layout.units:.4f})")
             total, last = total + step, at
     # Whatever the rows' directions, a node takes in or gives out at least its largest row less
-    # all the others: that much must be a cell's own current, if the rows are the whole solution.
+    # all the others: current that leaves the rows there, into the cells hung on that node.
     unbalanced = sorted((max(0.0, 2 * max(currents) - sum(currents)), node) for node, currents in rail_nodes.items())
     return worst, counts, over, unmatched, unread, +on_pins, +over_by_kind, unbalanced
 
@@ -446,8 +446,8 @@ def run(folder, def_path, lef_paths):
         if largest is not None and unbalanced:
             beyond = [gap for gap, _ in unbalanced if gap > largest]
             gap, node = unbalanced[-1]
-            print(f"  {net:8} {len(beyond)} Metal1 nodes out of balance by more than the largest cell draws"
-                  f" ({1000 * largest:.0f} uA), up to {1000 * gap:.0f} uA at ({node[1]}, {node[2]})")
+            print(f"  {net:8} {len(beyond)} Metal1 nodes where the rows leave more current than the largest cell"
+                  f" draws ({1000 * largest:.0f} uA), up to {1000 * gap:.0f} uA at ({node[1]}, {node[2]})")
         if on_pins:
             counted = " and ".join(f"{count} segments on {kind}s" for kind, count in sorted(on_pins.items()))
             print(f"  {net:8} {counted}, which the DEF does not hold, take the narrowest supply-pin width of their"
