@@ -75,6 +75,7 @@ class Layout:
         self.vias = {name: via for name, via in lef["vias"].items() if via}
         self.wires, self.placed, self.outlines = defaultdict(lambda: defaultdict(list)), {}, defaultdict(list)
         self.arrays = defaultdict(list)
+        self.instances = []
 
     def add_via_definition(self, words):
         text = " ".join(words)
@@ -101,6 +102,7 @@ class Layout:
         width, height = (height, width) if words[at + 4] in ("E", "W", "FE", "FW") else (width, height)
         x, y = int(words[at + 1]), int(words[at + 2])
         box = (x, y, x + round(width * self.units), y + round(height * self.units), words[2])
+        self.instances.append((words[1].replace("\\", ""),) + box)
         for column in range(x // BUCKET, box[2] // BUCKET + 1):
             for row in range(y // BUCKET, box[3] // BUCKET + 1):
                 self.outlines[(column, row)].append(box)
@@ -386,6 +388,90 @@ def check_density(path, net, layout):
     return worst, counts, over, unmatched, unread, +on_pins, +over_by_kind, unbalanced
 
 
+# RAIL BOUND
+# Along a followpin, between two stacks of its net, the current is at most the difference of
+# the stacks' voltages over the rail's resistance between them, plus all that the cells on that
+# stretch draw; beyond the last stack, all that the cells there draw. A cell's own supply pin
+# carries at most the cell's current.
+def rail_bound(folder, net, layout, watts):
+    units, failures = layout.units, []
+    rails = [(centre, start, end, width) for centre, items in layout.wires.get(("wire", net, "Metal1", "H"), {}).items()
+             for start, end, width, shape in items if shape == "FOLLOWPIN"]
+    stacks = defaultdict(list)
+    for key in layout.placed:
+        if key[0] == net and key[1:3] == ("Metal1", "Metal2"):
+            stacks[key[4]].append(key[3])
+    volts = {}
+    with open(os.path.join(folder, "ir", f"{net}.voltage.csv")) as handle:
+        for row in csv.DictReader(handle):
+            volts[row["Instance"].replace("\\", "")] = float(row["Voltage"])
+    on_rail = defaultdict(list)
+    rail_rows = {centre for centre, _, _, _ in rails}
+    for name, x0, y0, x1, y1, master in layout.instances:
+        if layout.lef["macros"][master][3] != "cell":
+            continue
+        for edge in (y0, y1):
+            if edge in rail_rows:
+                on_rail[edge].append((x0, x1, name, master))
+    for cells in on_rail.values():
+        cells.sort()
+    limit, resistance = layout.lef["limit"]["Metal1"], 0.135
+    worst, over, undecided, pins = (0.0, ""), 0, [], (0.0, "")
+    for centre, start, end, width in rails:
+        cells = [cell for cell in on_rail[centre] if cell[1] > start and cell[0] < end]
+        xs = sorted(x for x in stacks[centre] if start <= x <= end)
+        if not xs:
+            if cells:
+                undecided.append(f"rail at y {centre / units:.2f} from x {start / units:.2f} has cells and no stack")
+            continue
+
+        def load(a, b):
+            return sum(1000 * watts.get(name, 0.0) / SUPPLY_VOLTS for x0, x1, name, _ in cells if x1 > a and x0 < b)
+
+        def stack_volts(x):
+            near = [(0 if x0 <= x <= x1 else min(abs(x - x0), abs(x - x1)), name) for x0, x1, name, _ in cells if name in volts]
+            near = [item for item in near if item[0] <= 10 * units]
+            return volts[min(near)[1]] if near else None
+
+        stretches = [(start, xs[0], None), (xs[-1], end, None)] + [(a, b, True) for a, b in zip(xs, xs[1:])]
+        for a, b, between in stretches:
+            milliamps = load(a, b)
+            if between:
+                va, vb = stack_volts(a), stack_volts(b)
+                if va is None or vb is None:
+                    undecided.append(f"no cell voltage within 10 um of a stack at ({(a if va is None else b) / units:.2f},"
+                                     f" {centre / units:.2f})")
+                    continue
+                milliamps += 1000 * abs(va - vb) / (resistance * (b - a) / width)
+            percent = 100 * milliamps / (width / units) / limit
+            over += percent > DENSITY_LIMIT_PCT
+            if percent > worst[0]:
+                worst = (percent, f"({a / units:.2f} to {b / units:.2f}, {centre / units:.2f}), {milliamps:.3f} mA")
+        for x0, x1, name, master in cells:
+            narrowest = layout.lef["macros"][master][2].get("Metal1")
+            if narrowest:
+                percent = 100 * 1000 * watts.get(name, 0.0) / SUPPLY_VOLTS / narrowest / limit
+                pins = max(pins, (percent, f"{name} ({master}, {narrowest} um)"))
+    print(f"  {net:8} followpins: worst {worst[0]:.1f} % at {worst[1]}, {over} stretches over {DENSITY_LIMIT_PCT:g} %;"
+          f" cell supply pins: worst {pins[0]:.1f} % in {pins[1]}")
+    if over:
+        failures.append(f"{net}: {over} followpin stretches over {DENSITY_LIMIT_PCT:g} % by the rail bound,"
+                        f" worst {worst[0]:.1f} %")
+    if pins[0] > DENSITY_LIMIT_PCT:
+        failures.append(f"{net}: a cell's supply pin over {DENSITY_LIMIT_PCT:g} % by its own current, {pins[0]:.1f} %")
+    if undecided:
+        failures.append(f"{net}: rail bound undecided at {len(undecided)} places, e.g. {undecided[:2]}")
+    return failures
+
+
+def instance_watts(folder):
+    path = os.path.join(folder, "power", "instances.tsv")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return {row["instance"]: float(row["total_w"]) for row in csv.DictReader(handle, delimiter="\t")}
+
+
 def largest_cell_milliamps(folder, cell_masters):
     path = os.path.join(folder, "power", "instances.tsv")
     if not os.path.exists(path):
@@ -455,15 +541,25 @@ def run(folder, def_path, lef_paths):
         for kind, rows in (("unmatched", unmatched), ("not read", unread)):
             if rows:
                 failures.append(f"{net}: {len(rows)} current rows {kind}, e.g. {' | '.join(rows[:3])}")
+    watts = instance_watts(folder)
+    print("RAIL BOUND (Metal1 followpins from the stacks' voltages and the cells' power, cell supply pins"
+          " from the cells' power)")
+    if watts is None:
+        failures.append("no power/instances.tsv for the rail bound")
+    else:
+        for net in (net for net in supplies if f"{net}.voltage.csv" in files):
+            failures += rail_bound(folder, net, layout, watts)
     return failures
 
 
 def self_test():
     failures = run(FIXTURE, os.path.join(FIXTURE, "grid.def"), LEFS)
     print("\n".join(f"  expected fault: {failure}" for failure in failures))
-    expected = [r"VDD: 1 Metal5 segments over 70 %", r"VDD: 1 current rows unmatched, e\.g\. Metal5,20\.0000,45\.0000"]
-    if len(failures) != 2 or not all(re.match(pattern, failure) for pattern, failure in zip(expected, failures)):
-        print("check_supply self-test: FAIL, wanted one strap over the limit and one unmatched segment")
+    expected = [r"VDD: 1 Metal5 segments over 70 %", r"VDD: 1 current rows unmatched, e\.g\. Metal5,20\.0000,45\.0000",
+                r"VDD: 1 followpin stretches over 70 % by the rail bound, worst 137\.1 %"]
+    if len(failures) != 3 or not all(re.match(pattern, failure) for pattern, failure in zip(expected, failures)):
+        print("check_supply self-test: FAIL, wanted one strap over the limit, one unmatched segment and one rail"
+              " stretch over the limit")
         return 1
     print("check_supply self-test: 1 passed, 0 failed")
     return 0
