@@ -103,32 +103,48 @@ limit, 303 of VDD_HDR and 238 of VSS lie on followpins and the rest on
 cell supply pins; most are in the middle band at y 1000 to 1070 um,
 below the line-buffer tier and east of the west taps.
 
-We could not tell from the files whether those Metal1 figures are the
-rails' real currents. What we read:
+Those Metal1 figures are not the rails' currents. What we read:
 
 - Whatever the rows' directions, a node takes in or gives out at least
   its largest row less all its others; that remainder is current that
   leaves the file's network there, into cells. 21,614 Metal1 nodes of
   VDD_HDR (20,843 of VSS) have more than the largest cell draws, 78 uA (a
   clock buffer, 93 uW at the workload), up to 655 uA (VSS 800 uA). So
-  the solver hangs the current of many cells on some nodes: on the first
-  try, 0.286 mA ran along 2 um of a VDD_HDR rail at (584.4 to 586.6,
-  1009.3) into a node with no other row but one of 0.3 uA, beside a scan
-  flop that draws 9 uA.
+  the solver hangs the current of many cells on single nodes: on the
+  first try, 0.286 mA ran along 2 um of a VDD_HDR rail at (584.4 to
+  586.6, 1009.3) into a node with no other row but one of 0.3 uA, beside
+  a scan flop that draws 9 uA. A segment next to such a node carries
+  the whole group's current.
 - The cells' voltages along a rail come in steps, not slopes: on the
   VDD_HDR rail at y 1039.50 um every cell from x 856 to 884 reads
   1.194367 or 1.194368 V, and every cell from 888 to 899 1.192464 V.
-- A rail beside a Metal5 strap sees the same field. The worst Metal5 strap
-  carries 0.754 mA/um, which in Metal5 (0.103 ohm a square) is 78 uV/um;
-  on a 0.44 um Metal1 rail (0.135 ohm a square) that field drives 0.25 mA,
-  57% of the rail's limit, before the rail's own cells, which in 25 um of
-  the densest rows draw some tens of uA.
 
-So the rails are likely under 70% where the mesh is, and the segments
-over it likely lie where the solver lumps cells' currents; but neither
-is shown, and the Metal1 figures stand as measured. The row
-``supply_check`` in ``signoff/pending`` stays open. The check now prints
-the count of such nodes for each net.
+The supply check therefore also bounds each rail from what the files do
+give reliably (commit c3ac57f). Between two stacks of its net, a
+followpin carries at most the stacks' voltage difference over the
+rail's resistance, plus all that the cells on that stretch draw; past
+its last stack, all that its cells draw. A cell's supply pin carries at
+most the cell's own current. On this run:
+
+=========== ============================================== ==========
+net         worst followpin stretch                        cell pins
+=========== ============================================== ==========
+VDD_HDR     50.6%, x 841.72 to 891.72 at y 1039.50 (0.222  29.9%
+            mA: 1.9 mV between the stacks, and the cells)
+VSS         43.2%, x 766.72 to 816.72 at y 1035.72         29.9%
+VDD_AON     29.7%, x 1641.72 to 1691.72 at y 41.58         26.6%
+=========== ============================================== ==========
+
+Every stretch had a cell within 10 um of each of its stacks, so none
+was left undecided. The rail at y 1039.50 is the one whose cells read
+in steps above. A rail beside the worst Metal5 strap agrees: that strap
+carries 0.754 mA/um, a field of 78 uV/um, which drives 0.25 mA (57%)
+along a 0.44 um Metal1 rail.
+
+The check still fails on the current files' Metal1 rows, since the
+current density is to be read from those files. The row ``supply_check`` in ``signoff/pending``
+now reads as a fault of the sign-off command's current files, with the
+rail bound standing in.
 
 Sign-off excerpt
 ================
