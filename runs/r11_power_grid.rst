@@ -1,6 +1,6 @@
-========================================
+=========================================
 r11: TopMetal1 straps for the static drop
-========================================
+=========================================
 
 The sign-off run of r09 (commit 541432c) failed static drop on two
 rails: VDD_HDR 2.66% (31.9 mV) at a line-buffer SRAM at (1134, 1667) and
