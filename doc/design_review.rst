@@ -140,7 +140,10 @@ argument.
      - Global-route overflow in the run records: 645 tracks over the
        adjusted capacity remain in the channels, all with free
        tracks, and detailed routing closes with no violation (run
-       r06).
+       r06). For the static drop the straps later grew to 16 um and
+       run whole over the channels, with one via stack per rail and
+       net inside each channel as before; detailed routing again
+       closes with no violation (run r11).
      - closed
    * - DR-11
      - A single product tree and weight tree cannot serve both pixels of a
