@@ -12,6 +12,7 @@ STAGES = ["place", "clock", "groute", "route", "eco", "final"]
 PHYSICAL_CELLS = "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8"
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SIM_TIMEOUT_S = 1800
 
 # Exit codes: a fault found, or a check that could not run. Both fail.
@@ -118,7 +119,8 @@ class Netlist:
         return self.cells(cell_pattern=r"sg13g2_sdf\w+")
 
     def chain(self, number):
-        """Flops of one chain in shift order, from scan_in through buffers and the input gate."""
+        """Flops of one chain in shift order, from scan_in through buffers, inverters (timing
+        repair splits a flop's output with inverter pairs) and the input gate."""
         flops = []
         seen = set()
         net = f"scan_in[{number}]"
@@ -132,6 +134,8 @@ class Netlist:
                     elif pin == "A" and (BUFFER.match(instance.cell) or
                                          (not flops and instance.name.startswith("u_aon.u_in_gate."))):
                         frontier.append(instance.net("X"))
+                    elif pin == "A" and INVERTER.match(instance.cell):
+                        frontier.append(instance.net("Y"))
             if len(found) != 1 or found[0].name in seen:
                 return flops
             flops.append(found[0])
