@@ -50,10 +50,11 @@ at least five TopVia2 cuts to stay under 70% of it (estimate).
 The specification's static IR-drop limit applies from the tap pins down, so
 the chip's own drop to the taps comes on top of it.
 
-The block's grid covers about 16% of its area in TopMetal1, below the kit's
-minimum global TopMetal1 density of 25% (SG13G2 Layout Rules, section 5.22
-TopMetal1). TopMetal1 fill is therefore needed over the block, at the block
-or at the chip level.
+The block's grid covers 62.9% of its area in TopMetal1 (2,885,251 um2 of
+straps in the routed DEF of run r11), inside the kit's global TopMetal1
+density window of 25% to 70% (SG13G2 Layout Rules, section 5.22
+TopMetal1), so the block needs no TopMetal1 fill. Sign-off's DRC run did
+not check density.
 
 Power sequence
 --------------
