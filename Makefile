@@ -123,13 +123,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 
 final: $(BUILD_DIR)/final.gds
 
-# EQUIVALENCE of the routed netlist against the RTL. A proof that ends
+# EQUIVALENCE of the routed netlist against the RTL, by way of the
+# synthesized netlist. A proof that ends
 # without an answer fails here unless signoff/pending lists it under
 # rtl_equivalence with its figure; a difference found always fails.
 EQUIV_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence
 
 equiv-run: $(BUILD_DIR)/route.odb
-	$(call equivalence,$(BUILD_DIR)/route.v,$(EQUIV_DIR),$(SYNTH_STAGES))
+	$(call equivalence,$(BUILD_DIR)/route.v,$(EQUIV_DIR),$(SYNTH_STAGES),$(BUILD_DIR)/synth.v)
 
 equiv: $(BUILD_DIR)/route.odb
 	@if $(MAKE) --no-print-directory equiv-run; then echo "equivalence: proved"; exit 0; fi; \
