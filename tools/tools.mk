@@ -29,23 +29,33 @@ SIM_THREADS ?= 2
 simulate = poppy sim
 
 # EQUIVALENCE (eqcheck) of a layout's netlist against the RTL
+# Two steps: the RTL against the synthesized netlist, guided by the
+# synthesis stages, then the synthesized netlist against the layout's.
+# Each takes under half a minute, where a direct proof of the layout's
+# netlist took from 3.5 minutes to more than 20.
 # eqcheck refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the build folder's real path with its inputs one
-# folder below. The scan outputs, which the RTL ties low, come off both
-# designs, and scan enable is held low.
+# folder below. The scan outputs, which the RTL ties low, come off every
+# design, and scan enable is held low.
 EQUIV_THREADS ?= 8
 # The verdict line of a proof that ended without an answer.
 EQUIV_UNDECIDED := (exit 2)
-EQUIV_WALL_S ?= 1200
-# $(1): netlist, $(2): working folder, $(3): folder of synthesis stages
+EQUIV_WALL_S ?= 600
+# $(1): layout netlist, $(2): working folder, $(3): folder of synthesis
+# stages, $(4): synthesized netlist
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(DESIGN_TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib --remove-port scan_out \
 	    -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
+	python3 tools/strip_ports.py $(4) scan_out > $(2)/in/synth.v
 	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/net.v
 	cp -r $(3) $(2)/in/stages
-	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
-	    -e 's|@WALL@|$(EQUIV_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/equivalence.yaml > $(2)/job.yaml
-	cd $(2) && eqcheck --config job.yaml > equivalence.log 2>&1; status=$$?; tail -5 equivalence.log; exit $$status
+	for job in equivalence equivalence_netlists; do \
+	    sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
+	        -e 's|@WALL@|$(EQUIV_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/$$job.yaml > $(2)/$$job.yaml; \
+	done
+	cd $(2) && { eqcheck --config equivalence.yaml > equivalence.log 2>&1 && \
+	    eqcheck --config equivalence_netlists.yaml >> equivalence.log 2>&1; }; status=$$?; \
+	    grep -h 'Verdict' equivalence.log; exit $$status
 endef
