@@ -12,6 +12,7 @@ r07c,r07_signoff.rst,sign-off run 3,-0.169,-0.67,,,,604,0,98138,,455ecc0
 r07d,r07_signoff.rst,sign-off run 4,-0.421,-3.66,,,,629,0,98138,,ecee4c0
 r07e,r07_signoff.rst,sign-off run 5 (present layout),-0.410,-10.86,,0.024,,3236,0,98144,3100547,ec04fe4
 r08,r08_equivalence.rst,equivalence of routed netlist and RTL (no answer),,,,,,,,98124,,353996f
-r09,r09_timing_closure.rst,sign-off run 6 (present layout),0.293,0.00,,0.043,,,0,98219,3130129,541432c
+r09,r09_timing_closure.rst,sign-off run 6,0.293,0.00,,0.043,,,0,98219,3130129,541432c
 r10,r10_equivalence.rst,equivalence of synthesized netlist and RTL (no answer),,,,,,,,98239,,e032dcb
 r11,r11_power_grid.rst,sign-off run 7 (present layout),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,d293b0e
+r12,r12_equivalence.rst,equivalence of routed netlist and RTL (proved in two steps),,,,,,,,98239,,1d0e49d
