@@ -87,6 +87,16 @@ registers a fault ends as no answer. A proof without an answer must
 therefore fail CI, so the ``rtl_equivalence`` row leaves
 ``signoff/pending``.
 
+On the r11 layout
+=================
+
+The runs above are on the layout of fcc99e7. On the layout of run r11
+(16 um straps, commit d293b0e, with these equivalence commits on top),
+``make equiv`` at four threads proved both steps on the routed netlist:
+the reference against the synthesized netlist, then the synthesized
+netlist against the routed one, the second in 15 s. That make run also
+redid synthesis and the layout from the floorplan, 4 min 46 s in all.
+
 Not run
 =======
 
