@@ -149,17 +149,25 @@ rail bound standing in.
 Sign-off excerpt
 ================
 
-From the run of d293b0e (the ir line from a run of the ir check alone
-after its pending row was removed)::
+We ran the whole sign-off again on commit e35eade, whose flow gives the
+same layout (its synthesis settings file changed, and synthesis gave the
+same netlist), with the ir and rtl_equivalence rows gone from the pending
+list: 6 jobs, 1,486 s. Every figure equals the first run's.
+Excerpt::
 
-    PASS  slack        63 of 63 items passed
+    PASS  lock         2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
     PASS  electrical   28 of 28 items passed
-    PASS  routing      6 of 6 items passed
+    PASS  slack        63 of 63 items passed
     PASS  rtl          7 of 7 items passed
     PASS  ir           3 of 3 items passed
+    PASS  routing      6 of 6 items passed
     PASS  drc          3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
     OPEN  mutants      1 of 2 items passed
     PASS  lvs          10 of 10 items passed
     PASS  record       18 of 18 items passed
     figures: ... setup_slack_ns=0.30822 hold_slack_ns=0.053569
              ir_drop_pct=1.2404 power_mw=182.41 router_violations=0
+    SIGNOFF OPEN teignmouth_hdr (not signed off): 29 passed; open: mutants
