@@ -70,9 +70,14 @@ a DEF identical byte for byte to the one signed off.
 
 Every check passes but two. ir failed only on its own pending row, which
 this run still listed; its three drops pass. mutants stays at 24 of 30.
-The global-route overflow doubled, spread over all regions, but no gcell
-edge was short of real tracks after the last round and detailed routing
-took 30 s and ended with no violation. Slow setup after the ECO by the
+The global-route overflow after the router's last round doubled, spread
+over all regions, though its first routes overflowed alike (62,245
+tracks on 22,279 gcell edges, against 62,100 on 21,753 in r09) and the
+router's Metal2 to Metal4 capacity is within 0.4% of r09's. Metal5 has
+6% less, likely from the SRAM grid's via arrays, which now span the
+16 um straps over every SRAM supply pin (not checked). No gcell edge was short of real tracks after
+the last round, and detailed routing took 30 s and ended with no
+violation. Slow setup after the ECO by the
 flow's own report was +0.418 ns (r09: +0.313).
 
 Supply current check
