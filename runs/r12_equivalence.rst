@@ -97,9 +97,12 @@ the reference against the synthesized netlist, then the synthesized
 netlist against the routed one, the second in 15 s. That make run also
 redid synthesis and the layout from the floorplan, 4 min 46 s in all.
 
+CI, which runs the jobs at eight threads, proved both steps on the r11
+layout's routed netlist from clean clones of e35eade and ea4ec05, and the
+sign-off command's own equiv check passed on that layout (run r11, on
+e35eade).
+
 Not run
 =======
 
-- The jobs at eight threads, the default in CI.
 - A proof unit by unit, which the two steps made unnecessary.
-- The sign-off command's own equivalence check on these netlists.
