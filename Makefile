@@ -170,7 +170,8 @@ check-route: $(BUILD_DIR)/route.odb
 BOUNDARY_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
 
 check-boundary: $(BUILD_DIR)/synth.v
-	python3 scripts/check_domain_boundary.py $(NETLIST) $(BOUNDARY_LIBS) | tee $(REPORTS_DIR)/check_boundary.rpt
+	python3 scripts/check_domain_boundary.py $(NETLIST) $(BOUNDARY_LIBS) > $(REPORTS_DIR)/check_boundary.rpt; \
+	    status=$$?; cat $(REPORTS_DIR)/check_boundary.rpt; exit $$status
 
 test-boundary-check: check-boundary
 	@if python3 scripts/check_domain_boundary.py tests/cases/domain_boundary_faults.v $(BOUNDARY_LIBS); then \
