@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply equiv-run ci signoff clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply equiv-run ci signoff handoff handoff-views test-views-check clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -191,6 +191,7 @@ check-supply:
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 	$(MAKE) test-boundary-check
+	$(MAKE) test-views-check
 	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) check-grid
@@ -206,7 +207,56 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) test-boundary-check || status=1; \
 	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) test-netlist-checks || status=1; \
+	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS of the final layout, timed on the sign-off run's
+# parasitics, so that make signoff writes them after its run. Each timing
+# view has a session of its own, with one corner loaded.
+HANDOFF := $(BUILD_DIR)/handoff
+VIEW_MODES := hdr_on hdr_off scan_shift
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_INPUTS := $(BUILD_DIR)/final.gds $(FLOW)/views.tcl $(CONSTRAINTS)
+
+$(HANDOFF)/$(DESIGN).lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW=abstract VIEW_OUT=$(HANDOFF)/$(DESIGN) $(call pnr,$(FLOW)/views.tcl,$(LOGS)/view_abstract.log)
+
+define timing_views
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_INPUTS) $(SIGNOFF_OUT)/parasitics/$(2).spef
+	@mkdir -p $$(@D)
+	VIEW=liberty VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef VIEW_OUT=$$@ \
+	    $$(call pnr,$(FLOW)/views.tcl,$(LOGS)/view_$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_views,$(mode),$(corner)))))
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+	@mkdir -p $(@D)
+	VIEW=constraints VIEW_MODE=$* VIEW_CORNER=slow_1p08V_125C VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    VIEW_OUT=$@ $(call pnr,$(FLOW)/views.tcl,$(LOGS)/view_$*_sdc.log)
+
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef \
+    $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# The views check must also be seen to fail on views with known faults.
+test-views-check:
+	python3 scripts/check_views.py --self-test
+
+# The views run six at a time on two threads each, once the layout is
+# built at the flow's own thread count.
+handoff: $(BUILD_DIR)/final.gds test-views-check
+	$(MAKE) -j 6 PNR_THREADS=2 handoff-views
+	python3 scripts/check_views.py $(HANDOFF) $(DESIGN) $(HANDOFF)/$(DESIGN).lef > $(REPORTS_DIR)/check_views.rpt; \
+	    status=$$?; cat $(REPORTS_DIR)/check_views.rpt; exit $$status
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v upf/$(DESIGN).upf $(HANDOFF)/
+	mkdir -p $(HANDOFF)/spef $(HANDOFF)/ir
+	cp $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) $(HANDOFF)/spef/
+	cp $(SIGNOFF_OUT)/ir/*.voltage.csv $(SIGNOFF_OUT)/ir/*.current.csv $(HANDOFF)/ir/
+	python3 scripts/check_supply.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def > $(HANDOFF)/ir/supply.rpt || \
+	    grep -q '^check_supply: FAIL' $(HANDOFF)/ir/supply.rpt
+	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name manifest.sha256 | sort) > manifest.sha256
 
 clean:
 	rm -rf $(BUILD_DIR)

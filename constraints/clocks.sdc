@@ -15,6 +15,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
 set clock_ports [get_ports {pix_clk pm_clk}]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# The hand-off timing views are written with the ports undriven, because
+# a driver would be counted into every arc of the view.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [all_outputs]

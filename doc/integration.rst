@@ -10,9 +10,9 @@ holds the configuration, the raw bypass, the power control and the output
 registers, so the block passes raw frames while VDD_HDR is off and wakes
 without being programmed again.
 
-The outline is a rectangle 1.6 times as wide as it is tall, about 2880 x
-1800 um on the present estimate (see the specification, section Floorplan
-and clocking). The first synthesis fixes it.
+The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
+as wide as it is tall, fixed at the RTL freeze (see the specification,
+section Floorplan and clocking).
 
 Pins
 ====
@@ -178,15 +178,42 @@ nearest that the kit has).
 Hand-off views
 ==============
 
-The Makefile will build the following for the chip team. None of them has
-been built yet.
+``make handoff`` writes the views below into ``build/teignmouth_hdr/handoff``
+from the final layout, and ``make signoff`` runs it after the sign-off run.
+The timing views and the SPEF use that sign-off run's extraction, so they
+are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
+``manifest.sha256`` lists every file with its checksum.
 
-- GDS of the routed block, with the SRAM layouts merged in.
-- LEF abstract, with the twelve supply tap pins on TopMetal1.
-- Liberty timing models for each mode (hdr_on, hdr_off, scan_shift) at the
-  slow and fast corners.
-- Netlist of the routed block.
-- SPEF of the routed block.
-- SDC for each mode.
-- UPF of the two power domains and their supplies.
-- Static IR-drop and current-density reports for each rail.
+.. table:: Hand-off views
+
+   ============================================ =====================================================
+   file                                         contents
+   ============================================ =====================================================
+   ``final.gds``                                routed block with the SRAM layouts merged in
+   ``teignmouth_hdr.lef``                       abstract: signal pins, the twelve supply taps on
+                                                TopMetal1, Metal1 to TopMetal1 blocked over the block
+   ``final.v``, ``teignmouth_hdr.pg.v``         routed netlist, without and with supply connections
+   ``teignmouth_hdr_MODE_CORNER.lib``           timing model for each mode and corner
+   ``teignmouth_hdr_MODE.sdc``                  constraints of each mode as the block was signed off
+   ``spef/CORNER.spef``                         sign-off extraction at the slow and fast corners
+   ``teignmouth_hdr.upf``                       the two power domains, their supplies and clamps
+   ``ir/``                                      static voltage and current of each supply node, and
+                                                the supply report (drop and current density)
+   ============================================ =====================================================
+
+MODE is hdr_on, hdr_off or scan_shift and CORNER is slow_1p08V_125C or
+fast_1p32V_m40C. Each timing model is written in a session with only its
+own corner's libraries loaded. With both corners loaded, a trial in run
+r13 gave the fast model the slow corner's minimum period (6.351 ns in place of 2.684 ns
+for pix_clk), which would hide hold misses and overstate the period at the
+chip. The models are written with the ports undriven, since a driver at a
+port would be counted into every arc. They leave out the exceptions that
+name an end point (the max-delay bounds and hold false paths into the
+synchronizers), so they are slightly pessimistic on those paths.
+
+The views check (``scripts/check_views.py``) holds each model and SDC to
+the LEF: the same signal pins and directions, one cell, the corner's
+voltage, every clock-to-output arc and both minimum periods shorter at the
+fast corner, and both clocks and the port delays in each SDC. Its
+self-test runs on views with known faults in ``tests/cases/views_faults``,
+and CI runs that self-test.

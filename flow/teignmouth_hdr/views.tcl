@@ -1,0 +1,48 @@
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set view $::env(VIEW)
+set output $::env(VIEW_OUT)
+set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+read_db $build/final.odb
+
+# ABSTRACT
+# The LEF blocks every layer that the layout uses over the whole block,
+# leaving the pins and the twelve supply taps on TopMetal1. The netlist
+# with supplies is the one that layout-versus-schematic at the chip reads.
+if {$view eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $output.lef
+    write_verilog -include_pwr_gnd -remove_cells $filler_cells $output.pg.v
+    exit
+}
+
+# LIBRARIES
+# Only the view's own corner is loaded. With both corners in one session
+# the fast view would take the slow corner's clock-to-output, which hides
+# hold misses at the chip.
+set corner $::env(VIEW_CORNER)
+set libraries [dict create \
+    slow_1p08V_125C [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C] \
+    fast_1p32V_m40C [list sg13g2_stdcell_fast_1p32V_m40C ${sram_master}_fast_1p32V_m55C]]
+foreach library [dict get $libraries $corner] {
+    read_liberty $platform/lib/$library.lib
+}
+
+# CONSTRAINTS
+# The mode's constraints as sign-off reads them, after the clock tree.
+set mode $::env(VIEW_MODE)
+set ::clock_tree_built 1
+if {$view eq "liberty"} {
+    set timing_view 1
+}
+source constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+# VIEWS
+if {$view eq "liberty"} {
+    write_timing_model -library_name ${::env(DESIGN_TOP)}_${mode}_$corner -cell_name $::env(DESIGN_TOP) $output
+} else {
+    write_sdc -digits 4 $output
+}
