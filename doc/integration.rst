@@ -193,7 +193,8 @@ are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
    ``teignmouth_hdr.lef``                       abstract: signal pins, the twelve supply taps on
                                                 TopMetal1, Metal1 to TopMetal1 blocked over the block
    ``final.v``, ``teignmouth_hdr.pg.v``         routed netlist, without and with supply connections
-   ``teignmouth_hdr_MODE_CORNER.lib``           timing model for each mode and corner
+   ``teignmouth_hdr_MODE_CORNER.lib``           timing model for each mode and corner, beside the
+                                                flat arrivals at the outputs that the check reads
    ``teignmouth_hdr_MODE.sdc``                  constraints of each mode as the block was signed off
    ``spef/CORNER.spef``                         sign-off extraction at the slow and fast corners
    ``teignmouth_hdr.upf``                       the two power domains, their supplies and clamps
@@ -211,9 +212,18 @@ port would be counted into every arc. They leave out the exceptions that
 name an end point (the max-delay bounds and hold false paths into the
 synchronizers), so they are slightly pessimistic on those paths.
 
+The models hold no derate, so the chip applies its own on-chip variation
+to their arcs. An output pin's capacitance in a model is the block's own
+wire on that output (up to 80 fF, on po_data[0]), and the tables are
+indexed by the whole load, that wire included, as the timer adds it at
+the chip.
+
 The views check (``scripts/check_views.py``) holds each model and SDC to
 the LEF: the same signal pins and directions, one cell, the corner's
 voltage, every clock-to-output arc and both minimum periods shorter at the
-fast corner, and both clocks and the port delays in each SDC. Its
-self-test runs on views with known faults in ``tests/cases/views_faults``,
-and CI runs that self-test.
+fast corner, and both clocks and the port delays in each SDC. It also
+reads each output's late and early clock-to-output from the model at the
+SDC's load and compares them with the flat timing of the layout in the
+same session, without derates, within 10 ps or 1%. Its self-test runs on
+views with known faults in ``tests/cases/views_faults`` (written by the
+script there), and CI runs that self-test.

@@ -32,7 +32,28 @@ and passed that model. It now also wants both minimum periods shorter at
 the fast corner, and it failed that model with "minimum period of pix_clk
 no shorter at the fast corner (6.351 against 6.351 ns)". Its self-test on
 ``tests/cases/views_faults`` finds a missing pin, an arc no faster at the
-fast corner, a period no shorter and a missing clock.
+fast corner, a period no shorter, a missing clock and a model that differs
+from the flat arrival.
+
+Each Liberty session also writes the flat arrivals at the outputs,
+without derates, and the check reads the model's clock-to-output at the
+SDC's load beside them. The first comparison looked the tables up at the
+external 20 fF alone and missed by up to 351 ps, on po_data[0], pm_hdr_ack
+and scan_out[9]. Their tables start at the output pin's own capacitance
+(80 fF on po_data[0]), which is the block's wire on that output, so the
+whole load is that plus the external one. Read so, every arrival agrees:
+
+========== =================== ==================== =====================
+mode       arrivals compared   worst, slow (ps)     worst, fast (ps)
+========== =================== ==================== =====================
+hdr_on     112 at each corner  3.7                  1.7
+hdr_off    96 at each corner   2.7                  1.2
+scan_shift 112 at each corner  3.7                  1.7
+========== =================== ==================== =====================
+
+With the 5% derate left in, po_data[39] read 3.069 ns flat against 2.915
+ns in the model, so the models hold no derate. The check allows 10 ps or
+1%.
 
 The writer warns that it leaves out exceptions with ``-through`` or
 ``-to``, which here are the max-delay bounds and hold false paths into
@@ -84,6 +105,6 @@ also passes. The probe is not part of ``make``.
 Not run
 =======
 
-- A chip-level timing run on the models against flat timing of the
-  block, which would check the models' arcs path by path.
+- A comparison of the models' input setup and hold checks with the flat
+  timing, which the check leaves out. Only the outputs are compared.
 - A place-and-route trial of the LEF abstract in a parent design.

@@ -7,6 +7,8 @@ import sys
 MODES = ("hdr_on", "hdr_off", "scan_shift")
 CORNERS = {"slow_1p08V_125C": 1.08, "fast_1p32V_m40C": 1.32}
 CLOCKS = ("pix_clk", "pm_clk")
+ARRIVAL_TOLERANCE_NS = 0.01
+ARRIVAL_TOLERANCE_PCT = 1.0
 FIXTURE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "views_faults")
 
 
@@ -39,29 +41,91 @@ def block(text, start):
     raise ValueError("unbalanced group")
 
 
+def numbers(text):
+    return [float(value) for value in text.split(",")]
+
+
+def at_load(loads, delays, load):
+    """Linear in the load, as a timer reads a table, beyond its ends too."""
+    index = max(1, min(len(loads) - 1, sum(1 for point in loads if point < load)))
+    low, high = loads[index - 1], loads[index]
+    return delays[index - 1] + (load - low) * (delays[index] - delays[index - 1]) / (high - low)
+
+
 def liberty(path):
     text = open(path).read()
     cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
     voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
-    pins, clock_to_output, periods = {}, {}, {}
+    loads = {name: numbers(index) for name, index in re.findall(
+        r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{[^}]*?variable_2\s*:\s*total_output_net_capacitance;[^}]*?index_2\s*\(\s*\"([^\"]+)\"", text)}
+    pins, clock_to_output, periods, tables, own_loads = {}, {}, {}, {}, {}
     for match in re.finditer(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M):
         body = block(text, match.start())
         direction = re.search(r"direction\s*:\s*(\w+)", body)
         pins[match.group(1)] = direction.group(1) if direction else "none"
+        # An output's own capacitance is the block's wire on it, which
+        # the timer adds to the load at the chip.
+        own = re.search(r"^\s*capacitance\s*:\s*([\d.]+)", body, re.M)
+        own_loads[match.group(1)] = float(own.group(1)) if own else 0.0
         # Late arcs only: the early ones carry an sdf_cond.
         for arc in re.finditer(r"timing\s*\(\s*\)", body):
             group = block(body, arc.start())
-            if "rising_edge" not in group or "sdf_cond" in group:
+            if "rising_edge" not in group:
                 continue
             related = re.search(r"related_pin\s*:\s*\"([^\"]+)\"", group).group(1)
-            first = re.search(r"cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([\d.eE+-]+)", group)
-            if first:
-                clock_to_output[(match.group(1), related)] = float(first.group(1))
+            # Rows are the clock pin's slew, the first at zero, as the
+            # views are written with the ports undriven.
+            edges = {edge: (template, numbers(row)) for edge, template, row in re.findall(
+                r"cell_(rise|fall)\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*\"([^\"]+)\"", group)}
+            side = "early" if "sdf_cond" in group else "late"
+            tables[(match.group(1), related, side)] = [(loads.get(template), row) for template, row in edges.values()]
+            if side == "late" and "rise" in edges:
+                clock_to_output[(match.group(1), related)] = edges["rise"][1][0]
         period = re.search(r"minimum_period\s*;\s*rise_constraint\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([\d.eE+-]+)", body)
         if period:
             periods[match.group(1)] = float(period.group(1))
     return {"cells": cells, "voltage": float(voltage.group(1)) if voltage else None,
-            "pins": pins, "clock_to_output": clock_to_output, "periods": periods}
+            "pins": pins, "clock_to_output": clock_to_output, "periods": periods, "tables": tables,
+            "own_loads": own_loads}
+
+
+# FLAT ARRIVALS
+def compare_arrivals(path, view, sdc):
+    """Model clock-to-output at the SDC's port load against the flat
+    arrivals, without derates, of the same session."""
+    arrivals = os.path.join(os.path.dirname(path), os.path.basename(path)[:-len(".lib")] + ".arrivals.tsv")
+    if not os.path.exists(arrivals):
+        return [f"{arrivals}: missing"], 0, 0.0
+    port_loads = {port: float(load) for load, port in re.findall(
+        r"set_load\s+-pin_load\s+([\d.]+)\s+\[get_ports\s+\{([^}]+)\}\]", sdc)}
+    failures, compared, worst = [], 0, 0.0
+    for line in open(arrivals):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            failures.append(f"{arrivals}: unread line {line.strip()!r}")
+            continue
+        port, clock, kind, flat = fields[0], fields[1], fields[2], float(fields[3])
+        side = "late" if kind == "max" else "early"
+        table = view["tables"].get((port, clock, side))
+        if not table or any(loads is None for loads, _ in table):
+            failures.append(f"{path}: no {side} arc from {clock} to {port}, where the flat timing has one")
+            continue
+        if port not in port_loads:
+            failures.append(f"{path}: no load on {port} in the SDC")
+            continue
+        load = port_loads[port] + view["own_loads"].get(port, 0.0)
+        delays = [at_load(loads, row, load) for loads, row in table]
+        model = max(delays) if side == "late" else min(delays)
+        compared += 1
+        worst = max(worst, abs(model - flat))
+        if abs(model - flat) > max(ARRIVAL_TOLERANCE_NS, ARRIVAL_TOLERANCE_PCT / 100 * flat):
+            failures.append(f"{path}: {side} {clock} to {port} reads {model:.3f} ns in the model and"
+                            f" {flat:.3f} ns flat")
+    if compared == 0:
+        failures.append(f"{arrivals}: no arrival compared")
+    return failures, compared, worst
 
 
 # CHECKS
@@ -72,6 +136,15 @@ def check(folder, design, lef):
         return [f"{lef}: no signal pins"]
     for mode in MODES:
         views = {}
+        sdc_path = os.path.join(folder, f"{design}_{mode}.sdc")
+        sdc = open(sdc_path).read() if os.path.exists(sdc_path) else ""
+        if not sdc:
+            failures.append(f"{sdc_path}: missing or empty")
+        for clock in CLOCKS:
+            if sdc and not re.search(rf"create_clock\b[^\n]*-name\s+{clock}\b", sdc):
+                failures.append(f"{sdc_path}: no clock {clock}")
+        if sdc and ("set_input_delay" not in sdc or "set_output_delay" not in sdc):
+            failures.append(f"{sdc_path}: no port delays")
         for corner, volts in CORNERS.items():
             path = os.path.join(folder, f"{design}_{mode}_{corner}.lib")
             if not os.path.exists(path):
@@ -90,6 +163,10 @@ def check(folder, design, lef):
                     failures.append(f"{path}: {len(names)} {label}, first {names[0]}")
             if not view["clock_to_output"]:
                 failures.append(f"{path}: no clock-to-output arc")
+            found, compared, worst = compare_arrivals(path, view, sdc)
+            failures += found
+            print(f"  {mode:10} {corner:16} {compared} output arrivals against the model, worst difference"
+                  f" {1000 * worst:.1f} ps")
         # A fast view written with the slow corner loaded keeps the slow
         # clock-to-output, so every arc must be faster at the fast corner.
         if len(views) == 2:
@@ -111,23 +188,14 @@ def check(folder, design, lef):
                                     f" ({fast_periods[clock]:.3f} against {slow_periods[clock]:.3f} ns)")
             print(f"  {mode:10} pins {len(views['slow_1p08V_125C']['pins'])}, clock-to-output arcs {len(slow)},"
                   f" slowest {max(slow.values(), default=0):.3f} ns slow, {max(fast.values(), default=0):.3f} ns fast")
-        path = os.path.join(folder, f"{design}_{mode}.sdc")
-        if not os.path.exists(path):
-            failures.append(f"{path}: missing")
-            continue
-        text = open(path).read()
-        for clock in CLOCKS:
-            if not re.search(rf"create_clock\b[^\n]*-name\s+{clock}\b", text):
-                failures.append(f"{path}: no clock {clock}")
-        if "set_input_delay" not in text or "set_output_delay" not in text:
-            failures.append(f"{path}: no port delays")
     return failures
 
 
 def self_test():
     failures = check(FIXTURE, "block", os.path.join(FIXTURE, "block.lef"))
     print("\n".join(f"  expected fault: {failure}" for failure in failures))
-    wanted = ("pins missing", "no faster at the fast corner", "no shorter at the fast corner", "no clock pm_clk")
+    wanted = ("pins missing", "no faster at the fast corner", "no shorter at the fast corner", "no clock pm_clk",
+              "in the model and")
     unseen = [text for text in wanted if not any(text in failure for failure in failures)]
     if unseen:
         print(f"check_views self-test: FAIL, faults not found: {', '.join(unseen)}")

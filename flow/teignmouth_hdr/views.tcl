@@ -43,6 +43,21 @@ read_spef $::env(VIEW_SPEF)
 # VIEWS
 if {$view eq "liberty"} {
     write_timing_model -library_name ${::env(DESIGN_TOP)}_${mode}_$corner -cell_name $::env(DESIGN_TOP) $output
+
+    # Flat arrivals at the outputs, for the views check. The model holds
+    # no derate, since the chip applies its own, so they are taken
+    # without one.
+    unset_timing_derate
+    set arrivals [open [file rootname $output].arrivals.tsv w]
+    foreach port [all_outputs] {
+        foreach kind {max min} {
+            foreach path [find_timing_paths -to $port -path_delay $kind -group_path_count 1] {
+                set clock [get_name [get_property $path startpoint_clock]]
+                puts $arrivals "[get_full_name $port]\t$clock\t$kind\t[get_property $path arrival]"
+            }
+        }
+    }
+    close $arrivals
 } else {
     write_sdc -digits 4 $output
 }
