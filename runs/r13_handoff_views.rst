@@ -106,5 +106,10 @@ Not run
 =======
 
 - A comparison of the models' input setup and hold checks with the flat
-  timing, which the check leaves out. Only the outputs are compared.
+  timing, which the check leaves out. Only the outputs are compared. By
+  hand, for pi_data[0] at the slow corner, the model's setup (-0.579 ns,
+  both slews zero) is 0.13 ns above the flat figure (data delay plus the
+  register's setup less the capture clock's latency, -0.709 ns), and its
+  hold 0.045 ns above, both on the safe side. Why they differ was not
+  traced.
 - A place-and-route trial of the LEF abstract in a parent design.
