@@ -41,11 +41,15 @@ Supplies
    VSS       the chip's TopMetal2 mesh         four, near the quadrant centres    both domains (one net)
    ========= ================================= ================================== =====================================
 
-The nominal supply is 1.2 V on both rails. The first estimate of VDD_HDR's
-current is 100 to 125 mA, about 30 mA a tap (estimate). TopMetal2 over the
-block belongs to the chip, and the chip connects to the block only at the
-twelve tap pins. At the kit's TopVia2 limit of 10 mA a via, a 30 mA tap needs
-at least five TopVia2 cuts to stay under 70% of it (estimate).
+The nominal supply is 1.2 V on both rails. At the workload (every sample
+valid, typical corner) the sign-off run's drop analysis puts 175 mW on
+VDD_HDR and 7.1 mW on VDD_AON (run r13), that is 146 mA and 5.9 mA, or
+about 37 mA and 1.5 mA a tap if the taps share alike. How the current
+divides between the taps was not measured. TopMetal2 over the block
+belongs to the chip, and the chip connects to the block only at the
+twelve tap pins. At the kit's TopVia2 limit of 10 mA a via, a 37 mA tap
+needs at least six TopVia2 cuts to stay under 70% of it, and the
+specification's 1.25 times the workload needs seven.
 
 The specification's static IR-drop limit applies from the tap pins down, so
 the chip's own drop to the taps comes on top of it.
