@@ -24,11 +24,18 @@ def main():
     design = top.name
 
     # The cells that the DEF reader made from the LEF views are emptied
-    # and filled from the kit's GDS.
+    # and filled from the kit's GDS. Vias and the metal fill stay as the
+    # DEF gives them.
+    libraries = (f"{platform}/gds/sg13g2_stdcell.gds", f"{platform}/gds/{macro}.gds")
+    masters = set()
+    for gds in libraries:
+        library = db.Layout()
+        library.read(gds)
+        masters |= {cell.name for cell in library.each_cell()}
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        if cell.cell_index() != top.cell_index() and cell.name in masters:
             cell.clear()
-    for gds in (f"{platform}/gds/sg13g2_stdcell.gds", f"{platform}/gds/{macro}.gds"):
+    for gds in libraries:
         layout.read(gds)
 
     merged = db.Layout()
