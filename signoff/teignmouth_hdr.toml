@@ -19,8 +19,10 @@ name = ["*u_sram.u_macro/A_DOUT*"]
 reason = "the SRAM Liberty's A_DOUT max_capacitance of 6.4e-14 pF is a value in farads, which no load meets"
 
 # Over 10,000 cells the kit's extra rules run on one core for hours.
+# The density rules run on the filled layout.
 [decks]
 extra_rules = false
+density = true
 
 # MODES
 [[mode]]
