@@ -57,8 +57,32 @@ the chip's own drop to the taps comes on top of it.
 The block's grid covers 62.9% of its area in TopMetal1 (2,885,251 um2 of
 straps in the routed DEF of run r11), inside the kit's global TopMetal1
 density window of 25% to 70% (SG13G2 Layout Rules, section 5.22
-TopMetal1), so the block needs no TopMetal1 fill. Sign-off's DRC run did
-not check density.
+TopMetal1), so the block needs no TopMetal1 fill.
+
+Metal1 to Metal5 carry floating fill squares (1 to 5 um, on each layer's
+filler datatype), which bring their densities within the kit's limits, and
+sign-off's DRC runs the kit's density rules on the filled layout. The block
+draws nothing on TopMetal2, so its TopMetal2 density is left to the chip.
+
+.. table:: Metal densities of the block, with fill (run r14)
+
+   ========== ======== =============== ===========
+   layer      density  kit's window    fill
+   ========== ======== =============== ===========
+   Metal1     40.8%    35% to 60%      yes
+   Metal2     37.8%    35% to 60%      yes
+   Metal3     36.2%    35% to 60%      yes
+   Metal4     39.2%    35% to 60%      yes
+   Metal5     39.7%    35% to 60%      yes
+   TopMetal1  62.9%    25% to 70%      no
+   TopMetal2  0%       25% to 70%      the chip's
+   ========== ======== =============== ===========
+
+The sign-off extraction leaves the fill out (its slacks were the same to
+the picosecond with and without it), so the fill's coupling to the signal
+wires is not in the timing figures or in the hand-off SPEF. Fill keeps 1 um
+from drawn metal on Metal4 and Metal5, 0.6 um on Metal1 and 0.42 um, the
+rule's minimum, on Metal2 and Metal3.
 
 Power sequence
 --------------
@@ -193,7 +217,8 @@ are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
    ============================================ =====================================================
    file                                         contents
    ============================================ =====================================================
-   ``final.gds``                                routed block with the SRAM layouts merged in
+   ``final.gds``                                routed block with the SRAM layouts merged in and
+                                                metal fill on Metal1 to Metal5
    ``teignmouth_hdr.lef``                       abstract: signal pins, the twelve supply taps on
                                                 TopMetal1, Metal1 to TopMetal1 blocked over the block
    ``final.v``, ``teignmouth_hdr.pg.v``         routed netlist, without and with supply connections
