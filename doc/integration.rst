@@ -223,7 +223,7 @@ are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
                                                 TopMetal1, Metal1 to TopMetal1 blocked over the block
    ``final.v``, ``teignmouth_hdr.pg.v``         routed netlist, without and with supply connections
    ``teignmouth_hdr_MODE_CORNER.lib``           timing model for each mode and corner, beside the
-                                                flat arrivals at the outputs that the check reads
+                                                flat port timing that the check reads
    ``teignmouth_hdr_MODE.sdc``                  constraints of each mode as the block was signed off
    ``spef/CORNER.spef``                         sign-off extraction at the slow and fast corners
    ``teignmouth_hdr.upf``                       the two power domains, their supplies and clamps
@@ -242,7 +242,7 @@ name an end point (the max-delay bounds and hold false paths into the
 synchronizers), so they are slightly pessimistic on those paths.
 
 The models hold no derate, so the chip applies its own on-chip variation
-to their arcs. An output pin's capacitance in a model is the block's own
+to their arcs and checks. An output pin's capacitance in a model is the block's own
 wire on that output (up to 80 fF, on po_data[0]), and the tables are
 indexed by the whole load, that wire included, as the timer adds it at
 the chip.
@@ -251,8 +251,10 @@ The views check (``scripts/check_views.py``) holds each model and SDC to
 the LEF: the same signal pins and directions, one cell, the corner's
 voltage, every clock-to-output arc and both minimum periods shorter at the
 fast corner, and both clocks and the port delays in each SDC. It also
-reads each output's late and early clock-to-output from the model at the
-SDC's load and compares them with the flat timing of the layout in the
-same session, without derates, within 10 ps or 1%. Its self-test runs on
+compares the model with the flat timing of the layout in the same
+session, without derates, within 10 ps or 1%: each output's late and
+early clock-to-output at the SDC's load, and each clocked input's setup
+and hold against its clock, from a delay of zero at the pin and no clock
+uncertainty. Its self-test runs on
 views with known faults in ``tests/cases/views_faults`` (written by the
 script there), and CI runs that self-test.

@@ -18,3 +18,4 @@ r11,r11_power_grid.rst,sign-off run 7 (present layout),0.308,0.00,2.035,0.263,0.
 r12,r12_equivalence.rst,equivalence of routed netlist and RTL (proved in two steps),,,,,,,,98239,,1d0e49d
 r13,r13_handoff_views.rst,sign-off run 8 and hand-off views (r11 layout rebuilt),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,65e81c2
 r14,r14_metal_fill.rst,sign-off run 9 with metal fill and density rules,0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,31608c8
+r15,r15_model_derates.rst,hand-off models without derate (r14 layout),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,28313e5

@@ -58,7 +58,7 @@ def liberty(path):
     voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
     loads = {name: numbers(index) for name, index in re.findall(
         r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{[^}]*?variable_2\s*:\s*total_output_net_capacitance;[^}]*?index_2\s*\(\s*\"([^\"]+)\"", text)}
-    pins, clock_to_output, periods, tables, own_loads = {}, {}, {}, {}, {}
+    pins, clock_to_output, periods, tables, own_loads, checks = {}, {}, {}, {}, {}, {}
     for match in re.finditer(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M):
         body = block(text, match.start())
         direction = re.search(r"direction\s*:\s*(\w+)", body)
@@ -81,19 +81,29 @@ def liberty(path):
             tables[(match.group(1), related, side)] = [(loads.get(template), row) for template, row in edges.values()]
             if side == "late" and "rise" in edges:
                 clock_to_output[(match.group(1), related)] = edges["rise"][1][0]
+        # Input checks at zero slew on both pins, the first entry.
+        for arc in re.finditer(r"timing\s*\(\s*\)", body):
+            group = block(body, arc.start())
+            kind = re.search(r"timing_type\s*:\s*(setup|hold)_rising\s*;", group)
+            if kind:
+                related = re.search(r"related_pin\s*:\s*\"([^\"]+)\"", group).group(1)
+                firsts = [float(value) for value in re.findall(
+                    r"(?:rise|fall)_constraint\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([\d.eE+-]+)", group)]
+                if firsts:
+                    checks[(match.group(1), related, kind.group(1))] = max(firsts)
         period = re.search(r"minimum_period\s*;\s*rise_constraint\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([\d.eE+-]+)", body)
         if period:
             periods[match.group(1)] = float(period.group(1))
     return {"cells": cells, "voltage": float(voltage.group(1)) if voltage else None,
             "pins": pins, "clock_to_output": clock_to_output, "periods": periods, "tables": tables,
-            "own_loads": own_loads}
+            "own_loads": own_loads, "checks": checks}
 
 
-# FLAT ARRIVALS
+# FLAT TIMING
 def compare_arrivals(path, view, sdc):
-    """Model clock-to-output at the SDC's port load against the flat
-    arrivals, without derates, of the same session."""
-    arrivals = os.path.join(os.path.dirname(path), os.path.basename(path)[:-len(".lib")] + ".arrivals.tsv")
+    """Model clock-to-output at the SDC's port load, and input setup and
+    hold, against the flat timing of the same session, without derates."""
+    arrivals = os.path.join(os.path.dirname(path), os.path.basename(path)[:-len(".lib")] + ".flat.tsv")
     if not os.path.exists(arrivals):
         return [f"{arrivals}: missing"], 0, 0.0
     port_loads = {port: float(load) for load, port in re.findall(
@@ -107,6 +117,17 @@ def compare_arrivals(path, view, sdc):
             failures.append(f"{arrivals}: unread line {line.strip()!r}")
             continue
         port, clock, kind, flat = fields[0], fields[1], fields[2], float(fields[3])
+        if kind in ("setup", "hold"):
+            model = view["checks"].get((port, clock, kind))
+            if model is None:
+                failures.append(f"{path}: no {kind} check of {port} against {clock}, where the flat timing has one")
+                continue
+            compared += 1
+            worst = max(worst, abs(model - flat))
+            if abs(model - flat) > max(ARRIVAL_TOLERANCE_NS, ARRIVAL_TOLERANCE_PCT / 100 * abs(flat)):
+                failures.append(f"{path}: {kind} of {port} against {clock} reads {model:.3f} ns in the model and"
+                                f" {flat:.3f} ns flat")
+            continue
         side = "late" if kind == "max" else "early"
         table = view["tables"].get((port, clock, side))
         if not table or any(loads is None for loads, _ in table):
@@ -124,7 +145,7 @@ def compare_arrivals(path, view, sdc):
             failures.append(f"{path}: {side} {clock} to {port} reads {model:.3f} ns in the model and"
                             f" {flat:.3f} ns flat")
     if compared == 0:
-        failures.append(f"{arrivals}: no arrival compared")
+        failures.append(f"{arrivals}: nothing compared")
     return failures, compared, worst
 
 
@@ -165,7 +186,7 @@ def check(folder, design, lef):
                 failures.append(f"{path}: no clock-to-output arc")
             found, compared, worst = compare_arrivals(path, view, sdc)
             failures += found
-            print(f"  {mode:10} {corner:16} {compared} output arrivals against the model, worst difference"
+            print(f"  {mode:10} {corner:16} {compared} port timings against the model, worst difference"
                   f" {1000 * worst:.1f} ps")
         # A fast view written with the slow corner loaded keeps the slow
         # clock-to-output, so every arc must be faster at the fast corner.
@@ -195,7 +216,7 @@ def self_test():
     failures = check(FIXTURE, "block", os.path.join(FIXTURE, "block.lef"))
     print("\n".join(f"  expected fault: {failure}" for failure in failures))
     wanted = ("pins missing", "no faster at the fast corner", "no shorter at the fast corner", "no clock pm_clk",
-              "in the model and")
+              "ns in the model and 2.520 ns flat", "setup of a_in[0]")
     unseen = [text for text in wanted if not any(text in failure for failure in failures)]
     if unseen:
         print(f"check_views self-test: FAIL, faults not found: {', '.join(unseen)}")

@@ -42,22 +42,50 @@ read_spef $::env(VIEW_SPEF)
 
 # VIEWS
 if {$view eq "liberty"} {
+    # The model holds no derate. The chip applies its own on-chip
+    # variation to the block's arcs, as to any cell's, and the writer
+    # would otherwise derate the input checks but not the output arcs.
+    unset_timing_derate
     write_timing_model -library_name ${::env(DESIGN_TOP)}_${mode}_$corner -cell_name $::env(DESIGN_TOP) $output
 
-    # Flat arrivals at the outputs, for the views check. The model holds
-    # no derate, since the chip applies its own, so they are taken
-    # without one.
-    unset_timing_derate
-    set arrivals [open [file rootname $output].arrivals.tsv w]
+    # Flat timing at the ports, for the views check: the arrivals at the
+    # outputs, then each input's setup and hold against its clock, from a
+    # delay of zero at the pin and no uncertainty.
+    set flat [open [file rootname $output].flat.tsv w]
     foreach port [all_outputs] {
         foreach kind {max min} {
             foreach path [find_timing_paths -to $port -path_delay $kind -group_path_count 1] {
                 set clock [get_name [get_property $path startpoint_clock]]
-                puts $arrivals "[get_full_name $port]\t$clock\t$kind\t[get_property $path arrival]"
+                puts $flat "[get_full_name $port]\t$clock\t$kind\t[get_property $path arrival]"
             }
         }
     }
-    close $arrivals
+    foreach clock [all_clocks] {
+        set_clock_uncertainty -setup 0 $clock
+        set_clock_uncertainty -hold 0 $clock
+    }
+    foreach port [all_inputs -no_clocks] {
+        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1] {
+            set clock [get_property $path startpoint_clock]
+            if {$clock ne "" && [get_property $path endpoint_clock] eq $clock} {
+                set_input_delay 0 -clock $clock $port
+            }
+        }
+    }
+    foreach port [all_inputs -no_clocks] {
+        foreach {kind check} {max setup min hold} {
+            foreach path [find_timing_paths -from $port -path_delay $kind -group_path_count 1] {
+                set clock [get_property $path startpoint_clock]
+                if {$clock eq "" || [get_property $path endpoint_clock] ne $clock} {
+                    continue
+                }
+                set slack [get_property $path slack]
+                set value [expr {$check eq "setup" ? [get_property $clock period] - $slack : -$slack}]
+                puts $flat "[get_full_name $port]\t[get_name $clock]\t$check\t$value"
+            }
+        }
+    }
+    close $flat
 } else {
     write_sdc -digits 4 $output
 }

@@ -34,7 +34,7 @@ END block
 END LIBRARY
 EOF
 
-# MODE CORNER VOLTS CLOCK_TO_OUTPUT PIX_PERIOD PM_PERIOD FLAT_ARRIVAL [drop]
+# MODE CORNER VOLTS CLOCK_TO_OUTPUT PIX_PERIOD PM_PERIOD FLAT_ARRIVAL [drop|keep [FLAT_SETUP]]
 # The output's table rises 1 ns a pF from its own 0.001 pF, so at the
 # SDC's 0.02 pF it reads CLOCK_TO_OUTPUT + 0.02.
 view() {
@@ -47,6 +47,12 @@ library (block_$1_$2) {
     variable_2 : total_output_net_capacitance;
     index_1("0,1");
     index_2("0.001,0.101");
+  }
+  lu_table_template(template_2) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,1");
+    index_2("0,1");
   }
   cell ("block") {
     pin("pix_clk") {
@@ -71,6 +77,23 @@ library (block_$1_$2) {
     }
     pin("a_in[0]") {
       direction : input;
+      timing() {
+        related_pin : "pix_clk";
+        timing_type : setup_rising;
+        rise_constraint(template_2) {
+          values("0.5,0.6", "0.6,0.7");
+        }
+        fall_constraint(template_2) {
+          values("0.4,0.5", "0.5,0.6");
+        }
+      }
+      timing() {
+        related_pin : "pix_clk";
+        timing_type : hold_rising;
+        rise_constraint(template_2) {
+          values("0.1,0.0", "0.2,0.1");
+        }
+      }
     }
 EOF
     if [ "$8" != drop ]; then
@@ -98,17 +121,19 @@ EOF
 EOF
     fi
     printf '  }\n}\n' >> block_$1_$2.lib
-    printf '# %s\nb_out[0]\tpix_clk\tmax\t%s\nb_out[0]\tpix_clk\tmin\t%s\n' "$note" "$7" "$7" > block_$1_$2.arrivals.tsv
+    printf '# %s\nb_out[0]\tpix_clk\tmax\t%s\nb_out[0]\tpix_clk\tmin\t%s\na_in[0]\tpix_clk\tsetup\t%s\na_in[0]\tpix_clk\thold\t0.1\n' \
+        "$note" "$7" "$7" "${9:-0.5}" > block_$1_$2.flat.tsv
 }
 
 # Faults: hdr_on fast has lost its output; hdr_off fast is no faster than
 # slow; scan_shift fast keeps the slow minimum period; hdr_off slow's flat
-# arrival is half a nanosecond off the model; hdr_on's SDC lacks pm_clk.
+# arrival is half a nanosecond off the model, and scan_shift slow's input
+# setup 0.3 ns off it; hdr_on's SDC lacks pm_clk.
 view hdr_on slow_1p08V_125C 1.08 2.0 6.0 4.0 2.02
 view hdr_on fast_1p32V_m40C 1.32 1.0 3.0 2.0 1.02 drop
 view hdr_off slow_1p08V_125C 1.08 2.0 6.0 4.0 2.52
 view hdr_off fast_1p32V_m40C 1.32 2.0 3.0 2.0 2.02
-view scan_shift slow_1p08V_125C 1.08 2.0 6.0 4.0 2.02
+view scan_shift slow_1p08V_125C 1.08 2.0 6.0 4.0 2.02 keep 0.8
 view scan_shift fast_1p32V_m40C 1.32 1.0 6.0 2.0 1.02
 
 for mode in hdr_on hdr_off scan_shift; do
