@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply equiv-run ci signoff handoff handoff-views test-views-check clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -257,6 +257,14 @@ handoff: $(BUILD_DIR)/final.gds test-views-check
 	python3 scripts/check_supply.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def > $(HANDOFF)/ir/supply.rpt || \
 	    grep -q '^check_supply: FAIL' $(HANDOFF)/ir/supply.rpt
 	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name manifest.sha256 | sort) > manifest.sha256
+
+# Upper bound of what the metal fill costs in slack, which the sign-off
+# extraction leaves out. Outside CI and sign-off.
+fill-bound: $(BUILD_DIR)/final.gds
+	for run in hdr_on:slow hdr_on:fast hdr_off:fast scan_shift:fast; do \
+	    BOUND_MODE=$${run%:*} BOUND_CORNER=$${run#*:} $(call pnr,scripts/fill_timing_bound.tcl,$(LOGS)/fill_bound_$${run%:*}_$${run#*:}.log) || exit 1; \
+	done
+	grep -h "^fill bound" $(LOGS)/fill_bound_*.log | tee $(REPORTS_DIR)/fill_bound.rpt
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -80,7 +80,10 @@ draws nothing on TopMetal2, so its TopMetal2 density is left to the chip.
 
 The sign-off extraction leaves the fill out (its slacks were the same to
 the picosecond with and without it), so the fill's coupling to the signal
-wires is not in the timing figures or in the hand-off SPEF. Fill keeps 1 um
+wires is not in the timing figures or in the hand-off SPEF. With the fill
+taken as grounded metal, an upper bound, an extraction of our own lost at
+most 15 ps of setup at the slow corner and 7 ps of hold at the fast one
+(run r14). Fill keeps 1 um
 from drawn metal on Metal4 and Metal5, 0.6 um on Metal1 and 0.42 um, the
 rule's minimum, on Metal2 and Metal3.
 

@@ -83,8 +83,31 @@ Its other figures equal r13's (setup +0.308 ns, hold +0.054 ns, drop
 simulations, the boundary check and the views check passed, and the
 supply check failed on its Metal1 rows as before.
 
+Fill's timing, bounded
+======================
+
+To bound what the fill costs, ``make fill-bound``
+(``scripts/fill_timing_bound.tcl``) joins every fill square to one
+grounded special net, which the extraction then counts as ground
+capacitance beside each wire. Grounded fill loads a wire more than
+floating fill does, so the change is an upper bound. Each pair below is
+one session with the same nominal extraction (the kit's rules, without
+sign-off's corner scaling), first without the fill net and then with it:
+
+============================ =================== ===================
+mode, corner                 setup WNS (ns)      hold WNS (ns)
+============================ =================== ===================
+hdr_on, slow                 0.3615 to 0.3471    0.2485 to 0.2590
+hdr_on, fast                 1.9322 to 1.9172    0.0267 to 0.0201
+hdr_off, fast                1.9322 to 1.9172    0.0323 to 0.0332
+scan_shift, fast             6.3116 to 6.3113    0.0266 to 0.0201
+============================ =================== ===================
+
+So the fill costs at most 15 ps of setup at the slow corner and 7 ps of
+hold at the fast corner, against sign-off's +0.308 and +0.054 ns. The wire
+capacitance of po_data[0] rose from 67.7 to 69.2 fF.
+
 Not run
 =======
 
-- An extraction with the fill, to see what its coupling costs in slack.
 - The kit's extra rules, which sign-off leaves out at this size.
