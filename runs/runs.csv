@@ -19,3 +19,4 @@ r12,r12_equivalence.rst,equivalence of routed netlist and RTL (proved in two ste
 r13,r13_handoff_views.rst,sign-off run 8 and hand-off views (r11 layout rebuilt),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,65e81c2
 r14,r14_metal_fill.rst,sign-off run 9 with metal fill and density rules,0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,31608c8
 r15,r15_model_derates.rst,hand-off models without derate (r14 layout),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,28313e5
+r16,r16_release_run.rst,make signoff from a clean clone (sign-off run 10),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,517beb1
