@@ -1,5 +1,3 @@
-# Worst slack without and with the metal fill joined to a grounded net,
-# which loads each wire more than floating fill does.
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(BOUND_CORNER)
@@ -37,6 +35,9 @@ write_spef $spef
 read_spef $spef
 worst "no fill"
 
+# FILL AS GROUND
+# Grounded fill loads each wire more than floating fill does, so the
+# second extraction bounds what the fill costs.
 set block [ord::get_db_block]
 set ground [odb::dbNet_create $block fill_bound]
 $ground setSpecial
