@@ -55,9 +55,9 @@ With the 5% derate left in, po_data[39] read 3.069 ns flat against 2.915
 ns in the model, so the models hold no derate. The check allows 10 ps or
 1%.
 
-The writer warns that it leaves out exceptions with ``-through`` or
-``-to``, which here are the max-delay bounds and hold false paths into
-the synchronizers, so the models are pessimistic on those paths only.
+The models leave out the exceptions that name an end point, which here
+are the max-delay bounds and hold false paths into the synchronizers (see
+``tools/README.rst``), so they are pessimistic on those paths only.
 
 ========== ====== ======================== ===========================
 mode       pins   clock-to-output arcs     slowest arc, slow / fast (ns)
