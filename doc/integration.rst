@@ -258,6 +258,12 @@ compares the model with the flat timing of the layout in the same
 session, without derates, within 10 ps or 1%: each output's late and
 early clock-to-output at the SDC's load, and each clocked input's setup
 and hold against its clock, from a delay of zero at the pin and no clock
-uncertainty. Its self-test runs on
+uncertainty. In hdr_on and hdr_off the resets, pm_hdr_req and bist_start
+have no input delay, only the max-delay bounds of the SDC, so the flat
+timing has no clocked check on them. Their setup arcs in the models
+(recovery at the reset synchronizers, setup at the request synchronizers)
+are therefore not compared, and the chip keeps those bounds from the
+block's SDC. In scan_shift the resets are clocked inputs and are compared.
+Its self-test runs on
 views with known faults in ``tests/cases/views_faults`` (written by the
 script there), and CI runs that self-test.
