@@ -60,9 +60,18 @@ density window of 25% to 70% (SG13G2 Layout Rules, section 5.22
 TopMetal1), so the block needs no TopMetal1 fill.
 
 Metal1 to Metal5 carry floating fill squares (1 to 5 um, on each layer's
-filler datatype), which bring their densities within the kit's limits, and
-sign-off's DRC runs the kit's density rules on the filled layout. The block
-draws nothing on TopMetal2, so its TopMetal2 density is left to the chip.
+filler datatype), which bring their densities within the kit's limits. The
+kit's density rules are chip-wide, and the block draws nothing on
+TopMetal2, so sign-off's DRC leaves them out at block level. Run r14
+applied them to the filled layout: every rule passed but TopMetal2's global
+minimum (TM2.c), including the 800 um windows on Metal2 to Metal5 that were
+under 25% before the fill.
+
+The chip must add TopMetal2 over the block (its mesh and its own fill) to
+reach the kit's 25% to 70%, and must run the density rules, TopMetal2's
+included, on the assembled chip. The block's TopMetal1 is all supply
+straps and taps, so TopMetal2 fill over the block must keep clear of the
+twelve taps where the mesh lands.
 
 .. table:: Metal densities of the block, with fill (run r14)
 
