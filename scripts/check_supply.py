@@ -12,6 +12,7 @@ from collections import Counter, defaultdict
 SUPPLY_VOLTS = 1.2
 DROP_LIMIT_PCT = 1.6  # 2 % at 1.25 times the workload's power, since drop is linear in current
 DENSITY_LIMIT_PCT = 70.0
+IR_TARGET_SCALE = 1.25
 REPORT_TOLERANCE_PCT = 0.01
 BUCKET = 10000  # DEF units a side of the squares that index instance outlines
 REACH = 10.0  # um from a via array's pad to a node that the solver gives it
@@ -461,7 +462,7 @@ def rail_bound(folder, net, layout, watts):
         failures.append(f"{net}: a cell's supply pin over {DENSITY_LIMIT_PCT:g} % by its own current, {pins[0]:.1f} %")
     if undecided:
         failures.append(f"{net}: rail bound undecided at {len(undecided)} places, e.g. {undecided[:2]}")
-    return failures
+    return failures, worst[0], pins[0]
 
 
 def instance_watts(folder):
@@ -515,6 +516,12 @@ def run(folder, def_path, lef_paths):
     if not drops or figure is None or abs(figure - max(drops)) > REPORT_TOLERANCE_PCT:
         failures.append(f"report.json's ir_drop_pct {figure} is not the worst net's drop")
 
+    classes = {}
+
+    def by_class(name, percent, where):
+        if percent > classes.get(name, (-1.0,))[0]:
+            classes[name] = (percent, where)
+
     largest = largest_cell_milliamps(folder, {name for name, macro in layout.lef["macros"].items() if macro[3] == "cell"})
     print(f"CURRENT DENSITY (limit {DENSITY_LIMIT_PCT:g} % of the LEF's DCCURRENTDENSITY AVERAGE)")
     print(f"  {'net':8} {'layer':9} {'segments':>8} {'worst':>16} {'of limit':>8} {'over':>5}  where")
@@ -525,6 +532,10 @@ def run(folder, def_path, lef_paths):
             percent, density, unit, where = worst[layer]
             print(f"  {net:8} {layer:9} {counts[layer]:8d} {density:9.3f} {unit:6} {percent:7.1f} % {over[layer]:5d}"
                   f"  {where}")
+            if layer.startswith(("Via", "TopVia")):
+                by_class("vias", percent, f"{net} {layer}")
+            elif layer != "Metal1":
+                by_class("straps", percent, f"{net} {layer}")
             if over[layer]:
                 kinds = ", ".join(f"{count} on {kind}" for (on, kind), count in sorted(over_by_kind.items()) if on == layer)
                 failures.append(f"{net}: {over[layer]} {layer} segments over {DENSITY_LIMIT_PCT:g} %,"
@@ -548,7 +559,21 @@ def run(folder, def_path, lef_paths):
         failures.append("no power/instances.tsv for the rail bound")
     else:
         for net in (net for net in supplies if f"{net}.voltage.csv" in files):
-            failures += rail_bound(folder, net, layout, watts)
+            found, followpins, pins = rail_bound(folder, net, layout, watts)
+            failures += found
+            by_class("followpins", followpins, f"{net} rail bound")
+            by_class("cell pins", pins, f"{net} rail bound")
+
+    # Static current scales with power, so the figures at the IR target's
+    # scale are the workload's times 1.25.
+    print(f"CURRENT DENSITY BY CLASS (worst net, % of the DC limit at the workload's power and at"
+          f" {IR_TARGET_SCALE:g} times it)")
+    for name in ("followpins", "cell pins", "straps", "vias"):
+        if name not in classes:
+            failures.append(f"no current density figure for {name}")
+            continue
+        percent, where = classes[name]
+        print(f"  {name:11} {percent:6.1f} % {IR_TARGET_SCALE * percent:6.1f} %  {where}")
     return failures
 
 
