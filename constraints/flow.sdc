@@ -8,5 +8,7 @@ unset_case_analysis [get_ports scan_en]
 # Scan enable changes only between shift and capture, at the 25 MHz test
 # clock, so its paths have six pix_clk periods. Held to one, they would
 # drag its tree and the clock gates' test enables into setup repair.
+# Sign-off's scan_shift mode times that change at the test clock with the
+# tester's 16 ns outside the block, which checks these two exceptions.
 set_multicycle_path 6 -setup -from [get_ports scan_en] -to [get_clocks pix_clk]
 set_multicycle_path 5 -hold -from [get_ports scan_en] -to [get_clocks pix_clk]

@@ -2,17 +2,18 @@ set pix_period 40.0
 source constraints/clocks.sdc
 
 # MODE
-# Shift: the tester holds test mode and scan enable high.
+# Test: the tester holds test mode high for the whole session.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: the tester holds test mode and scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so shift and capture are both timed at the
+# test clock, and so is the change of scan enable between them: its tree
+# to every scan flop's SE pin and the clock gates' test enables.
 
 source constraints/interfaces.sdc
 
 # TESTER PORTS
 set pm_inputs [get_ports {pm_rst_n scan_in[9]}]
 set pm_outputs [get_ports {pm_hdr_ack scan_out[9]}]
-set pix_inputs [get_ports {pix_rst_n pi_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set pix_inputs [get_ports {pix_rst_n scan_en pi_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set pix_outputs [get_ports {po_* bist_done bist_fail scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$pix_outside -max 16.0 $pix_inputs
 set_input_delay {*}$pix_outside -min 0.0 $pix_inputs
