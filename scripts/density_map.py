@@ -2,45 +2,11 @@
 """Cell density of a placed DEF as a PNG: standard-cell area per bin, SRAMs in grey."""
 import argparse
 import re
-import struct
-import zlib
+
+from def_floorplan import read_sizes
+from picture import ramp, write_png
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
-MACRO = re.compile(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", re.M | re.S)
-
-
-def read_sizes(lef_files):
-    sizes = {}
-    for path in lef_files:
-        with open(path) as handle:
-            for name, width, height in MACRO.findall(handle.read()):
-                sizes[name] = (float(width), float(height))
-    return sizes
-
-
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        handle.write(chunk(b"IEND", b""))
-
-
-def colour(density):
-    """Blue (empty) through green and yellow to red (full)."""
-    density = max(0.0, min(1.0, density))
-    stops = [(0.0, (20, 30, 90)), (0.35, (30, 150, 80)), (0.65, (240, 220, 40)), (1.0, (220, 30, 30))]
-    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
-        if density <= high:
-            share = (density - low) / (high - low)
-            return [round(a + (b - a) * share) for a, b in zip(low_rgb, high_rgb)]
-    return list(stops[-1][1])
 
 
 def main():
@@ -84,7 +50,7 @@ def main():
             elif blocked[row][column]:
                 rgb = [110, 110, 110]
             else:
-                rgb = colour(area[row][column] / bin_area)
+                rgb = ramp(area[row][column] / bin_area)
             line.extend(rgb)
         pixels.append(line)
     write_png(args.png, columns, rows, pixels)
