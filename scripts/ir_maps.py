@@ -1,0 +1,281 @@
+#!/usr/bin/env python3
+"""Drop maps of each supply net and a one-page summary, from a sign-off run's static IR files."""
+import argparse
+import csv
+import json
+import math
+import os
+import re
+import textwrap
+import tomllib
+
+from def_floorplan import Floorplan, read_sizes
+from picture import Canvas, ramp
+
+LOAD_FACTOR = 1.25  # the specification's limit applies at 1.25 times the workload's power
+MIN_MAP_HEIGHT = 40
+BAR_HEIGHT = 10
+HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+REGION_NAMES = {"aon": "always-on strip", "hdr": "switched region"}
+
+EMPTY = (228, 228, 228)
+SRAM = (175, 175, 175)
+EDGE = (60, 60, 60)
+BLACK = (0, 0, 0)
+WHITE = (255, 255, 255)
+
+
+# INPUTS
+def read_config(path):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    limits = {}
+    if "include" in config:
+        with open(config["include"], "rb") as handle:
+            limits = tomllib.load(handle)
+    sources = config.get("power", {}).get("sources")
+    limit = limits.get("limits", {}).get("ir_drop_pct")
+    if not sources or limit is None:
+        raise SystemExit(f"{path}: no [power] sources, or no ir_drop_pct in the limits it includes")
+    return sources, float(limit)
+
+
+def read_log(path, net):
+    text = open(path).read()
+    figures = {}
+    for key, pattern in (("net", r"^Net\s*:\s*(\S+)"), ("watts", r"^Total power\s*:\s*(\S+) W"),
+                         ("volts", r"^Supply voltage\s*:\s*(\S+) V")):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise SystemExit(f"{path}: no '{pattern}' line")
+        figures[key] = match.group(1)
+    if figures["net"] != net:
+        raise SystemExit(f"{path}: the log is for net {figures['net']}, not {net}")
+    return float(figures["watts"]), float(figures["volts"])
+
+
+def read_voltages(path):
+    pins = []
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != HEADER:
+            raise SystemExit(f"{path}:1: header {header}, expected {HEADER}")
+        for number, row in enumerate(reader, 2):
+            try:
+                if len(row) != len(HEADER):
+                    raise ValueError(f"{len(row)} fields")
+                pins.append((row[0].replace("\\", ""), row[2], float(row[3]), float(row[4]), float(row[5])))
+            except ValueError as error:
+                raise SystemExit(f"{path}:{number}: cannot read {','.join(row)} ({error})")
+    if not pins:
+        raise SystemExit(f"{path}: no pins")
+    return pins
+
+
+def read_report(path):
+    report = json.load(open(path))
+    checks = report["checks"]
+    total = next(item["text"] for item in checks["power"]["items"] if item["name"] == "total")
+    layout = next(value for key, value in report["inputs"].items() if key.endswith(".def"))
+    return {"power": total, "ir": checks["ir"]["status"], "def": layout[:8]}
+
+
+# PLACES
+def where(x, y, plan, srams):
+    region = next((name for name, boxes in plan.regions.items()
+                   if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)), None)
+    text = REGION_NAMES.get(region, f"region {region}" if region else "outside the regions")
+    row = [sram for sram in srams if sram[3] <= y <= sram[5]]
+    west = max((sram for sram in row if sram[4] <= x), key=lambda sram: sram[4], default=None)
+    east = min((sram for sram in row if sram[2] >= x), key=lambda sram: sram[2], default=None)
+    inside = [sram for sram in row if sram[2] < x < sram[4]]
+    if inside:
+        return f"{text}, on SRAM ``{short(inside[0][0])}``"
+    if west and east and east[2] - west[4] < 100:
+        first, second = short(west[0]).split("."), short(east[0]).split(".")
+        same = next((at for at, (a, b) in enumerate(zip(first, second)) if a != b), len(first))
+        return f"{text}, in the channel between SRAMs ``{'.'.join(first)}`` and ``{'.'.join(second[same:])}``"
+    gaps = ([(x - west[4], west[0])] if west else []) + ([(east[2] - x, east[0])] if east else [])
+    gap, name = min(gaps, default=(None, None))
+    if gap is not None and gap < 20:
+        return f"{text}, {gap:.0f} um from SRAM ``{short(name)}``"
+    return text
+
+
+def short(name):
+    return name.removeprefix("u_core.").removesuffix(".u_sram.u_macro")
+
+
+def rail_extent(pins, plan):
+    """The regions that hold at least 1% of the rail's pins, as one box."""
+    boxes = [box for boxes in plan.regions.values() for box in boxes
+             if sum(box[0] <= pin[2] <= box[2] and box[1] <= pin[3] <= box[3] for pin in pins) >= len(pins) / 100]
+    if not boxes:
+        raise SystemExit("no region holds the rail's pins")
+    return min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes), boxes
+
+
+# MAPS
+def draw_map(pins, drops, taps, worst, plan, srams, full_scale, text, path):
+    """Bins two rows square, so that each holds a supply rail. A map fewer than MIN_MAP_HEIGHT
+    bins tall, such as the always-on strip, draws each bin over as many pixel rows as it needs."""
+    x0, y0, x1, y1, boxes = rail_extent(pins, plan)
+    size = 2 * plan.row_height
+    repeat = max(1, math.ceil(MIN_MAP_HEIGHT * size / (y1 - y0)))
+    width = math.ceil((x1 - x0) / size - 1e-6)
+    height = math.ceil((y1 - y0) / size - 1e-6) * repeat
+
+    def column(x):
+        return min(width - 1, max(0, int((x - x0) / size)))
+
+    def row(y):
+        return min(height - 1, max(0, height - 1 - int((y - y0) / size * repeat)))
+
+    def rows_of(y):
+        top = height - repeat * (1 + int((y - y0) / size))
+        return max(0, top), min(height - 1, top + repeat - 1)
+
+    canvas = Canvas(width, height + 6 + BAR_HEIGHT + 4, WHITE)
+    canvas.fill(0, 0, width - 1, height - 1, EMPTY)
+    for _, _, left, bottom, right, top in srams:
+        if right > x0 and left < x1 and top > y0 and bottom < y1:
+            canvas.fill(column(left), row(top), column(right), row(bottom), SRAM)
+    binned = {}
+    for pin, drop in zip(pins, drops):
+        key = (column(pin[2]), rows_of(pin[3]))
+        binned[key] = max(binned.get(key, 0.0), drop)
+    for (x, (top, bottom)), drop in binned.items():
+        canvas.fill(x, top, x, bottom, ramp(drop / full_scale))
+    for box in boxes:
+        canvas.outline(column(box[0]), row(box[3]), column(box[2]), row(box[1]), EDGE)
+
+    for _, x, y in taps:
+        canvas.fill(column(x) - 3, row(y) - 3, column(x) + 3, row(y) + 3, BLACK)
+        canvas.fill(column(x) - 2, row(y) - 2, column(x) + 2, row(y) + 2, WHITE)
+    x, y = column(worst[2]), row(worst[3])
+    canvas.fill(x - 5, y, x + 5, y, BLACK)
+    canvas.fill(x, y - 5, x, y + 5, BLACK)
+
+    top = height + 6
+    for x in range(width):
+        canvas.fill(x, top, x, top + BAR_HEIGHT - 1, ramp(x / (width - 1)))
+    for quarter in range(5):
+        x = min(width - 1, quarter * width // 4)
+        canvas.fill(x, top + BAR_HEIGHT, x, top + BAR_HEIGHT + 3, BLACK)
+    canvas.save(path, text)
+    return size, repeat
+
+
+# SUMMARY
+def wrap(text, indent=""):
+    """A paragraph written across several source lines, refilled; a comment keeps its marker."""
+    text = re.sub(r"``[^`]*``", lambda match: match.group(0).replace(" ", "\u00a0"), " ".join(text.split()))
+    words = re.sub(r"(\d) (V|mV|mA|um)\b", "\\1\u00a0\\2", text).split(" ")
+    if words[0] == "..":
+        words, indent = words[1:], "   "
+    paragraph = textwrap.fill(" ".join(words), 76, initial_indent=indent, subsequent_indent=indent).replace("\u00a0", " ")
+    return "..\n" + paragraph if text.startswith("..") else paragraph
+
+
+def table(header, rows):
+    widths = [max(len(str(line[column])) for line in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{cell:{width}}" for cell, width in zip(line, widths)).rstrip() for line in rows]
+    return "\n".join(lines + [rule])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("signoff", help="sign-off output folder, holding report.json and ir/")
+    parser.add_argument("def_file", help="the routed layout's DEF")
+    parser.add_argument("out", help="folder for ir_drop.rst and its maps")
+    parser.add_argument("lef", nargs="+", help="cell and SRAM LEFs")
+    parser.add_argument("--run", required=True, help="the run's name, as the summary gives it")
+    parser.add_argument("--config", default="signoff/teignmouth_hdr.toml")
+    args = parser.parse_args()
+
+    sources, limit_pct = read_config(args.config)
+    folder = os.path.join(args.signoff, "ir")
+    inputs = [os.path.join(args.signoff, "report.json"), args.def_file] + args.lef + \
+        [os.path.join(folder, f"{net}.{kind}") for net in sources for kind in ("log", "voltage.csv")]
+    missing = [path for path in inputs if not os.path.isfile(path)]
+    if missing:
+        raise SystemExit(f"ir_maps: missing {', '.join(missing)}")
+    report = read_report(inputs[0])
+    plan = Floorplan(args.def_file, read_sizes(args.lef))
+    srams = [item for item in plan.instances if not item[1].startswith("sg13g2_")]
+    logs = {net: read_log(os.path.join(folder, f"{net}.log"), net) for net in sources}
+    voltages = {net: read_voltages(os.path.join(folder, f"{net}.voltage.csv")) for net in sources}
+    supply = max(volts for _, volts in logs.values())
+    full_scale = supply * limit_pct / 100
+    os.makedirs(args.out, exist_ok=True)
+
+    rails, places, figures = [], [], []
+    for net, taps in sources.items():
+        watts, volts = logs[net]
+        pins = voltages[net]
+        drops = [abs(volts - pin[4]) for pin in pins]
+        at = max(range(len(pins)), key=drops.__getitem__)
+        worst, drop = pins[at], drops[at]
+        milliamps = 1000 * watts / supply
+        picture = f"ir_drop_{net}.png"
+        text = {"Title": f"Static drop of {net}, teignmouth_hdr",
+                "Source": f"sign-off run {args.run}, layout DEF {report['def']}",
+                "Software": "scripts/ir_maps.py"}
+        size, stretch = draw_map(pins, drops, taps, worst, plan, srams, full_scale, text, os.path.join(args.out, picture))
+        rails.append([net, f"{milliamps:.3g}", f"{milliamps * LOAD_FACTOR:.3g}",
+                      f"{1000 * drop:.2f} ({100 * drop / supply:.3f}%)",
+                      f"{1000 * drop * LOAD_FACTOR:.2f} ({100 * drop * LOAD_FACTOR / supply:.3f}%)",
+                      f"{1000 * sum(drops) / len(drops):.2f}", f"{len(pins):,}"])
+        places.append([net, f"``{worst[0]}``", f"{worst[2]:.2f}, {worst[3]:.2f}", worst[1],
+                       where(worst[2], worst[3], plan, srams)])
+        taller = f" Its height is drawn at {stretch:g} times the scale of its width, so that the strip can be read." \
+            if stretch > 1 else ""
+        caption = wrap(f"{net}: {len(pins):,} pins in bins of {size:.2f} um, worst {1000 * drop:.2f} mV.{taller}", "   ")
+        figures.append(f".. figure:: {picture}\n   :alt: static drop map of {net}\n\n{caption}")
+        print(f"ir_maps: {net} worst {1000 * drop:.2f} mV at {worst[0]} ({worst[2]}, {worst[3]}), "
+              f"{milliamps:.1f} mA, map {picture}")
+
+    status = "passed" if report["ir"] == "pass" else f"ended {report['ir']}"
+    pages = [
+        wrap(f""".. Written by scripts/ir_maps.py (make ir-maps) from the static IR files of sign-off run {args.run}.
+        Rerun it rather than edit this file."""),
+        "==============\nStatic IR drop\n==============",
+        wrap(f"""teignmouth_hdr takes two supplies and a ground. VDD_HDR feeds the switched region and VDD_AON the
+        always-on strip along the south edge, and VSS returns the current of both. Each net enters at four taps
+        on TopMetal1. The figures and maps below are read from the static IR files of sign-off run {args.run},
+        on the layout DEF whose checksum begins {report['def']}. The analysis loads every cell with its power in
+        the workload run ({report['power']}) and holds each tap at its ideal voltage. Sign-off's IR check
+        {status} in that run."""),
+        "Drop and current\n================",
+        table(["rail", "current (mA)", f"x {LOAD_FACTOR:g} (mA)", "worst drop (mV)", f"x {LOAD_FACTOR:g} (mV)", "mean drop (mV)",
+               "pins"], rails),
+        wrap(f"""The specification limits the static drop of each rail to {limit_pct * LOAD_FACTOR:g}% of {supply:g} V at
+        {LOAD_FACTOR:g} times the peak workload's power. The grid is a resistor network fed at ideal taps, so its
+        drop is linear in the load current, and the columns at {LOAD_FACTOR:g} times are the run's own figures
+        multiplied by {LOAD_FACTOR:g}. Sign-off checks the same limit at the workload's power, as {limit_pct:g}%
+        ({1000 * full_scale:.1f} mV). A rail's current is the power that the analysis placed on it, to the three digits
+        that the rail's log gives, over {supply:g} V."""),
+        "Worst drop\n==========",
+        table(["rail", "supply pin of", "x, y (um)", "layer", "where"], places),
+        wrap("""The layer is the one that the voltage file gives for the pin's node."""),
+        "Maps\n====",
+        wrap(f"""Each map bins the rail's pin voltages in squares of two rows and shows the largest drop in each, on one
+        scale for every rail, from 0 (blue) to {1000 * full_scale:.1f} mV (red). The bar under each map gives that
+        scale, with a tick every {250 * full_scale:.1f} mV. White squares mark the taps and a black cross the worst
+        pin. Light grey bins hold no pin of the rail, and the SRAMs are a darker grey."""),
+    ] + figures + [
+        "Current density\n===============",
+        wrap("""The project's supply check covers the current density of the grid. ``make handoff`` writes its
+        report (``supply.rpt``) into the hand-off's ``ir`` folder, beside a copy of this summary."""),
+    ]
+    summary = "\n\n".join(pages) + "\n"
+    with open(os.path.join(args.out, "ir_drop.rst"), "w") as handle:
+        handle.write(summary)
+    print(f"ir_maps: summary written to {os.path.join(args.out, 'ir_drop.rst')}")
+
+
+if __name__ == "__main__":
+    main()
