@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply ir-maps equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -188,6 +188,15 @@ check-supply:
 	python3 scripts/check_supply.py --self-test
 	python3 scripts/check_supply.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def
 
+# Drop maps of each rail and the IR summary, from the same files. The
+# defaults rewrite the committed summary in doc/; IR_RUN names the run.
+IR_DEF ?= $(BUILD_DIR)/final.def
+IR_MAPS_OUT ?= doc
+IR_RUN ?= at commit $(shell git rev-parse --short HEAD)
+
+ir-maps:
+	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)"
+
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 	$(MAKE) test-boundary-check
@@ -256,6 +265,7 @@ handoff: $(BUILD_DIR)/final.gds test-views-check
 	cp $(SIGNOFF_OUT)/ir/*.voltage.csv $(SIGNOFF_OUT)/ir/*.current.csv $(HANDOFF)/ir/
 	python3 scripts/check_supply.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def > $(HANDOFF)/ir/supply.rpt || \
 	    grep -q '^check_supply: FAIL' $(HANDOFF)/ir/supply.rpt
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT) IR_MAPS_OUT=$(HANDOFF)/ir
 	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name manifest.sha256 | sort) > manifest.sha256
 
 # Upper bound of what the metal fill costs in slack, which the sign-off
