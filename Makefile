@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply ir-maps equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply ir-maps equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -112,16 +112,27 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 eco: $(BUILD_DIR)/eco.odb
 
 # FINAL LAYOUT: database, DEF, netlist, GDS with the SRAMs, picture
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb $(FLOW)/final.tcl scripts/merge_gds.py scripts/layout_image.tcl FORCE
+PICTURE_SCRIPTS := scripts/layout_image.py scripts/def_floorplan.py scripts/picture.py
+COMMIT = $(shell git rev-parse --short HEAD)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb $(FLOW)/final.tcl scripts/merge_gds.py $(PICTURE_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(call pnr,$(FLOW)/final.tcl,$(LOGS)/final.log)
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DIR)/final.def $@ $(PLATFORM_DIR) $(MACRO_NAME) > $(LOGS)/merge_gds.log 2>&1
-	LAYOUT_DEF=$(BUILD_DIR)/final.def LAYOUT_IMAGE=$(REPORTS_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash -threads 2 scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(BUILD_DIR)/final.def LAYOUT_IMAGE=$(REPORTS_DIR)/layout.png
 
 final: $(BUILD_DIR)/final.gds
+
+# The README's picture: placed cells by unit, SRAMs, regions and pins,
+# without wires. LAYOUT_RUN names the run in the picture's text.
+LAYOUT_DEF ?= $(BUILD_DIR)/final.def
+LAYOUT_IMAGE ?= doc/layout.png
+LAYOUT_RUN ?= layout at commit $(COMMIT)
+
+layout-image:
+	python3 scripts/layout_image.py $(LAYOUT_DEF) $(LAYOUT_IMAGE) $(LEF_FILES) --run "$(LAYOUT_RUN)"
 
 # EQUIVALENCE of the routed netlist against the RTL, by way of the
 # synthesized netlist. A proof that ends
@@ -192,7 +203,7 @@ check-supply:
 # defaults rewrite the committed summary in doc/; IR_RUN names the run.
 IR_DEF ?= $(BUILD_DIR)/final.def
 IR_MAPS_OUT ?= doc
-IR_RUN ?= at commit $(shell git rev-parse --short HEAD)
+IR_RUN ?= at commit $(COMMIT)
 
 ir-maps:
 	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)"
