@@ -1,0 +1,82 @@
+..
+   Written by scripts/ir_maps.py (make ir-maps) from the static IR files of
+   sign-off run r16 (make signoff on a clean clone of commit 517beb1). Rerun
+   it rather than edit this file.
+
+==============
+Static IR drop
+==============
+
+teignmouth_hdr takes two supplies and a ground. VDD_HDR feeds the switched
+region and VDD_AON the always-on strip along the south edge, and VSS returns
+the current of both. Each net enters at four taps on TopMetal1. The figures
+and maps below are read from the static IR files of sign-off run r16 (make
+signoff on a clean clone of commit 517beb1), on the layout DEF whose
+checksum begins d7006a6c. The analysis loads every cell with its power in
+the workload run (182.4 mW on the run test=workload, mode hdr_on, corner
+typ_1p20V_25C) and holds each tap at its ideal voltage. Sign-off's IR check
+passed in that run.
+
+Drop and current
+================
+
+=======  ============  ===========  ===============  ==============  ==============  =======
+rail     current (mA)  x 1.25 (mA)  worst drop (mV)  x 1.25 (mV)     mean drop (mV)  pins
+=======  ============  ===========  ===============  ==============  ==============  =======
+VDD_AON  5.88          7.35         2.52 (0.210%)    3.16 (0.263%)   0.89            14,189
+VDD_HDR  146           182          12.22 (1.018%)   15.27 (1.273%)  6.59            237,815
+VSS      152           190          14.88 (1.240%)   18.61 (1.551%)  7.87            251,984
+=======  ============  ===========  ===============  ==============  ==============  =======
+
+The specification limits the static drop of each rail to 2% of 1.2 V at 1.25
+times the peak workload's power. The grid is a resistor network fed at ideal
+taps, so its drop is linear in the load current, and the columns at 1.25
+times are the run's own figures multiplied by 1.25. Sign-off checks the same
+limit at the workload's power, as 1.6% (19.2 mV). A rail's current is the
+power that the analysis placed on it, to the three digits that the rail's
+log gives, over 1.2 V.
+
+Worst drop
+==========
+
+=======  =================================================  ================  ======  =====================================================================================================
+rail     supply pin of                                      x, y (um)         layer   where
+=======  =================================================  ================  ======  =====================================================================================================
+VDD_AON  ``u_aon.u_config._1309_``                          1314.61, 48.81    Metal1  always-on strip
+VDD_HDR  ``u_core.u_line_buffer._1536_``                    1396.32, 1371.72  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
+VSS      ``u_core.u_line_buffer.sram_enable[9]$_DFF_PN0_``  1442.82, 1413.42  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
+=======  =================================================  ================  ======  =====================================================================================================
+
+The layer is the one that the voltage file gives for the pin's node.
+
+Maps
+====
+
+Each map bins the rail's pin voltages in squares of two rows and shows the
+largest drop in each, on one scale for every rail, from 0 (blue) to 19.2 mV
+(red). The bar under each map gives that scale, with a tick every 4.8 mV.
+White squares mark the taps and a black cross the worst pin. Light grey bins
+hold no pin of the rail, and the SRAMs are a darker grey.
+
+.. figure:: ir_drop_VDD_AON.png
+   :alt: static drop map of VDD_AON
+
+   VDD_AON: 14,189 pins in bins of 7.56 um, worst 2.52 mV. Its height is
+   drawn at 4 times the scale of its width, so that the strip can be read.
+
+.. figure:: ir_drop_VDD_HDR.png
+   :alt: static drop map of VDD_HDR
+
+   VDD_HDR: 237,815 pins in bins of 7.56 um, worst 12.22 mV.
+
+.. figure:: ir_drop_VSS.png
+   :alt: static drop map of VSS
+
+   VSS: 251,984 pins in bins of 7.56 um, worst 14.88 mV.
+
+Current density
+===============
+
+The project's supply check covers the current density of the grid.
+``make handoff`` writes its report (``supply.rpt``) into the hand-off's
+``ir`` folder, beside a copy of this summary.
