@@ -36,6 +36,31 @@ limit at the workload's power, as 1.6% (19.2 mV). A rail's current is the
 power that the analysis placed on it, to the three digits that the rail's
 log gives, over 1.2 V.
 
+Current per tap
+===============
+
+=======  =========  ================  ============  ===========
+rail     layer      centre x, y (um)  current (mA)  x 1.25 (mA)
+=======  =========  ================  ============  ===========
+VDD_AON  TopMetal1  341.72, 45.36     0.31          0.39
+VDD_AON  TopMetal1  991.72, 45.36     2.56          3.20
+VDD_AON  TopMetal1  1691.72, 45.36    2.05          2.56
+VDD_AON  TopMetal1  2391.72, 45.36    0.97          1.21
+VDD_HDR  TopMetal1  691.72, 423.36    26.52         33.15
+VDD_HDR  TopMetal1  2041.72, 423.36   45.72         57.15
+VDD_HDR  TopMetal1  691.72, 1270.08   30.86         38.58
+VDD_HDR  TopMetal1  2041.72, 1270.08  43.04         53.80
+VSS      TopMetal1  666.72, 423.36    25.78         32.23
+VSS      TopMetal1  2016.72, 423.36   48.06         60.08
+VSS      TopMetal1  666.72, 1270.08   34.24         42.80
+VSS      TopMetal1  2016.72, 1270.08  43.92         54.90
+=======  =========  ================  ============  ===========
+
+A tap's current is the sum of the currents in the current file's segments
+that cross the edge of a square as wide as the tap's pin around its centre.
+The four taps of each rail add up to its current above within 1%, or the
+script stops.
+
 Worst drop
 ==========
 

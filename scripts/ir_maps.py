@@ -73,6 +73,36 @@ def read_voltages(path):
     return pins
 
 
+def tap_currents(path, taps, pins):
+    """Current into each tap: the sum over the segments that cross the edge of a square as wide as
+    the tap's pin around its centre, which holds every node that the solver feeds there."""
+    squares = []
+    for layer, x, y in taps:
+        pin = next((pin for pin in pins if pin["layer"] == layer and pin["box"][0] <= x <= pin["box"][2]
+                    and pin["box"][1] <= y <= pin["box"][3]), None)
+        if pin is None:
+            raise SystemExit(f"{path}: no supply pin of the DEF on {layer} at ({x}, {y})")
+        half = (pin["box"][2] - pin["box"][0]) / 2
+        squares.append((layer, x - half, y - half, x + half, y + half))
+    amps = [0.0] * len(squares)
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header is None or header[6:7] != ["Current"]:
+            raise SystemExit(f"{path}:1: header {header} has no Current column")
+        for number, row in enumerate(reader, 2):
+            try:
+                ends = [(row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5]))]
+                current = abs(float(row[6]))
+            except (IndexError, ValueError) as error:
+                raise SystemExit(f"{path}:{number}: cannot read {','.join(row)} ({error})")
+            for index, (layer, x0, y0, x1, y1) in enumerate(squares):
+                inside = [end[0] == layer and x0 <= end[1] <= x1 and y0 <= end[2] <= y1 for end in ends]
+                if inside[0] != inside[1]:
+                    amps[index] += current
+    return amps
+
+
 def read_report(path):
     report = json.load(open(path))
     checks = report["checks"]
@@ -199,7 +229,7 @@ def main():
     sources, limit_pct = read_config(args.config)
     folder = os.path.join(args.signoff, "ir")
     inputs = [os.path.join(args.signoff, "report.json"), args.def_file] + args.lef + \
-        [os.path.join(folder, f"{net}.{kind}") for net in sources for kind in ("log", "voltage.csv")]
+        [os.path.join(folder, f"{net}.{kind}") for net in sources for kind in ("log", "voltage.csv", "current.csv")]
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         raise SystemExit(f"ir_maps: missing {', '.join(missing)}")
@@ -208,11 +238,12 @@ def main():
     srams = [item for item in plan.instances if not item[1].startswith("sg13g2_")]
     logs = {net: read_log(os.path.join(folder, f"{net}.log"), net) for net in sources}
     voltages = {net: read_voltages(os.path.join(folder, f"{net}.voltage.csv")) for net in sources}
+    supply_pins = [pin for pin in plan.pins if pin["use"] in ("POWER", "GROUND")]
     supply = max(volts for _, volts in logs.values())
     full_scale = supply * limit_pct / 100
     os.makedirs(args.out, exist_ok=True)
 
-    rails, places, figures = [], [], []
+    rails, places, figures, tap_rows = [], [], [], []
     for net, taps in sources.items():
         watts, volts = logs[net]
         pins = voltages[net]
@@ -220,6 +251,11 @@ def main():
         at = max(range(len(pins)), key=drops.__getitem__)
         worst, drop = pins[at], drops[at]
         milliamps = 1000 * watts / supply
+        per_tap = [1000 * amps for amps in tap_currents(os.path.join(folder, f"{net}.current.csv"), taps, supply_pins)]
+        if abs(sum(per_tap) - milliamps) > 0.01 * milliamps:
+            raise SystemExit(f"ir_maps: {net}'s taps carry {sum(per_tap):.2f} mA in all, its log gives {milliamps:.2f} mA")
+        for (layer, x, y), current in zip(taps, per_tap):
+            tap_rows.append([net, layer, f"{x:.2f}, {y:.2f}", f"{current:.2f}", f"{current * LOAD_FACTOR:.2f}"])
         picture = f"ir_drop_{net}.png"
         text = {"Title": f"Static drop of {net}, teignmouth_hdr",
                 "Source": f"sign-off run {args.run}, layout DEF {report['def']}",
@@ -258,6 +294,11 @@ def main():
         multiplied by {LOAD_FACTOR:g}. Sign-off checks the same limit at the workload's power, as {limit_pct:g}%
         ({1000 * full_scale:.1f} mV). A rail's current is the power that the analysis placed on it, to the three digits
         that the rail's log gives, over {supply:g} V."""),
+        "Current per tap\n===============",
+        table(["rail", "layer", "centre x, y (um)", "current (mA)", f"x {LOAD_FACTOR:g} (mA)"], tap_rows),
+        wrap("""A tap's current is the sum of the currents in the current file's segments that cross the edge of a
+        square as wide as the tap's pin around its centre. The four taps of each rail add up to its current above
+        within 1%, or the script stops."""),
         "Worst drop\n==========",
         table(["rail", "supply pin of", "x, y (um)", "layer", "where"], places),
         wrap("""The layer is the one that the voltage file gives for the pin's node."""),
