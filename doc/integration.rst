@@ -17,15 +17,28 @@ section Floorplan and clocking).
 Pins
 ====
 
-- Pixel input (pi_*) on the west edge, within the always-on strip.
-- Pixel output (po_*) on the east edge, within the always-on strip.
-- Clocks, resets, the power handshake, scan and memory-test pins on the south
-  edge, near the middle.
-- Supply taps on TopMetal1, as below.
+Signal pins are 0.20 x 0.72 um rectangles at the die edge, and the LEF
+gives each one's exact place. The y spans count from the south edge and
+the x spans from the west edge.
 
-Every output of the block is driven from the always-on domain. The block
-clamps its switched outputs itself, so the chip needs no isolation of its
-own at the block's outputs.
+.. table:: Signal pins by edge
+
+   ====== =================================================== ======== =====================
+   edge   pins                                                layer    span (um)
+   ====== =================================================== ======== =====================
+   west   pi_valid, pi_sof, pi_eol, pi_pkt, pi_data[23:0]      Metal3   y 30.7 to 72.7
+   east   po_valid, po_sof, po_eol, po_data[39:0]              Metal3   y 40.7 to 81.1
+   south  pix_clk, scan_en, scan_in[9:0]                       Metal2   x 1105.4 to 1251.4
+   south  bist_start, bist_fail, bist_done, pm_hdr_req,        Metal2   x 1376.2 to 1478.9
+          pix_rst_n, pm_rst_n, test_mode, pm_clk, pm_hdr_ack
+   south  scan_out[9:0]                                       Metal2   x 1563.4 to 1604.6
+   ====== =================================================== ======== =====================
+
+Every pin lies on the always-on strip's edge or below it, so the chip's
+wires to the block never cross the switched region. Every output of the
+block is driven from the always-on domain. The block clamps its switched
+outputs itself, so the chip needs no isolation of its own at the block's
+outputs.
 
 Supplies
 ========
@@ -41,18 +54,45 @@ Supplies
    VSS       the chip's TopMetal2 mesh         four, near the quadrant centres    both domains (one net)
    ========= ================================= ================================== =====================================
 
-The nominal supply is 1.2 V on both rails. At the workload (every sample
-valid, typical corner) the sign-off run's drop analysis puts 175 mW on
-VDD_HDR and 7.1 mW on VDD_AON (run r13), that is 146 mA and 5.9 mA, or
-about 37 mA and 1.5 mA a tap if the taps share alike. How the current
-divides between the taps was not measured. TopMetal2 over the block
-belongs to the chip, and the chip connects to the block only at the
-twelve tap pins. At the kit's TopVia2 limit of 10 mA a via, a 37 mA tap
-needs at least six TopVia2 cuts to stay under 70% of it, and the
-specification's 1.25 times the workload needs seven.
+Each tap is a 16 x 10 um TopMetal1 pin. The nominal supply is 1.2 V on both
+rails. The currents below are from the static drop analysis of sign-off run
+r16 at the workload's power (182.4 mW, every sample valid, typical corner),
+and at 1.25 times it, the scale of the specification's IR limit. The IR
+summary (doc/ir_drop.rst) gives the drop maps and how the figures were read.
 
-The specification's static IR-drop limit applies from the tap pins down, so
-the chip's own drop to the taps comes on top of it.
+.. table:: Supply taps and their currents (run r16)
+
+   ========= ================= ============= ============
+   net       centre (um)       current (mA)  x 1.25 (mA)
+   ========= ================= ============= ============
+   VDD_AON   341.72, 45.36     0.31          0.39
+   VDD_AON   991.72, 45.36     2.56          3.20
+   VDD_AON   1691.72, 45.36    2.05          2.56
+   VDD_AON   2391.72, 45.36    0.97          1.21
+   VDD_HDR   691.72, 423.36    26.52         33.15
+   VDD_HDR   2041.72, 423.36   45.72         57.15
+   VDD_HDR   691.72, 1270.08   30.86         38.58
+   VDD_HDR   2041.72, 1270.08  43.04         53.80
+   VSS       666.72, 423.36    25.78         32.23
+   VSS       2016.72, 423.36   48.06         60.08
+   VSS       666.72, 1270.08   34.24         42.80
+   VSS       2016.72, 1270.08  43.92         54.90
+   ========= ================= ============= ============
+
+The rails carry 5.88 mA (VDD_AON), 146 mA (VDD_HDR) and 152 mA (VSS) in all.
+TopMetal2 over the block belongs to the chip, and the chip connects to the
+block only at the twelve tap pins. At the kit's TopVia2 limit of 10 mA a
+cut, the busiest tap (60.1 mA at 1.25 times the workload) needs at least
+nine TopVia2 cuts to stay under 70% of the limit. The off-chip load switch
+must carry 182 mA on VDD_HDR at 1.25 times the workload. The inrush current
+when it closes was not analysed.
+
+The specification's static IR-drop limit (2% at 1.25 times the workload)
+applies at the cells, and the chip's own drop to the taps adds to the
+block's. At 1.25 times the workload the block's worst drop is 1.551% on VSS,
+1.273% on VDD_HDR and 0.263% on VDD_AON (run r16), so the chip's mesh may
+drop at most 0.449% (5.4 mV) on VSS, 0.727% (8.7 mV) on VDD_HDR and 1.737%
+(20.8 mV) on VDD_AON at the taps.
 
 The block's grid covers 62.9% of its area in TopMetal1 (2,885,251 um2 of
 straps in the routed DEF of run r11), inside the kit's global TopMetal1
@@ -114,11 +154,29 @@ To take it down:
 2. Wait for pm_hdr_ack to fall.
 3. Open the load switch.
 
-pm_hdr_req must stay low until pm_hdr_ack has fallen. The block lowers
-pm_hdr_ack only after the last HDR frame has left and any memory test has
-finished, which can take up to about one frame time (16.7 ms at 60 frames/s)
-plus a memory test. VDD_AON and VSS stay up throughout, and frames pass
-through the bypass while VDD_HDR is off.
+pm_hdr_req must stay low until pm_hdr_ack has fallen. pm_hdr_ack rises on
+the 19th or 20th rising edge of pm_clk after pm_hdr_req rises (about
+770 ns). The block lowers pm_hdr_ack only after the last HDR frame has left
+and any memory test has finished, which can take up to about one frame time
+(16.7 ms at 60 frames/s) plus a memory test, and then 19 or 20 pm_clk edges
+more. A request that changes during a sequence lets that sequence finish
+first. VDD_AON and VSS stay up throughout, and frames pass through the
+bypass while VDD_HDR is off.
+
+.. table:: Outputs while the switched domain is off
+
+   ================== ===========================================================
+   output             value
+   ================== ===========================================================
+   po_valid, po_sof,  the bypass frames, 3 clocks after their input, each pixel
+   po_eol, po_data    as {8'b0, raw}; low and zero on clocks without a pair
+   pm_hdr_ack         low
+   bist_done,         held from the last memory test; a request while the
+   bist_fail          domain is off sets both at once
+   scan_out[7:0]      0, from the output clamps
+   scan_out[8],       the last register of the always-on chains, which changes
+   scan_out[9]        with function
+   ================== ===========================================================
 
 Clocks
 ======
@@ -137,7 +195,21 @@ Clocks
 
 The port budgets at 150 MHz are 3.0 ns of input delay on pi_* (the sensor
 receiver alongside) and 2.7 ns of output delay on po_* (the tone-mapping
-stage). pm_hdr_req and bist_start are synchronized inside the block and may
+stage). They count from the mean clock arrival at the block's registers,
+which the chip's clock tree must match at its own registers on these paths.
+
+.. table:: Mean clock arrival at the registers, from the clock pin (run r16)
+
+   ======== ================ ================
+   clock    slow (1.08 V)    fast (1.32 V)
+   ======== ================ ================
+   pix_clk  2.059 ns         0.948 ns
+   pm_clk   0.464 ns         0.195 ns
+   ======== ================ ================
+
+The registers on port paths lie within 0.152 ns of that mean, and the
+whole pix_clk tree within 0.252 ns. The timing models carry these
+latencies in their arcs. pm_hdr_req and bist_start are synchronized inside the block and may
 change at any time. In scan shift both clocks run at 25 MHz.
 
 Resets
@@ -156,6 +228,12 @@ other first.
 - pix_rst_n in mid-frame, or pm_rst_n during an HDR frame, cuts that frame
   short at the output. These are the only cases in which the downstream
   stage sees a partial frame.
+
+Both resets assert without a clock, and the order of release is free.
+pi_* is taken from the third rising edge of pix_clk after pix_rst_n rises.
+A frame whose pi_sof comes before the power control's ON state has reached
+pix_clk is a bypass frame, which includes a frame that starts within two
+clocks of the end of a reset.
 
 Frames at a mode change
 =======================
@@ -189,16 +267,46 @@ Scan and test
    9                         always-on     pm_clk
    ========================= ============= ===========
 
-test_mode is static for the whole of a scan test, and scan_en is high while
-shifting. Shift runs at 25 MHz on both clocks, with 16 ns of the 40 ns
-period budgeted outside the block on each scan port. test_mode forces
-isolation off, the input gates open, the switched reset from pix_rst_n and
-the domain clock gate open, so VDD_HDR must be up (load switch closed) for
-as long as test_mode is high.
+The chains were stitched by placement, so their lengths are those of the
+last layout:
 
-The memory test is started by a rising edge on bist_start and reports on
-bist_done and bist_fail. It needs the switched domain up. With the domain
-off it reports done and fail at once without running.
+.. table:: Chain lengths
+
+   ======== ======
+   chains   flops
+   ======== ======
+   0 to 6   1389
+   7        1388
+   8        517
+   9        18
+   ======== ======
+
+A chain crosses no clock and no power domain, so no lockup latch is needed
+on a chain. test_mode is static for the whole of a scan test, and scan_en
+is high while shifting. Shift and capture run at 25 MHz on both clocks,
+with the same edges on pix_clk and pm_clk. Each scan port, scan_en
+included, has 16 ns of the 40 ns period outside the block, counted from the
+mean clock arrival at the registers, and a hold time of 0 ns. The tester
+can therefore change scan_en up to 16 ns after a clock edge between the
+last shift and the capture edge, and between the capture edge and the next
+shift. In run r18 the slowest scan_en path to a scan flop or clock gate
+left 18.45 ns of setup at the slow corner, and the fastest 0.47 ns of hold
+at the fast corner.
+
+test_mode forces isolation off, the input gates open, the switched reset
+from pix_rst_n without its synchronizer and the domain clock gate open, so
+VDD_HDR must be up (load switch closed) for as long as test_mode is high.
+
+The memory test is started by a rising edge on bist_start, which is
+synchronized on pix_clk and may come at any time. The request waits until
+no HDR frame is in flight, and the test of all twenty SRAMs then takes 5128
+pix_clk cycles (34.2 us). Frames that start while it is pending or running
+pass through the bypass. bist_done rises at the end, with bist_fail high if
+any word read back wrong. Both are always-on registers, held across a
+power-down and cleared by the next request. A request while the switched
+domain is off, or a pm_rst_n under a pending or running test, sets both at
+once without a test. bist_start held high through a reset is not a
+request.
 
 The block is timed in three modes, each at the slow corner (1.08 V, 125 C)
 and the fast corner (1.32 V, -40 C, with the SRAM's fast model at -55 C, the
@@ -212,7 +320,8 @@ nearest that the kit has).
    hdr_on      the HDR path, through the clamps and the output select
    hdr_off     the always-on logic and the bypass, with the switched
                domain off
-   scan_shift  the scan chains at 25 MHz, test_mode and scan_en at 1
+   scan_shift  shift and capture at 25 MHz with test_mode at 1 and
+               scan_en free, so its change between them is timed too
    =========== ========================================================
 
 Hand-off views
@@ -239,8 +348,9 @@ are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
    ``teignmouth_hdr_MODE.sdc``                  constraints of each mode as the block was signed off
    ``spef/CORNER.spef``                         sign-off extraction at the slow and fast corners
    ``teignmouth_hdr.upf``                       the two power domains, their supplies and clamps
-   ``ir/``                                      static voltage and current of each supply node, and
-                                                the supply report (drop and current density)
+   ``ir/``                                      static voltage and current of each supply node, the
+                                                supply report (drop and current density), and the IR
+                                                summary with a drop map of each rail
    ============================================ =====================================================
 
 MODE is hdr_on, hdr_off or scan_shift and CORNER is slow_1p08V_125C or
@@ -276,3 +386,24 @@ block's SDC. In scan_shift the resets are clocked inputs and are compared.
 Its self-test runs on
 views with known faults in ``tests/cases/views_faults`` (written by the
 script there), and CI runs that self-test.
+
+What the chip must check or add
+===============================
+
+- TopMetal2 over the block: the mesh that lands on the twelve taps, with
+  at least nine TopVia2 cuts on each, and fill to bring TopMetal2 within
+  the kit's 25% to 70%. The block draws nothing on TopMetal2.
+- The kit's density rules on the assembled chip, TopMetal2's included
+  (sign-off leaves them out at block level).
+- The chip mesh's own static drop to the taps, within the shares given
+  under Supplies, so that the two levels together stay within 2% at 1.25
+  times the workload.
+- Its clock tree to pix_clk and pm_clk, balanced to the block's mean
+  arrival at the registers, and hold at the block's ports with the
+  hand-off timing models at the fast corner.
+- The max-delay bounds on pm_hdr_req, bist_start and the resets, which the
+  models leave out, from the block's SDC.
+- Antenna rules on its own wires into the block's pins, with the gate and
+  diffusion areas and the block's own metal that the LEF gives for each pin.
+- The load switch on VDD_HDR and its sequence with pm_hdr_req, as under
+  Power sequence, and that VDD_HDR is up whenever test_mode is high.
