@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply ir-maps equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -208,6 +208,12 @@ IR_RUN ?= at commit $(COMMIT)
 ir-maps:
 	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)"
 
+# Worst endpoints of each mode and corner, and the worst slack on the
+# pixel ports, from the same run's endpoint tables.
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) > $(REPORTS_DIR)/worst_paths.rpt; \
+	    status=$$?; cat $(REPORTS_DIR)/worst_paths.rpt; exit $$status
+
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 	$(MAKE) test-boundary-check
@@ -226,6 +232,7 @@ signoff: $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) test-boundary-check || status=1; \
 	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) test-netlist-checks || status=1; \
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	exit $$status
