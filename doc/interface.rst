@@ -196,8 +196,9 @@ other running.
    ============ ==================================================== ==================================================
    pix_rst_n    The always-on pix_clk logic and the switched domain  pi_* is taken from the third rising edge of
                 are reset, and every configuration register returns  pix_clk after pix_rst_n rises and ignored before.
-                to its reset value. The output is idle. The power    The output stays idle until the next pi_sof.
-                control keeps its state and pm_hdr_ack.
+                to its reset value. The output is idle, and          The output stays idle until the next pi_sof.
+                bist_done and bist_fail are low. The power control
+                keeps its state and pm_hdr_ack.
    pm_rst_n     The power control goes to OFF at once: isolation on, From the third rising edge of pm_clk after
                 switched reset held, clock stopped, inputs gated,    pm_rst_n rises, the power control follows
                 pm_hdr_ack low. An HDR frame in flight ends at once  pm_hdr_req again and wakes if it is high.
@@ -205,6 +206,12 @@ other running.
                 the next frame is a bypass frame. pm_hdr_req is
                 ignored.
    ============ ==================================================== ==================================================
+
+A pi_sof on either of the first two clocks that take pi_* after pix_rst_n
+rises starts a bypass frame, because the power state and pm_hdr_req reach
+pix_clk through synchronizers that pix_rst_n clears. An HDR frame that
+pm_rst_n ends leaves no pair after the second rising edge of pix_clk that
+follows the fall of pm_rst_n.
 
 Requests that meet
 ==================
@@ -244,3 +251,49 @@ correct, and the testbench must accept either.
                                             bypass frames until a wake; see Resets
    pm_rst_n during a bypass frame           the frame is not affected
    ======================================== ==========================================================
+
+Test mode
+=========
+
+test_mode is held high for a whole test session, and VDD_HDR must be up for
+all of it because test mode removes the isolation. scan_en high shifts the
+scan chains. po_*, pm_hdr_ack, bist_done and bist_fail have no defined
+value during a shift, and both resets must be asserted after the last shift
+before the block is used again.
+
+With scan_en low the block works as in function, apart from the items in the
+table below.
+
+.. table:: Test mode with scan_en low
+
+   ====================== ======================================== ========================================
+   item                   function                                 test mode
+   ====================== ======================================== ========================================
+   pix_rst_n release      pi_* taken from the third rising edge    pi_* taken from the first rising edge
+                          of pix_clk                               of pix_clk
+   pm_rst_n release       pm_hdr_req followed from the third       pm_hdr_req followed from the first
+                          rising edge of pm_clk                    rising edge of pm_clk
+   switched clock         stopped by the power control while the   runs at all times
+                          domain is down
+   switched reset         held by the power control and by         follows pix_rst_n alone
+                          pix_rst_n
+   isolation              on while the domain is down              off
+   pm_rst_n asserted      resets the switched domain               leaves the switched domain running
+   HDR frame ended by     see Resets                               one more pair can leave, on the third
+   pm_rst_n                                                        rising edge of pix_clk after the fall
+   ====================== ======================================== ========================================
+
+Frame mode, the bypass, packets, the power handshake with its timing and the
+memory test are seen at the ports as in function. HDR frames still need a
+wake, so pm_hdr_req must be raised and acknowledged before them.
+
+Because pm_rst_n leaves the switched domain running, the work that it cuts
+off goes on unseen:
+
+- An HDR frame that pm_rst_n ends at the output is still formed in the
+  switched domain. It is finished before the next pi_sof that the input
+  requirements allow, so the next HDR frame is not affected.
+- A memory test that pm_rst_n ends (bist_done and bist_fail rise at once, as
+  in function) runs on for its 5120 accesses. No HDR frame may start and no
+  test may be requested until then, because the test holds the SRAMs and an
+  HDR frame under it is not reconstructed.
