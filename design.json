@@ -73,7 +73,8 @@
       "+test=bist",
       "+test=extra_rows",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
