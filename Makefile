@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check fill-bound clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -271,12 +271,38 @@ handoff-views: $(HANDOFF_VIEWS)
 test-views-check:
 	python3 scripts/check_views.py --self-test
 
+# POWER INTENT
+# The UPF names u_aon and u_core, so it is handed off with a netlist in
+# which they are modules holding the cells of each supply, regrouped from
+# the flat netlist by the supply pins of the layout. Both netlists must
+# connect every pin alike.
+UPF_NETLIST := $(HANDOFF)/$(DESIGN).v
+
+$(UPF_NETLIST): $(BUILD_DIR)/final.v $(HANDOFF)/$(DESIGN).pg.v scripts/write_domain_netlist.py
+	python3 scripts/write_domain_netlist.py $(BUILD_DIR)/final.v $(HANDOFF)/$(DESIGN).pg.v $@ $(LEF_FILES)
+
+check-domain-netlist: $(UPF_NETLIST)
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	for netlist in flat:$(BUILD_DIR)/final.v domains:$(UPF_NETLIST); do \
+	    CONNECTIONS_NETLIST=$${netlist#*:} CONNECTIONS_OUT=$(BUILD_DIR)/connections_$${netlist%%:*}.tsv \
+	        openroad -exit -no_init -no_splash -threads 2 scripts/write_connections.tcl > $(LOGS)/connections_$${netlist%%:*}.log 2>&1 || exit 1; \
+	done
+	python3 scripts/compare_connections.py $(BUILD_DIR)/connections_flat.tsv $(BUILD_DIR)/connections_domains.tsv \
+	    > $(REPORTS_DIR)/check_domain_netlist.rpt; status=$$?; cat $(REPORTS_DIR)/check_domain_netlist.rpt; exit $$status
+	@if python3 scripts/compare_connections.py --inject-fault $(BUILD_DIR)/connections_flat.tsv $(BUILD_DIR)/connections_domains.tsv; then \
+	    echo "compare_connections passed a netlist with a moved pin"; exit 1; \
+	else \
+	    echo "compare_connections: moved pin found as expected"; \
+	fi
+
 # The views run six at a time on two threads each, once the layout is
-# built at the flow's own thread count.
+# built at the flow's own thread count. The domain netlist is checked once
+# the netlist with supplies is written.
 handoff: $(BUILD_DIR)/final.gds test-views-check
 	$(MAKE) -j 6 PNR_THREADS=2 handoff-views
 	python3 scripts/check_views.py $(HANDOFF) $(DESIGN) $(HANDOFF)/$(DESIGN).lef > $(REPORTS_DIR)/check_views.rpt; \
 	    status=$$?; cat $(REPORTS_DIR)/check_views.rpt; exit $$status
+	$(MAKE) PNR_THREADS=2 check-domain-netlist
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v upf/$(DESIGN).upf $(HANDOFF)/
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/ir
 	cp $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) $(HANDOFF)/spef/
