@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist fill-bound clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -295,14 +295,39 @@ check-domain-netlist: $(UPF_NETLIST)
 	    echo "compare_connections: moved pin found as expected"; \
 	fi
 
+# The UPF is read with the domain netlist by the router's UPF reader,
+# which resolves names only when it makes a floorplan. Any name that
+# does not resolve fails, and so does any error or UPF warning of the
+# reader. $(1): UPF file, $(2): log
+check_upf = UPF_FILE=$(1) UPF_NETLIST=$(UPF_NETLIST) UPF_ABSTRACT=$(HANDOFF)/$(DESIGN).lef UPF_PENDING=signoff/pending \
+    $(call pnr,scripts/check_upf.tcl,$(2)); status=$$?; \
+    grep -hE '^check_upf:|^\[(ERROR|WARNING UPF)' $(2); \
+    if grep -qE '^\[(ERROR|WARNING UPF)' $(2); then echo "check_upf: FAIL the reader reported the lines above"; status=1; fi; \
+    grep -q '^check_upf: PASS' $(2) || status=1; exit $$status
+
+check-upf: $(UPF_NETLIST)
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@($(call check_upf,upf/$(DESIGN).upf,$(LOGS)/check_upf.log)) > $(REPORTS_DIR)/check_upf.rpt; \
+	    status=$$?; cat $(REPORTS_DIR)/check_upf.rpt; exit $$status
+
+# The check must also be seen to fail on a UPF with a wrong element.
+test-upf-check: check-upf
+	@if ($(call check_upf,tests/cases/upf_wrong_element.upf,$(LOGS)/check_upf_wrong_element.log)); then \
+	    echo "check_upf passed a UPF with a wrong element"; exit 1; \
+	elif ! grep -q 'element u_core/u_line_buffer ' $(LOGS)/check_upf_wrong_element.log; then \
+	    echo "check_upf failed without naming the wrong element"; exit 1; \
+	else \
+	    echo "check_upf: wrong element found as expected"; \
+	fi
+
 # The views run six at a time on two threads each, once the layout is
-# built at the flow's own thread count. The domain netlist is checked once
-# the netlist with supplies is written.
+# built at the flow's own thread count. The power intent is checked once
+# the abstract and the netlist with supplies are written.
 handoff: $(BUILD_DIR)/final.gds test-views-check
 	$(MAKE) -j 6 PNR_THREADS=2 handoff-views
 	python3 scripts/check_views.py $(HANDOFF) $(DESIGN) $(HANDOFF)/$(DESIGN).lef > $(REPORTS_DIR)/check_views.rpt; \
 	    status=$$?; cat $(REPORTS_DIR)/check_views.rpt; exit $$status
-	$(MAKE) PNR_THREADS=2 check-domain-netlist
+	$(MAKE) PNR_THREADS=2 check-domain-netlist test-upf-check
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v upf/$(DESIGN).upf $(HANDOFF)/
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/ir
 	cp $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) $(HANDOFF)/spef/

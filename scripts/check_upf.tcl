@@ -1,0 +1,291 @@
+set platform $::env(PLATFORM_DIR)
+set faults {}
+
+proc fault {text} {
+    lappend ::faults $text
+    puts "check_upf: FAIL $text"
+}
+
+# NETLIST
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$::env(MACRO_NAME).lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/$::env(MACRO_NAME)_slow_1p08V_125C.lib
+read_verilog $::env(UPF_NETLIST)
+link_design -hier $::env(DESIGN_TOP)
+set block [ord::get_db_block]
+
+# RECORDED UPF COMMANDS
+# The reader stores domains and isolation in the database but keeps no
+# supply port or net, and it resolves names only when the floorplan is
+# made, so every call is recorded on its way to the reader.
+set recorded {create_power_domain create_supply_port create_supply_net connect_supply_net
+    set_domain_supply_net create_logic_port add_port_state create_pst set_isolation
+    set_isolation_control set_level_shifter}
+set calls {}
+foreach command $recorded {
+    rename $command ::upf_reader_$command
+    proc $command {args} [format {
+        lappend ::calls [list %1$s $args]
+        uplevel 1 [list ::upf_reader_%1$s {*}$args]
+    } $command]
+}
+
+if {[catch {read_upf -file $::env(UPF_FILE)} message]} {
+    fault "the reader stopped: $message"
+    exit 1
+}
+
+proc option {arguments name} {
+    set index [lsearch -exact $arguments $name]
+    if {$index < 0} { return {} }
+    return [lindex $arguments [expr {$index + 1}]]
+}
+
+# Arguments that are not options, such as the name that a command makes
+set flags {-include_scope -no_isolation -force_isolation -no_shift -force_shift -update -reuse}
+proc positional {arguments} {
+    set result {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        if {[string index $word 0] ne "-"} {
+            lappend result $word
+        } elseif {$word ni $::flags} {
+            incr index
+        }
+    }
+    return $result
+}
+
+# Names the reader takes as design objects: a module instance, a cell,
+# a pin or a net.
+proc design_object {name} {
+    set block [ord::get_db_block]
+    if {$name eq "."} { return 1 }
+    if {[$block findModInst $name] ne "NULL" || [$block findInst $name] ne "NULL"} { return 1 }
+    if {[llength [get_pins -quiet $name]] || [llength [get_nets -quiet $name]] || [llength [get_ports -quiet $name]]} { return 1 }
+    return 0
+}
+
+# SUPPLY PORTS AND NETS
+set supply_ports {}
+set supply_nets {}
+foreach call $calls {
+    lassign $call command arguments
+    switch $command {
+        create_supply_port { lappend supply_ports [lindex [positional $arguments] 0] }
+        create_supply_net { lappend supply_nets [lindex [positional $arguments] 0] }
+    }
+}
+
+# The supply ports are the abstract's supply pins, all of them.
+read_lef $::env(UPF_ABSTRACT)
+set abstract [[ord::get_db] findMaster $::env(DESIGN_TOP)]
+if {$abstract eq "NULL"} {
+    fault "no cell $::env(DESIGN_TOP) in $::env(UPF_ABSTRACT)"
+    exit 1
+}
+set supply_pins {}
+foreach mterm [$abstract getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { lappend supply_pins [$mterm getName] }
+}
+foreach port $supply_ports {
+    if {$port ni $supply_pins} { fault "supply port $port is no supply pin of the abstract" }
+}
+foreach pin $supply_pins {
+    if {$pin ni $supply_ports} { fault "supply pin $pin of the abstract is no supply port" }
+}
+
+# NAMES IN EACH COMMAND
+set domains {}
+set checked 0
+foreach call $calls {
+    lassign $call command arguments
+    switch $command {
+        create_power_domain {
+            set domain [lindex [positional $arguments] 0]
+            lappend domains $domain
+            foreach element [concat [option $arguments -elements] [option $arguments -exclude_elements]] {
+                incr checked
+                if {[$block findModInst $element] eq "NULL" && [$block findInst $element] eq "NULL"} {
+                    fault "domain $domain element $element is no module instance or cell"
+                }
+            }
+        }
+        connect_supply_net {
+            incr checked
+            set net [lindex [positional $arguments] 0]
+            if {$net ni $supply_nets} { fault "connect_supply_net: no supply net $net" }
+            foreach port [option $arguments -ports] {
+                incr checked
+                if {$port ni $supply_ports} { fault "connect_supply_net: no supply port $port" }
+            }
+        }
+        set_domain_supply_net {
+            foreach name {-primary_power_net -primary_ground_net} {
+                incr checked
+                set net [option $arguments $name]
+                if {$net ni $supply_nets} { fault "set_domain_supply_net $name: no supply net $net" }
+            }
+        }
+        add_port_state {
+            incr checked
+            set port [lindex [positional $arguments] 0]
+            if {$port ni $supply_ports} { fault "add_port_state: no supply port $port" }
+        }
+        create_pst {
+            foreach supply [option $arguments -supplies] {
+                incr checked
+                if {$supply ni [concat $supply_ports $supply_nets]} { fault "create_pst: no supply port or net $supply" }
+            }
+        }
+        create_logic_port {
+            incr checked
+            set port [lindex [positional $arguments] 0]
+            if {![llength [get_ports -quiet $port]]} { fault "logic port $port is no port of the netlist" }
+        }
+        set_isolation - set_isolation_control - set_level_shifter {
+            set name [lindex [positional $arguments] 0]
+            foreach signal [option $arguments -isolation_signal] {
+                incr checked
+                if {![design_object $signal]} { fault "$name: isolation signal $signal is no net, pin or port" }
+            }
+            foreach element [concat [option $arguments -elements] [option $arguments -exclude_elements]] {
+                incr checked
+                if {![design_object $element]} { fault "$name: element $element is not in the netlist" }
+            }
+            foreach option {-isolation_power_net -isolation_ground_net} {
+                set net [option $arguments $option]
+                if {$net eq ""} continue
+                incr checked
+                if {$net ni $supply_nets} { fault "$name $option: no supply net $net" }
+            }
+            set domain [option $arguments -domain]
+            if {$domain ne "" && $domain ni $domains} { fault "$name: no power domain $domain" }
+        }
+    }
+}
+puts "check_upf: [llength $calls] commands, $checked names, [llength $supply_ports] supply ports, [llength $supply_nets] supply nets"
+
+# EVALUATION
+# The reader groups the cells of each domain and joins the supplies when
+# the floorplan is made. Here the floorplan is only the abstract's
+# outline, and each domain of its own gets the whole core.
+set width [ord::dbu_to_microns [$abstract getWidth]]
+set height [ord::dbu_to_microns [$abstract getHeight]]
+set core [list 10 10 [expr {$width - 10}] [expr {$height - 10}]]
+foreach domain [$block getPowerDomains] {
+    if {[llength [$domain getElements]] && [$domain getElements] ne "."} {
+        set_domain_area [$domain getName] -area $core
+    }
+}
+if {[catch {initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site CoreSite} message]} {
+    fault "the reader stopped at the floorplan: $message"
+    exit 1
+}
+
+# Every domain of its own holds exactly the cells under its elements.
+foreach domain [$block getPowerDomains] {
+    set group [$domain getGroup]
+    if {$group eq "NULL"} continue
+    set expected 0
+    foreach element [$domain getElements] {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {$name eq $element || [string first "$element/" $name] == 0} { incr expected }
+        }
+    }
+    set grouped [llength [$group getInsts]]
+    puts "check_upf: [$domain getName] holds $grouped cells, $expected under [join [$domain getElements] {, }]"
+    if {$grouped == 0 || $grouped != $expected} { fault "[$domain getName] holds $grouped cells, not $expected" }
+}
+
+# CROSSINGS
+# The strategies insert nothing, so each crossing must meet a cell that
+# the netlist already has: an output clamp out of the switched domain,
+# and an input gate or the domain clock gate, through buffers and
+# inverter pairs, into it.
+set switched_group {}
+foreach domain [$block getPowerDomains] {
+    if {[$domain getGroup] ne "NULL"} { lappend switched_group [[$domain getGroup] getName] }
+}
+proc switched {inst} {
+    set group [$inst getGroup]
+    expr {$group ne "NULL" && [$group getName] in $::switched_group}
+}
+proc source_cell {iterm} {
+    set inversions 0
+    for {set step 0} {$step < 64} {incr step} {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} break
+        if {[string match sg13g2_inv* $master]} { incr inversions }
+        set input [lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+        set net [$input getNet]
+        if {$net eq "NULL"} break
+        set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+        if {[llength $drivers] != 1} break
+        set iterm [lindex $drivers 0]
+    }
+    list [[$iterm getInst] getName] [expr {$inversions % 2}]
+}
+# A crossing that signoff/pending names by its net under upf_crossings
+# is reported, but does not fail.
+set pending_text ""
+if {[file exists $::env(UPF_PENDING)]} {
+    set channel [open $::env(UPF_PENDING)]
+    foreach line [split [read $channel] "\n"] {
+        if {[lindex [split $line] 0] eq "upf_crossings"} { set pending_text $line }
+    }
+    close $channel
+}
+proc crossing_fault {net text} {
+    if {[lsearch -exact [split $::pending_text " ,;()"] $net] >= 0} {
+        puts "check_upf: pending $text"
+    } else {
+        fault $text
+    }
+}
+set crossings_in 0
+set crossings_out 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach driver $drivers {
+        set from_switched [switched [$driver getInst]]
+        foreach load $loads {
+            if {[switched [$load getInst]] == $from_switched} continue
+            if {$from_switched} {
+                incr crossings_out
+                if {![string match u_aon/u_out_clamp.* [[$load getInst] getName]]} {
+                    crossing_fault [$net getName] "net [$net getName] leaves the switched domain into [[$load getInst] getName], no clamp"
+                }
+            } else {
+                incr crossings_in
+                lassign [source_cell $driver] origin inverted
+                if {$inverted || ![regexp {^u_aon/(u_in_gate|u_core_clock_gate)\.} $origin]} {
+                    crossing_fault [$net getName] "net [$net getName] enters the switched domain from $origin, no input gate"
+                }
+                break
+            }
+        }
+    }
+}
+puts "check_upf: $crossings_out loads out of the switched domain, $crossings_in nets into it"
+if {$crossings_out == 0 || $crossings_in == 0} { fault "no crossing between the domains" }
+
+# The reader must count every crossing as isolated or let pass.
+set bare [report_domain_crossings -bare -quiet]
+puts "check_upf: $bare crossings that the reader reports bare"
+if {$bare != 0} { fault "the reader reports $bare crossings without isolation" }
+
+if {[llength $faults]} {
+    puts "check_upf: FAIL [llength $faults] faults in $::env(UPF_FILE)"
+    exit 1
+}
+puts "check_upf: PASS $::env(UPF_FILE) with $::env(UPF_NETLIST)"
