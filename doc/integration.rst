@@ -387,6 +387,99 @@ Its self-test runs on
 views with known faults in ``tests/cases/views_faults`` (written by the
 script there), and CI runs that self-test.
 
+Power intent
+------------
+
+The hand-off UPF (``teignmouth_hdr.upf``) goes with the domain netlist
+``teignmouth_hdr.v``, not with the flat ``final.v``. In the domain netlist
+the top holds two instances, u_aon (module teignmouth_hdr_aon) and u_core
+(module teignmouth_hdr_core), and each holds every cell that the layout
+connects to its supply. Buffers, clock cells and tie cells that the flow
+added therefore sit in the domain whose rail feeds them. Cell names keep
+their flat names under the instance (u_aon/u_out_clamp.g_bit[0].u_gate
+for u_aon.u_out_clamp.g_bit[0].u_gate), and ``final.v`` keeps the names of
+the DEF and SPEF for flat timing. The domain netlist is regrouped from
+``final.v`` by ``scripts/write_domain_netlist.py``, which takes each cell's
+domain from its supply pins in ``teignmouth_hdr.pg.v``.
+
+.. table:: Power domains
+
+   ======= ============== ========== ======================== ===================
+   domain  elements       supply     supply ports             cells (run r16)
+   ======= ============== ========== ======================== ===================
+   PD_AON  the top scope  VDD_AON    VDD_AON_0 to VDD_AON_3   3,156 (in u_aon)
+   PD_HDR  u_core         VDD_HDR    VDD_HDR_0 to VDD_HDR_3   112,837
+   both    ground         VSS        VSS_0 to VSS_3
+   ======= ============== ========== ======================== ===================
+
+The supply ports are the twelve tap pins of the abstract. VDD_HDR has the
+states ON (1.2 V) and OFF, and the power state table has the rows hdr_on
+and hdr_off.
+
+We chose the domain netlist because the router's UPF reader resolves a
+domain element only as a module instance or a cell. With the flat netlist,
+u_core names nothing (UPF-9015), and PD_HDR would have to list its 112,837
+cells by name, which gives a 3.6 MB UPF that changes with every layout. The
+reader took such a list in a trial on the r16 netlist, but no integrator
+can review or keep it.
+
+The output clamps (u_aon/u_out_clamp), the input gates (u_aon/u_in_gate)
+and the domain clock gate (u_aon/u_core_clock_gate) are cells of the
+netlist, so both isolation strategies of PD_HDR are declared with
+``-no_isolation``, and the reader inserts nothing and counts the crossings
+as let pass. In a trial on the r16 netlist with the former strategies
+(clamp value, isolation signal, location parent), the reader reported all
+56 outputs of u_core as crossings without isolation, and with isolation
+cells named it would insert a second set.
+
+The reader takes every command of the file, but ``-no_isolation`` only
+tells it not to insert cells. That each crossing really meets a clamp or
+gate is checked in two other places:
+
+- ``scripts/check_domain_boundary.py`` on the synthesized netlist, by the
+  names u_aon and u_core (``make check-boundary``).
+- ``scripts/check_upf.tcl`` on the domain netlist, as the reader groups
+  it. Every load outside PD_HDR of a net driven inside it must be an
+  output clamp, and every net into PD_HDR must come from an input gate
+  or the clock gate, through buffers and inverter pairs.
+
+``make check-upf`` reads the UPF with the domain netlist in the router's
+UPF reader and makes a floorplan of the abstract's outline, at which the
+reader resolves the domains and joins the supplies. It fails on a domain
+element that is no module instance or cell, a supply net or port that the
+file does not create, a supply port that is no supply pin of the
+abstract (or a pin that the file leaves out), a logic port or isolation
+signal that is not in the netlist, a domain whose cell count differs from
+its elements', a crossing as above, any crossing that the reader reports
+bare, and any error or UPF warning of the reader. ``make test-upf-check``
+also runs it on ``tests/cases/upf_wrong_element.upf``, whose PD_HDR names
+u_core/u_line_buffer, and passes only if that run fails and names the
+element. ``make check-domain-netlist`` reads both netlists into OpenROAD
+and compares every pin's net, then moves one pin and expects the
+comparison to fail. ``make handoff`` runs all three after the views.
+
+.. table:: Power intent checks on the r16 layout (snapshot of commit 517beb1)
+
+   ============================ ===================================================
+   check                        result
+   ============================ ===================================================
+   check-domain-netlist         115,993 cells, 634,478 pins and ports, 116,979
+                                nets connect alike; the moved pin is found
+   check-upf                    pass: 38 commands, 35 names, PD_HDR holds 112,837
+                                cells, 56 loads out of and 238 nets into it, no
+                                bare crossing, one listed crossing (below)
+   test-upf-check               the wrong element fails, also as UPF-9015
+   ============================ ===================================================
+
+One crossing stands in ``signoff/pending`` under upf_crossings. The tree
+that the layout built on the switched scan enable passes a buffer on
+VDD_HDR (fanout90827) and returns to an always-on leaf inverter
+(clkbuf_leaf_24_u_aon__0210_) that feeds an always-on inverter pair. Those
+cells drive only switched loads, but the leaf inverter's input floats while
+VDD_HDR is off. The synthesized netlist does not have this crossing, so
+the boundary check does not see it. ``make handoff`` as a whole was not
+run, and the checks above ran on copies of the snapshot's files.
+
 What the chip must check or add
 ===============================
 
