@@ -278,6 +278,9 @@ test-views-check:
 # connect every pin alike.
 UPF_NETLIST := $(HANDOFF)/$(DESIGN).v
 
+# The abstract's session writes the netlist with supplies beside it.
+$(HANDOFF)/$(DESIGN).pg.v: $(HANDOFF)/$(DESIGN).lef
+
 $(UPF_NETLIST): $(BUILD_DIR)/final.v $(HANDOFF)/$(DESIGN).pg.v scripts/write_domain_netlist.py
 	python3 scripts/write_domain_netlist.py $(BUILD_DIR)/final.v $(HANDOFF)/$(DESIGN).pg.v $@ $(LEF_FILES)
 

@@ -471,14 +471,16 @@ comparison to fail. ``make handoff`` runs all three after the views.
    test-upf-check               the wrong element fails, also as UPF-9015
    ============================ ===================================================
 
-One crossing stands in ``signoff/pending`` under upf_crossings. The tree
-that the layout built on the switched scan enable passes a buffer on
-VDD_HDR (fanout90827) and returns to an always-on leaf inverter
-(clkbuf_leaf_24_u_aon__0210_) that feeds an always-on inverter pair. Those
-cells drive only switched loads, but the leaf inverter's input floats while
-VDD_HDR is off. The synthesized netlist does not have this crossing, so
-the boundary check does not see it. ``make handoff`` as a whole was not
-run, and the checks above ran on copies of the snapshot's files.
+On the r16 layout the check found one crossing that the synthesized
+netlist does not have, so the boundary check could not see it. The tree
+that the flow built on the switched scan enable passed a buffer on VDD_HDR
+(fanout90827) and returned to an always-on leaf inverter
+(clkbuf_leaf_24_u_aon__0210_), whose input would float while VDD_HDR is
+off. The only always-on load of that net, an inverter pair of u_aon that
+drives the switched clock gates' test enables, had been put under the
+tree. The tree builder now keeps always-on loads of the switched-side
+trees on the root net, driven by the input gate itself, and the check
+passes on the new layout with no crossing outside the clamps and gates.
 
 What the chip must check or add
 ===============================

@@ -98,17 +98,27 @@ proc mark_signal_tree {net} {
 # net. The clock tree builder makes it: every load sits at the same depth.
 # Buffers that repair left on the net are taken out first. The tree gets
 # no non-default rule, since it carries no clock.
-proc build_fanout_tree {net max_slew} {
+# Loads in root_group stay on the root net, off the tree. A tree that
+# feeds the switched domain has switched buffers, and an always-on load
+# below one of them would take a switched input (an unisolated crossing).
+proc build_fanout_tree {net max_slew {root_group ""}} {
     set root [$net getName]
     set old [repeaters_below $net]
     if {[llength $old]} { remove_buffers {*}$old }
     set net [[ord::get_db_block] findNet $root]
+    set kept {}
+    foreach iterm [$net getITerms] {
+        set group [[$iterm getInst] getGroup]
+        if {[$iterm isInputSignal] && $group ne "NULL" && [$group getName] eq $root_group} { lappend kept $iterm }
+    }
+    foreach iterm $kept { $iterm disconnect }
     clock_tree_synthesis -clk_nets $root -sink_clustering_size 8 -max_slew $max_slew -apply_ndr none
     set net [[ord::get_db_block] findNet $root]
+    foreach iterm $kept { $iterm connect $net }
     mark_signal_tree $net
     set figures [fanout_tree_figures $net]
     puts "trees: $root, [llength $old] old buffers out, [dict get $figures loads] loads under\
         [dict get $figures repeaters] buffers, depth [dict get $figures shallowest] to [dict get $figures deepest],\
-        fanout at most [dict get $figures widest_fanout]"
+        fanout at most [dict get $figures widest_fanout], [llength $kept] loads kept on the root"
     return $figures
 }

@@ -31,12 +31,13 @@ stitch_scan_chains
 # of its input gate, and the reset of each domain.
 source flow/lib/trees.tcl
 set scan_enable [[ord::get_db_block] findBTerm scan_en]
-set tree_nets [list [$scan_enable getNet] [input_gate_output [$scan_enable getNet]] \
-    [main_reset_net aon] [main_reset_net hdr]]
+# The switched-side trees keep their always-on loads on the root net.
+set tree_nets [list [$scan_enable getNet] {} [input_gate_output [$scan_enable getNet]] aon \
+    [main_reset_net aon] {} [main_reset_net hdr] aon]
 set tree_reports [open $reports/place_trees.rpt w]
-foreach net $tree_nets {
+foreach {net root_group} $tree_nets {
     set name [$net getName]
-    puts $tree_reports "$name [build_fanout_tree $net 0.3]"
+    puts $tree_reports "$name [build_fanout_tree $net 0.3 $root_group]"
 }
 close $tree_reports
 
