@@ -342,12 +342,16 @@ are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
                                                 metal fill on Metal1 to Metal5
    ``teignmouth_hdr.lef``                       abstract: signal pins, the twelve supply taps on
                                                 TopMetal1, Metal1 to TopMetal1 blocked over the block
-   ``final.v``, ``teignmouth_hdr.pg.v``         routed netlist, without and with supply connections
+   ``final.v``, ``teignmouth_hdr.pg.v``         routed netlist, flat as the DEF and SPEF name it,
+                                                without and with supply connections
+   ``teignmouth_hdr.v``                         routed netlist with u_aon and u_core as modules,
+                                                which the UPF names (see Power intent)
    ``teignmouth_hdr_MODE_CORNER.lib``           timing model for each mode and corner, beside the
                                                 flat port timing that the check reads
    ``teignmouth_hdr_MODE.sdc``                  constraints of each mode as the block was signed off
    ``spef/CORNER.spef``                         sign-off extraction at the slow and fast corners
-   ``teignmouth_hdr.upf``                       the two power domains, their supplies and clamps
+   ``teignmouth_hdr.upf``                       the two power domains, their supplies, and the
+                                                clamps and input gates declared as built
    ``ir/``                                      static voltage and current of each supply node, the
                                                 supply report (drop and current density), and the IR
                                                 summary with a drop map of each rail
