@@ -2,16 +2,16 @@ name,figure,value
 teignmouth_hdr,bench_cycles,44032
 teignmouth_hdr,bench_latency_cycles,3408
 teignmouth_hdr,bench_pixels_per_clock,2
-teignmouth_hdr,cell_area_um2,1.7398e+06
+teignmouth_hdr,cell_area_um2,1.7243e+06
 teignmouth_hdr,core_area_um2,4.525e+06
 teignmouth_hdr,die_area_um2,4.5885e+06
 teignmouth_hdr,excepted_endpoints,92
 teignmouth_hdr,exceptions,20
-teignmouth_hdr,hold_slack_ns,0.053569
+teignmouth_hdr,hold_slack_ns,0.032386
 teignmouth_hdr,max_delays_ns,6.667
 teignmouth_hdr,period_ns,6.667
-teignmouth_hdr,power_mw,182.41
-teignmouth_hdr,setup_slack_ns,0.30822
+teignmouth_hdr,power_mw,180.49
+teignmouth_hdr,setup_slack_ns,0.33799
 teignmouth_hdr,synth_cells,98219
 teignmouth_hdr,timed_endpoints,90975
-teignmouth_hdr,wire_length_um,7.193e+06
+teignmouth_hdr,wire_length_um,7.2076e+06
