@@ -23,3 +23,4 @@ r16,r16_release_run.rst,make signoff from a clean clone (sign-off run 10),0.308,
 r17,r17_route_adjustments.rst,ECO (trial of smaller route adjustments; flow's figures),0.324,0.00,2.191,0.234,0.102,925,0,98219,3155948,406daad with the trial setting (not kept)
 r18,r18_scan_enable_timing.rst,sign-off timing checks only (r16 layout; scan_en free in scan_shift),0.308,0.00,2.035,0.263,0.054,,,98219,,3b09475
 r19,r19_block_density_setting.rst,make signoff from a clean clone (sign-off without the chip-wide density rules),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,0bd964d
+r20,r20_always_on_loads.rst,make signoff in the build (always-on loads kept off the switched scan enable tree),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,067a15d
