@@ -56,43 +56,43 @@ Supplies
 
 Each tap is a 16 x 10 um TopMetal1 pin. The nominal supply is 1.2 V on both
 rails. The currents below are from the static drop analysis of sign-off run
-r16 at the workload's power (182.4 mW, every sample valid, typical corner),
+r21 at the workload's power (180.5 mW, every sample valid, typical corner),
 and at 1.25 times it, the scale of the specification's IR limit. The IR
 summary (doc/ir_drop.rst) gives the drop maps and how the figures were read.
 
-.. table:: Supply taps and their currents (run r16)
+.. table:: Supply taps and their currents (run r21)
 
    ========= ================= ============= ============
    net       centre (um)       current (mA)  x 1.25 (mA)
    ========= ================= ============= ============
    VDD_AON   341.72, 45.36     0.31          0.39
-   VDD_AON   991.72, 45.36     2.56          3.20
-   VDD_AON   1691.72, 45.36    2.05          2.56
-   VDD_AON   2391.72, 45.36    0.97          1.21
-   VDD_HDR   691.72, 423.36    26.52         33.15
-   VDD_HDR   2041.72, 423.36   45.72         57.15
-   VDD_HDR   691.72, 1270.08   30.86         38.58
-   VDD_HDR   2041.72, 1270.08  43.04         53.80
-   VSS       666.72, 423.36    25.78         32.23
-   VSS       2016.72, 423.36   48.06         60.08
-   VSS       666.72, 1270.08   34.24         42.80
-   VSS       2016.72, 1270.08  43.92         54.90
+   VDD_AON   991.72, 45.36     2.55          3.19
+   VDD_AON   1691.72, 45.36    2.07          2.58
+   VDD_AON   2391.72, 45.36    0.97          1.22
+   VDD_HDR   691.72, 423.36    26.12         32.65
+   VDD_HDR   2041.72, 423.36   45.45         56.81
+   VDD_HDR   691.72, 1270.08   30.22         37.77
+   VDD_HDR   2041.72, 1270.08  42.73         53.41
+   VSS       666.72, 423.36    25.37         31.71
+   VSS       2016.72, 423.36   47.71         59.64
+   VSS       666.72, 1270.08   33.62         42.03
+   VSS       2016.72, 1270.08  43.71         54.63
    ========= ================= ============= ============
 
-The rails carry 5.88 mA (VDD_AON), 146 mA (VDD_HDR) and 152 mA (VSS) in all.
+The rails carry 5.91 mA (VDD_AON), 144 mA (VDD_HDR) and 150 mA (VSS) in all.
 TopMetal2 over the block belongs to the chip, and the chip connects to the
 block only at the twelve tap pins. At the kit's TopVia2 limit of 10 mA a
-cut, the busiest tap (60.1 mA at 1.25 times the workload) needs at least
+cut, the busiest tap (59.6 mA at 1.25 times the workload) needs at least
 nine TopVia2 cuts to stay under 70% of the limit. The off-chip load switch
-must carry 182 mA on VDD_HDR at 1.25 times the workload. The inrush current
+must carry 180 mA on VDD_HDR at 1.25 times the workload. The inrush current
 when it closes was not analysed.
 
 The specification's static IR-drop limit (2% at 1.25 times the workload)
 applies at the cells, and the chip's own drop to the taps adds to the
-block's. At 1.25 times the workload the block's worst drop is 1.551% on VSS,
-1.273% on VDD_HDR and 0.263% on VDD_AON (run r16), so the chip's mesh may
-drop at most 0.449% (5.4 mV) on VSS, 0.727% (8.7 mV) on VDD_HDR and 1.737%
-(20.8 mV) on VDD_AON at the taps.
+block's. At 1.25 times the workload the block's worst drop is 1.541% on VSS,
+1.449% on VDD_HDR and 0.248% on VDD_AON (run r21), so the chip's mesh may
+drop at most 0.459% (5.5 mV) on VSS, 0.551% (6.6 mV) on VDD_HDR and 1.752%
+(21.0 mV) on VDD_AON at the taps.
 
 The block's grid covers 62.9% of its area in TopMetal1 (2,885,251 um2 of
 straps in the routed DEF of run r11), inside the kit's global TopMetal1
@@ -198,17 +198,17 @@ receiver alongside) and 2.7 ns of output delay on po_* (the tone-mapping
 stage). They count from the mean clock arrival at the block's registers,
 which the chip's clock tree must match at its own registers on these paths.
 
-.. table:: Mean clock arrival at the registers, from the clock pin (run r16)
+.. table:: Mean clock arrival at the registers, from the clock pin (run r21)
 
    ======== ================ ================
    clock    slow (1.08 V)    fast (1.32 V)
    ======== ================ ================
-   pix_clk  2.059 ns         0.948 ns
-   pm_clk   0.464 ns         0.195 ns
+   pix_clk  2.136 ns         0.971 ns
+   pm_clk   0.299 ns         0.126 ns
    ======== ================ ================
 
-The registers on port paths lie within 0.152 ns of that mean, and the
-whole pix_clk tree within 0.252 ns. The timing models carry these
+The registers on port paths lie within 0.176 ns of that mean, and the
+whole pix_clk tree within 0.267 ns. The timing models carry these
 latencies in their arcs. pm_hdr_req and bist_start are synchronized inside the block and may
 change at any time. In scan shift both clocks run at 25 MHz.
 
@@ -289,8 +289,8 @@ included, has 16 ns of the 40 ns period outside the block, counted from the
 mean clock arrival at the registers, and a hold time of 0 ns. The tester
 can therefore change scan_en up to 16 ns after a clock edge between the
 last shift and the capture edge, and between the capture edge and the next
-shift. In run r18 the slowest scan_en path to a scan flop or clock gate
-left 18.45 ns of setup at the slow corner, and the fastest 0.47 ns of hold
+shift. In run r21 the slowest scan_en path to a scan flop or clock gate
+left 18.97 ns of setup at the slow corner, and the fastest 0.43 ns of hold
 at the fast corner.
 
 test_mode forces isolation off, the input gates open, the switched reset
@@ -409,10 +409,10 @@ domain from its supply pins in ``teignmouth_hdr.pg.v``.
 .. table:: Power domains
 
    ======= ============== ========== ======================== ===================
-   domain  elements       supply     supply ports             cells (run r16)
+   domain  elements       supply     supply ports             cells (run r21)
    ======= ============== ========== ======================== ===================
-   PD_AON  the top scope  VDD_AON    VDD_AON_0 to VDD_AON_3   3,156 (in u_aon)
-   PD_HDR  u_core         VDD_HDR    VDD_HDR_0 to VDD_HDR_3   112,837
+   PD_AON  the top scope  VDD_AON    VDD_AON_0 to VDD_AON_3   3,145 (in u_aon)
+   PD_HDR  u_core         VDD_HDR    VDD_HDR_0 to VDD_HDR_3   111,508
    both    ground         VSS        VSS_0 to VSS_3
    ======= ============== ========== ======================== ===================
 
@@ -422,9 +422,9 @@ and hdr_off.
 
 We chose the domain netlist because the router's UPF reader resolves a
 domain element only as a module instance or a cell. With the flat netlist,
-u_core names nothing (UPF-9015), and PD_HDR would have to list its 112,837
+u_core names nothing (UPF-9015), and PD_HDR would have to list its 111,508
 cells by name, which gives a 3.6 MB UPF that changes with every layout. The
-reader took such a list in a trial on the r16 netlist, but no integrator
+reader took such a list (112,837 cells) in a trial on the r16 netlist, but no integrator
 can review or keep it.
 
 The output clamps (u_aon/u_out_clamp), the input gates (u_aon/u_in_gate)
@@ -462,16 +462,16 @@ element. ``make check-domain-netlist`` reads both netlists into OpenROAD
 and compares every pin's net, then moves one pin and expects the
 comparison to fail. ``make handoff`` runs all three after the views.
 
-.. table:: Power intent checks on the r16 layout (snapshot of commit 517beb1)
+.. table:: Power intent checks of run r21
 
    ============================ ===================================================
    check                        result
    ============================ ===================================================
-   check-domain-netlist         115,993 cells, 634,478 pins and ports, 116,979
+   check-domain-netlist         114,653 cells, 629,185 pins and ports, 115,639
                                 nets connect alike; the moved pin is found
-   check-upf                    pass: 38 commands, 35 names, PD_HDR holds 112,837
-                                cells, 56 loads out of and 238 nets into it, no
-                                bare crossing, one listed crossing (below)
+   check-upf                    pass: 38 commands, 35 names, PD_HDR holds 111,508
+                                cells, 55 loads out of and 237 nets into it, no
+                                bare crossing
    test-upf-check               the wrong element fails, also as UPF-9015
    ============================ ===================================================
 

@@ -1,6 +1,6 @@
 ..
    Written by scripts/ir_maps.py (make ir-maps) from the static IR files of
-   sign-off run r16 (make signoff on a clean clone of commit 517beb1). Rerun
+   sign-off run r21 (make signoff on a clean clone of commit 7ae22dd). Rerun
    it rather than edit this file.
 
 ==============
@@ -10,10 +10,10 @@ Static IR drop
 teignmouth_hdr takes two supplies and a ground. VDD_HDR feeds the switched
 region and VDD_AON the always-on strip along the south edge, and VSS returns
 the current of both. Each net enters at four taps on TopMetal1. The figures
-and maps below are read from the static IR files of sign-off run r16 (make
-signoff on a clean clone of commit 517beb1), on the layout DEF whose
-checksum begins d7006a6c. The analysis loads every cell with its power in
-the workload run (182.4 mW on the run test=workload, mode hdr_on, corner
+and maps below are read from the static IR files of sign-off run r21 (make
+signoff on a clean clone of commit 7ae22dd), on the layout DEF whose
+checksum begins d8f16042. The analysis loads every cell with its power in
+the workload run (180.5 mW on the run test=workload, mode hdr_on, corner
 typ_1p20V_25C) and holds each tap at its ideal voltage. Sign-off's IR check
 passed in that run.
 
@@ -23,9 +23,9 @@ Drop and current
 =======  ============  ===========  ===============  ==============  ==============  =======
 rail     current (mA)  x 1.25 (mA)  worst drop (mV)  x 1.25 (mV)     mean drop (mV)  pins
 =======  ============  ===========  ===============  ==============  ==============  =======
-VDD_AON  5.88          7.35         2.52 (0.210%)    3.16 (0.263%)   0.89            14,189
-VDD_HDR  146           182          12.22 (1.018%)   15.27 (1.273%)  6.59            237,815
-VSS      152           190          14.88 (1.240%)   18.61 (1.551%)  7.87            251,984
+VDD_AON  5.91          7.39         2.38 (0.198%)    2.97 (0.248%)   0.85            14,179
+VDD_HDR  144           180          13.91 (1.160%)   17.39 (1.449%)  6.51            239,317
+VSS      150           188          14.80 (1.233%)   18.50 (1.541%)  7.81            253,476
 =======  ============  ===========  ===============  ==============  ==============  =======
 
 The specification limits the static drop of each rail to 2% of 1.2 V at 1.25
@@ -43,17 +43,17 @@ Current per tap
 rail     layer      centre x, y (um)  current (mA)  x 1.25 (mA)
 =======  =========  ================  ============  ===========
 VDD_AON  TopMetal1  341.72, 45.36     0.31          0.39
-VDD_AON  TopMetal1  991.72, 45.36     2.56          3.20
-VDD_AON  TopMetal1  1691.72, 45.36    2.05          2.56
-VDD_AON  TopMetal1  2391.72, 45.36    0.97          1.21
-VDD_HDR  TopMetal1  691.72, 423.36    26.52         33.15
-VDD_HDR  TopMetal1  2041.72, 423.36   45.72         57.15
-VDD_HDR  TopMetal1  691.72, 1270.08   30.86         38.58
-VDD_HDR  TopMetal1  2041.72, 1270.08  43.04         53.80
-VSS      TopMetal1  666.72, 423.36    25.78         32.23
-VSS      TopMetal1  2016.72, 423.36   48.06         60.08
-VSS      TopMetal1  666.72, 1270.08   34.24         42.80
-VSS      TopMetal1  2016.72, 1270.08  43.92         54.90
+VDD_AON  TopMetal1  991.72, 45.36     2.55          3.19
+VDD_AON  TopMetal1  1691.72, 45.36    2.07          2.58
+VDD_AON  TopMetal1  2391.72, 45.36    0.97          1.22
+VDD_HDR  TopMetal1  691.72, 423.36    26.12         32.65
+VDD_HDR  TopMetal1  2041.72, 423.36   45.45         56.81
+VDD_HDR  TopMetal1  691.72, 1270.08   30.22         37.77
+VDD_HDR  TopMetal1  2041.72, 1270.08  42.73         53.41
+VSS      TopMetal1  666.72, 423.36    25.37         31.71
+VSS      TopMetal1  2016.72, 423.36   47.71         59.64
+VSS      TopMetal1  666.72, 1270.08   33.62         42.03
+VSS      TopMetal1  2016.72, 1270.08  43.71         54.63
 =======  =========  ================  ============  ===========
 
 A tap's current is the sum of the currents in the current file's segments
@@ -64,13 +64,13 @@ script stops.
 Worst drop
 ==========
 
-=======  =================================================  ================  ======  =====================================================================================================
-rail     supply pin of                                      x, y (um)         layer   where
-=======  =================================================  ================  ======  =====================================================================================================
-VDD_AON  ``u_aon.u_config._1309_``                          1314.61, 48.81    Metal1  always-on strip
-VDD_HDR  ``u_core.u_line_buffer._1536_``                    1396.32, 1371.72  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
-VSS      ``u_core.u_line_buffer.sram_enable[9]$_DFF_PN0_``  1442.82, 1413.42  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
-=======  =================================================  ================  ======  =====================================================================================================
+=======  ================================================  ================  ======  =====================================================================================================
+rail     supply pin of                                     x, y (um)         layer   where
+=======  ================================================  ================  ======  =====================================================================================================
+VDD_AON  ``u_aon.u_config._1260_``                         1284.59, 34.35    Metal1  always-on strip
+VDD_HDR  ``u_core.u_window.delayed_pair[11][77]$_DFF_P_``  1129.12, 1198.75  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[3].g_half[0]`` and ``g_half[1]``
+VSS      ``sram_pin_buffer86656``                          1388.82, 1368.66  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
+=======  ================================================  ================  ======  =====================================================================================================
 
 The layer is the one that the voltage file gives for the pin's node.
 
@@ -86,18 +86,18 @@ hold no pin of the rail, and the SRAMs are a darker grey.
 .. figure:: ir_drop_VDD_AON.png
    :alt: static drop map of VDD_AON
 
-   VDD_AON: 14,189 pins in bins of 7.56 um, worst 2.52 mV. Its height is
+   VDD_AON: 14,179 pins in bins of 7.56 um, worst 2.38 mV. Its height is
    drawn at 4 times the scale of its width, so that the strip can be read.
 
 .. figure:: ir_drop_VDD_HDR.png
    :alt: static drop map of VDD_HDR
 
-   VDD_HDR: 237,815 pins in bins of 7.56 um, worst 12.22 mV.
+   VDD_HDR: 239,317 pins in bins of 7.56 um, worst 13.91 mV.
 
 .. figure:: ir_drop_VSS.png
    :alt: static drop map of VSS
 
-   VSS: 251,984 pins in bins of 7.56 um, worst 14.88 mV.
+   VSS: 253,476 pins in bins of 7.56 um, worst 14.80 mV.
 
 Current density
 ===============

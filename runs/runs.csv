@@ -24,3 +24,4 @@ r17,r17_route_adjustments.rst,ECO (trial of smaller route adjustments; flow's fi
 r18,r18_scan_enable_timing.rst,sign-off timing checks only (r16 layout; scan_en free in scan_shift),0.308,0.00,2.035,0.263,0.054,,,98219,,3b09475
 r19,r19_block_density_setting.rst,make signoff from a clean clone (sign-off without the chip-wide density rules),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,0bd964d
 r20,r20_always_on_loads.rst,make signoff in the build (always-on loads kept off the switched scan enable tree),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,067a15d
+r21,r21_closing_run.rst,make signoff from a clean clone (closing run),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,7ae22dd
