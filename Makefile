@@ -22,7 +22,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check fill-bound clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -323,6 +323,47 @@ test-upf-check: check-upf
 	    echo "check_upf: wrong element found as expected"; \
 	fi
 
+# READING THE VIEWS
+# Each hand-off view is read by the kind of tool that takes it at the
+# chip: the GDS by KLayout, the LEF by OpenROAD, each timing model under a
+# one-instance top, and each mode's SDC with the flat netlist and each
+# corner's SPEF, in OpenSTA. A warning or error of any reader fails.
+READ_VIEWS_WORK := $(BUILD_DIR)/read_views
+read_views_env = VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(READ_VIEWS_WORK) DESIGN_TOP=$(DESIGN_TOP) MACRO_NAME=$(MACRO_NAME) \
+    VIEWS_DIE_WIDTH=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(BUILD_DIR)/final.def) \
+    VIEWS_DIE_HEIGHT=$$(awk '/^DIEAREA/ {print ($$8 - $$4) / 1000; exit}' $(BUILD_DIR)/final.def) \
+    VIEWS_SIGNAL_PINS=$$(sed -n '/^PINS/,/^END PINS/p' $(BUILD_DIR)/final.def | grep -c 'USE SIGNAL')
+# $(1): reader, $(2): log, then the session's own variables
+read_view = $(read_views_env) $(3) $(1) -no_init -exit scripts/read_views.tcl > $(2) 2>&1; status=$$?; \
+    grep -hE '^read_views:|^(Warning|Error)|^\[(WARNING|ERROR)' $(2); \
+    if grep -qE '^(Warning|Error)|^\[(WARNING|ERROR)' $(2); then echo "read_views: FAIL the reader reported the lines above"; status=1; fi; \
+    grep -q '^read_views: PASS' $(2) || status=1; exit $$status
+
+read-views:
+	@mkdir -p $(READ_VIEWS_WORK) $(REPORTS_DIR)
+	@( status=0; \
+	$(PYTHON_EXE) scripts/read_gds.py $(HANDOFF)/final.gds --top $(DESIGN_TOP) --macro $(MACRO_NAME) --macros 20 \
+	    --width $$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(BUILD_DIR)/final.def) \
+	    --height $$(awk '/^DIEAREA/ {print ($$8 - $$4) / 1000; exit}' $(BUILD_DIR)/final.def) || status=1; \
+	($(call read_view,openroad -no_splash,$(READ_VIEWS_WORK)/lef.log,VIEWS_KIND=lef)) || status=1; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    ($(call read_view,sta,$(READ_VIEWS_WORK)/model_$${mode}_$${corner}.log,VIEWS_KIND=model VIEWS_MODEL=$(HANDOFF)/$(DESIGN)_$${mode}_$${corner}.lib)) || status=1; \
+	    ($(call read_view,sta,$(READ_VIEWS_WORK)/timing_$${mode}_$${corner}.log,VIEWS_KIND=timing VIEWS_CORNER=$${corner} VIEWS_SDC=$(HANDOFF)/$(DESIGN)_$${mode}.sdc)) || status=1; \
+	done; done; \
+	exit $$status ) > $(REPORTS_DIR)/read_views.rpt; status=$$?; cat $(REPORTS_DIR)/read_views.rpt; exit $$status
+
+# The readers must also be seen to fail on an SDC that names a register
+# the netlist does not have.
+test-read-views:
+	@mkdir -p $(READ_VIEWS_WORK)
+	sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	    $(HANDOFF)/$(DESIGN)_hdr_on.sdc > $(READ_VIEWS_WORK)/wrong_pin.sdc
+	@if ($(call read_view,sta,$(READ_VIEWS_WORK)/wrong_pin.log,VIEWS_KIND=timing VIEWS_CORNER=fast_1p32V_m40C VIEWS_SDC=$(READ_VIEWS_WORK)/wrong_pin.sdc)); then \
+	    echo "read_views passed an SDC with a wrong pin"; exit 1; \
+	else \
+	    echo "read_views: wrong pin found as expected"; \
+	fi
+
 # The views run six at a time on two threads each, once the layout is
 # built at the flow's own thread count. The power intent is checked once
 # the abstract and the netlist with supplies are written.
@@ -334,6 +375,7 @@ handoff: $(BUILD_DIR)/final.gds test-views-check
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v upf/$(DESIGN).upf $(HANDOFF)/
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/ir
 	cp $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) $(HANDOFF)/spef/
+	$(MAKE) read-views test-read-views
 	cp $(SIGNOFF_OUT)/ir/*.voltage.csv $(SIGNOFF_OUT)/ir/*.current.csv $(HANDOFF)/ir/
 	python3 scripts/check_supply.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def > $(HANDOFF)/ir/supply.rpt || \
 	    grep -q '^check_supply: FAIL' $(HANDOFF)/ir/supply.rpt
