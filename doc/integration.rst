@@ -391,6 +391,37 @@ Its self-test runs on
 views with known faults in ``tests/cases/views_faults`` (written by the
 script there), and CI runs that self-test.
 
+Reading the views
+-----------------
+
+``make read-views`` (run by ``make handoff``) reads each view in the kind
+of tool that takes it at the chip, and fails on any warning or error of
+the reader.
+
+.. table:: Readers of the hand-off views (run r22)
+
+   ============================== ============ ==============================================
+   view                           reader       what is held
+   ============================== ============ ==============================================
+   ``final.gds``                  KLayout      one top cell of the die's size, 20 SRAMs
+   ``teignmouth_hdr.lef``         OpenROAD     the die's size, 102 signal and 12 supply pins
+   each ``.lib``                  OpenSTA      linked under a one-instance top: paths to all
+                                               43 po_* pins, from all 28 pi_* pins and to
+                                               pm_hdr_ack
+   ``final.v``, each ``.sdc``,    OpenSTA      the netlist links, every name of the SDC
+   ``spef/CORNER.spef``                        resolves, every loaded net is annotated
+   ``teignmouth_hdr.v``, ``.upf`` UPF reader   see Power intent
+   ============================== ============ ==============================================
+
+Twelve drivers have no parasitics because their nets have no load (a tie
+cell's unused output, three unused gate outputs and eight in u_core). The
+timing sessions also print the worst slack of each mode and corner with
+the hand-off SDC, which came within 4 ps of sign-off's. ``make
+test-read-views`` reads an SDC whose reference pins name a register that
+does not exist, and passes only if that read fails. The netlist with
+supplies (``teignmouth_hdr.pg.v``) is read by the domain netlist script for
+each cell's supply, and by no chip LVS tool here.
+
 Power intent
 ------------
 

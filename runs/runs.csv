@@ -25,3 +25,4 @@ r18,r18_scan_enable_timing.rst,sign-off timing checks only (r16 layout; scan_en 
 r19,r19_block_density_setting.rst,make signoff from a clean clone (sign-off without the chip-wide density rules),0.308,0.00,2.035,0.263,0.054,8705,0,98219,3156753,0bd964d
 r20,r20_always_on_loads.rst,make signoff in the build (always-on loads kept off the switched scan enable tree),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,067a15d
 r21,r21_closing_run.rst,make signoff from a clean clone (closing run),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,7ae22dd
+r22,r22_release_1_0.rst,make signoff from a clean clone (release 1.0),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,ca54aaa
