@@ -68,7 +68,7 @@ argument.
      - serious
      - In test mode isolation is forced off, the domain clock gate forced
        open and the switched reset taken from pix_rst_n. The scan_shift mode
-       fixes test_mode and scan_en at 1.
+       fixes test_mode at 1 and, since run r18, leaves scan_en free.
      - Netlist scan shift simulation (``make check-scan``): all ten
        chains shift alternating and random data together on the
        routed netlist.
