@@ -131,8 +131,9 @@ The sign-off extraction leaves the fill out (its slacks were the same to
 the picosecond with and without it), so the fill's coupling to the signal
 wires is not in the timing figures or in the hand-off SPEF. With the fill
 taken as grounded metal, an upper bound, an extraction of our own lost at
-most 15 ps of setup at the slow corner and 7 ps of hold at the fast one
-(run r14). Fill keeps 1 um
+most 24 ps of setup at the slow corner and 9 ps of hold at the fast one
+on the layout of release 1.0 (run r23), which leaves +0.314 and +0.023 ns
+of sign-off's slack. Fill keeps 1 um
 from drawn metal on Metal4 and Metal5, 0.6 um on Metal1 and 0.42 um, the
 rule's minimum, on Metal2 and Metal3.
 
