@@ -26,4 +26,4 @@ r19,r19_block_density_setting.rst,make signoff from a clean clone (sign-off with
 r20,r20_always_on_loads.rst,make signoff in the build (always-on loads kept off the switched scan enable tree),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,067a15d
 r21,r21_closing_run.rst,make signoff from a clean clone (closing run),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,7ae22dd
 r22,r22_release_1_0.rst,make signoff from a clean clone (release 1.0),0.338,0.00,2.146,0.317,0.032,8993,0,98219,3140213,ca54aaa
-r23,r23_fill_bound.rst,fill bound on the release layout (own extraction, fill grounded),0.302,0.00,2.022,0.294,-0.008,,,98219,,e42f503
+r23,r23_fill_bound.rst,fill bound on the release layout (own extraction with grounded fill),0.302,0.00,2.022,0.294,-0.008,,,98219,,e42f503
