@@ -6,6 +6,7 @@ FLOW := flow/$(DESIGN)
 include tools/tools.mk
 include tools/netlist_sims.mk
 include scripts/netlist_sims.mk
+include eco/eco1.mk
 
 PYTHON_EXE ?= python3
 
