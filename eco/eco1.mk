@@ -13,7 +13,7 @@ ECO_SIGNOFF := signoff/$(ECO_DESIGN).toml
 ECO_FROZEN_FILES = $(RTL_FILES) model/hdr_model_pkg.sv tb/teignmouth_hdr_tb.sv
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-patch eco1-edit eco1-route eco1-repair eco1-final
 
 # PATCHED COPY of the frozen RTL, model and bench
 $(ECO_DIR)/src.inputs: $(ECO_FROZEN_FILES) $(ECO_PATCHES) eco/eco1.mk FORCE
@@ -31,5 +31,75 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.inputs
 eco1-src: $(ECO_SRC)/applied
 
 # SYNTHESIS of the patched RTL with the frozen synthesis script
-eco1-synth: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+$(ECO_DIR)/synth.v: $(ECO_SRC)/applied FORCE
+	$(MAKE) --no-print-directory synth ECO_LEVEL=1 BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco1-synth: $(ECO_DIR)/synth.v
+
+# LAYOUT
+# Each step reads the database of the step before and saves its own; the
+# first reads the frozen routed database, which it never writes.
+ECO_FLOW := flow/$(ECO_DESIGN)
+ECO_START := $(BUILD_DIR)/final.odb
+ECO_STAGE_INPUTS := $(ECO_FLOW)/lib.tcl $(STAGE_INPUTS)
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_REPORTS := $(ECO_DIR)/reports
+# $(1): step script, $(2): log
+eco_pnr = BUILD_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/eco1_patch.tcl \
+    $(call pnr,$(1),$(2))
+
+# NETLIST PATCH: the cones of the changed and added registers
+$(ECO_DIR)/patch.inputs: $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v $(BUILD_DIR)/final.gds scripts/eco_patch.py scripts/netlist_sim.py FORCE
+	$(stamp)
+
+$(ECO_DIR)/eco1_patch.tcl: $(ECO_DIR)/patch.inputs
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_patch.py $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v $(BUILD_DIR)/final.v $@ \
+	    --lef $(LEF_FILES) > $(ECO_REPORTS)/eco1_patch.rpt; status=$$?; cat $(ECO_REPORTS)/eco1_patch.rpt; exit $$status
+
+eco1-patch: $(ECO_DIR)/eco1_patch.tcl
+
+# EDIT: gates, registers, placement, scan and global route
+$(ECO_DIR)/edit.inputs: $(ECO_DIR)/eco1_patch.tcl $(BUILD_DIR)/final.gds $(ECO_FLOW)/edit.tcl $(ECO_STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/eco1_edit.odb: $(ECO_DIR)/edit.inputs
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(call eco_pnr,$(ECO_FLOW)/edit.tcl,$(ECO_LOGS)/eco1_edit.log)
+	grep -E '^(eco|scan|domains|supplies):' $(ECO_LOGS)/eco1_edit.log
+
+eco1-edit: $(ECO_DIR)/eco1_edit.odb
+
+# DETAILED ROUTE of the changed nets, with the fillers back
+$(ECO_DIR)/route.inputs: $(ECO_DIR)/eco1_edit.odb $(ECO_FLOW)/route.tcl $(ECO_STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/eco1_route.odb: $(ECO_DIR)/route.inputs
+	$(call eco_pnr,$(ECO_FLOW)/route.tcl,$(ECO_LOGS)/eco1_route.log)
+	grep -E '^eco:' $(ECO_LOGS)/eco1_route.log
+	cat $(ECO_REPORTS)/eco1_route_summary.rpt
+
+eco1-route: $(ECO_DIR)/eco1_route.odb
+
+# REPAIR of the patch's own paths on the routed database
+$(ECO_DIR)/repair.inputs: $(ECO_DIR)/eco1_route.odb $(ECO_FLOW)/repair.tcl $(ECO_STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/eco1_repair.odb: $(ECO_DIR)/repair.inputs
+	$(call eco_pnr,$(ECO_FLOW)/repair.tcl,$(ECO_LOGS)/eco1_repair.log)
+	grep -E '^eco:' $(ECO_LOGS)/eco1_repair.log
+	cat $(ECO_REPORTS)/eco1_repair_summary.rpt
+
+eco1-repair: $(ECO_DIR)/eco1_repair.odb
+
+# FINAL: antennas, metal fill, database, DEF, netlist and GDS
+$(ECO_DIR)/final.inputs: $(ECO_DIR)/eco1_repair.odb $(ECO_FLOW)/final.tcl scripts/merge_gds.py FORCE
+	$(stamp)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.inputs
+	ECO_FILL_RULES=$(BUILD_DIR)/fill_rules.json $(call eco_pnr,$(ECO_FLOW)/final.tcl,$(ECO_LOGS)/final.log)
+	grep -E '^(eco|fill):' $(ECO_LOGS)/final.log
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_DIR)/final.def $@ $(PLATFORM_DIR) $(MACRO_NAME) > $(ECO_LOGS)/merge_gds.log 2>&1
+	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_IMAGE=$(ECO_REPORTS)/layout.png
+
+eco1-final: $(ECO_DIR)/final.gds

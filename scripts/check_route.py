@@ -6,16 +6,17 @@ import sys
 
 def main():
     reports, pending_file, design = sys.argv[1:4]
+    stage = sys.argv[4] if len(sys.argv) > 4 else "route"
     pending = set()
     for line in open(pending_file):
         match = re.match(rf"{re.escape(design)}:(\S+)\s", line)
         if match:
             pending.add(match.group(1))
-    check = dict(re.findall(r"^(.+?) (\S+)$", open(f"{reports}/route_check.rpt").read(), re.M))
-    summary = open(f"{reports}/route_summary.rpt").read()
+    check = dict(re.findall(r"^(.+?) (\S+)$", open(f"{reports}/{stage}_check.rpt").read(), re.M))
+    summary = open(f"{reports}/{stage}_summary.rpt").read()
     slacks = [float(value) for value in re.findall(r"WNS\s+(-?[\d.]+) ns", summary)]
     if len(slacks) != 4:
-        sys.exit(f"check_route: expected setup and hold at two corners in {reports}/route_summary.rpt")
+        sys.exit(f"check_route: expected setup and hold at two corners in {reports}/{stage}_summary.rpt")
     faults = []
     if int(check["router violations"]) > 0 and "routing" not in pending:
         faults.append(f"{check['router violations']} router violations")
