@@ -236,3 +236,75 @@ argument.
        test; the frame leaves through the bypass, the test passes
        and pm_hdr_ack falls after it.
      - closed
+
+Functional ECO 1
+================
+
+Functional ECO 1 gives a pixel whose every tap is flagged its quad's value
+instead of its scaled centre sample (specification, section Regression and
+divide). It changes the architecture of the regression input, so it had
+the same review as the plan. Findings ER-1 to ER-4 come from that review.
+
+The ECO is made as patches to a copy of the frozen RTL, model and bench.
+Its bench runs are those of the ECO's sign-off configuration, named by
+their ``+test`` argument as above.
+
+.. list-table:: Findings of the ECO review
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+     - state
+   * - ER-1
+     - A rule on the centre sample's ``sat`` alone stripes a mixed quad.
+       With RATIO0..3 = 1, 4, 64, 255, SAT_LEVEL 4000 and NOISE_LEVEL 256,
+       a radiance of 16,200 saturates positions 0 and 1 and leaves
+       positions 2 and 3 dark, so every tap is flagged. Even rows then give
+       2^20 - 1 and odd rows 0.
+     - serious
+     - The quad rule, with one saturation bit per pair formed at window
+       entry from the four samples of the pair's quad.
+     - Bench run ``saturation``, frame ``mixed_quad``: that radiance at
+       those settings gives 2^20 - 1 on both rows of every quad,
+       bit-exact against the patched model.
+     - closed
+   * - ER-2
+     - Forcing the value at the lane product changes the product registers
+       of the centre lanes, an 8 x 20 multiply cone of about 1,000 cells to
+       copy and remove. Adding ``sat`` as a field of the window's sample
+       records moves every flop index there.
+     - serious
+     - The value is forced on the two centre sample registers ahead of the
+       multiply, and the saturation bits are registers of their own. The
+       ECO's goals come from a dry run of the ECO script.
+     - The ECO sign-off's frozen check and its goals on cells_added,
+       cells_removed and nets_rerouted, and equivalence of the ECO netlist
+       with the patched RTL.
+     - open
+   * - ER-3
+     - A saturation bit that rides with the flag (two registers) meets the
+       product stage one clock before its sample (three registers), so it
+       belongs to the next pair.
+     - minor
+     - The saturation bit has the same register count as the sample path
+       it joins.
+     - Bench run ``saturation``, frame ``flagged_pairs``: fully flagged
+       dark and clipped pairs side by side in both orders, bit-exact
+       against the patched model. Frame ``flagged_borders`` of run
+       ``frame_edges`` does the same at the first and last rows and
+       pairs.
+     - closed
+   * - ER-4
+     - The leaf clock buffer nearest the window can be on the SRAM branch,
+       about 0.6 ns early, which breaks hold. A lane flop outside the
+       lanes' clock gate no longer matches the gating of the RTL.
+     - minor
+     - Each added flop is clocked from the leaf of the register it follows,
+       under the same gate.
+     - Hold and setup of the ECO layout at both corners in every mode,
+       and equivalence with the clock gates proved as enables.
+     - open

@@ -85,7 +85,10 @@ R-3+j (j = 0, 1, 2) starts (j+1)P + 36 clocks after the first pair of input
 row R-1, with P measured between the first pairs of input rows R-2 and R-1.
 po_sof comes with pair 0 of output row 0 and po_eol with pair 1023 of every
 output row. The values follow the arithmetic of the specification
-(teignmouth_hdr specification and floorplan, section Arithmetic).
+(teignmouth_hdr specification and floorplan, section Arithmetic). A pixel
+whose every tap is flagged takes its quad's value in release 1.1 (functional
+ECO 1) and its scaled centre sample in release 1.0 (same document, section
+Regression and divide).
 
 A bypass frame leaves at a latency of 3 clocks. Every input pair of the frame
 is given out as ``{8'b0, a1, 8'b0, a0}`` with its own pi_sof and pi_eol, so

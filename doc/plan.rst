@@ -210,7 +210,9 @@ Regression and divide
 For each pixel, ``num = sum(w * s)`` (33 bits) and ``den = sum(w)`` (13 bits)
 over its TAPS lanes. The output is
 
-- ``den = 0``: the scaled centre sample ``s(c, x)``, whatever its flags;
+- ``den = 0``: ``y = 2^20 - 1`` when any of the four samples of the pixel's
+  own quad ``(q, k)`` (rows ``2q``, ``2q+1`` and columns ``2k``, ``2k+1``) has
+  ``sat``, else ``y = 0``;
 - otherwise ``y = sat_u(20, quotient)``, where the quotient is the
   normalized reciprocal below.
 
@@ -225,6 +227,19 @@ The quotient truncates, and ``r1`` is a little below ``2^28 / dn``, so the
 result can be one LSB low for an exact ratio and up to about 80 LSB low
 near full scale (a relative error below 1e-4). Since every unflagged sample
 weighs at least one LSB, ``den = 0`` happens only when every tap is flagged.
+
+Every tap set holds the other three samples of the pixel's quad, so with
+every tap flagged the rule for ``den = 0`` gives the quad's value ``v`` for
+``n = 0`` (section Quad value and log2). The rule is taken per quad and not
+on the centre sample, because with ratios far apart a quad's long exposures
+can clip while its short ones are in the noise floor. A rule on the centre
+sample would then give ``2^20 - 1`` on one row of the quad and 0 on the
+other.
+
+This rule is functional ECO 1, which release 1.1 carries. Release 1.0
+(commit ca54aaa) gives the scaled centre sample ``s(c, x)`` for ``den = 0``,
+whatever its flags, and differs from release 1.1 in nothing else that the
+ports show.
 
 Bypass
 ------
