@@ -6,7 +6,6 @@ FLOW := flow/$(DESIGN)
 include tools/tools.mk
 include tools/netlist_sims.mk
 include scripts/netlist_sims.mk
-include eco/eco1.mk
 
 PYTHON_EXE ?= python3
 
@@ -45,6 +44,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 
 synth: $(BUILD_DIR)/synth.v
 
+# The layout stages are rules of the frozen build only: a run of this
+# file for another build folder (ECO_LEVEL) finds their results as files.
+ifndef ECO_LEVEL
 # FLOORPLAN, SCAN FLOPS AND GRID
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -125,6 +127,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(BUILD_DIR)/final.def LAYOUT_IMAGE=$(REPORTS_DIR)/layout.png
 
 final: $(BUILD_DIR)/final.gds
+endif
 
 # The README's picture: placed cells by unit, SRAMs, regions and pins,
 # without wires. LAYOUT_RUN names the run in the picture's text.
@@ -226,6 +229,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
+	$(MAKE) eco1-ci
 
 # SIGN-OFF of the final layout, outside CI
 signoff: $(BUILD_DIR)/final.gds
@@ -236,6 +240,8 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) test-netlist-checks || status=1; \
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) check-frozen-def || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS of the final layout, timed on the sign-off run's
@@ -393,3 +399,9 @@ fill-bound: $(BUILD_DIR)/final.gds
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# FUNCTIONAL ECO 1, on the routed database above. Its own synthesis runs
+# this file again with ECO_LEVEL set, where only the frozen rules stand.
+ifndef ECO_LEVEL
+include eco/eco1.mk
+endif

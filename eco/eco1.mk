@@ -11,9 +11,10 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_SIGNOFF := signoff/$(ECO_DESIGN).toml
 ECO_FROZEN_FILES = $(RTL_FILES) model/hdr_model_pkg.sv tb/teignmouth_hdr_tb.sv
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-edit eco1-route eco1-repair eco1-final
+.PHONY: eco1-src eco1-synth eco1-patch eco1-edit eco1-route eco1-repair eco1-final eco1-early eco1-check-route \
+    eco1-equiv eco1-ci eco1-signoff eco1-fill-bound check-frozen-def
 
 # PATCHED COPY of the frozen RTL, model and bench
 $(ECO_DIR)/src.inputs: $(ECO_FROZEN_FILES) $(ECO_PATCHES) eco/eco1.mk FORCE
@@ -32,7 +33,7 @@ eco1-src: $(ECO_SRC)/applied
 
 # SYNTHESIS of the patched RTL with the frozen synthesis script
 $(ECO_DIR)/synth.v: $(ECO_SRC)/applied FORCE
-	$(MAKE) --no-print-directory synth ECO_LEVEL=1 BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory synth ECO_LEVEL=1 BUILD_DIR=$(ECO_DIR) SYNTH_STAGES=$(ECO_DIR)/synth_stages RTL_FILES="$(ECO_RTL_FILES)"
 
 eco1-synth: $(ECO_DIR)/synth.v
 
@@ -103,3 +104,48 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.inputs
 	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_IMAGE=$(ECO_REPORTS)/layout.png
 
 eco1-final: $(ECO_DIR)/final.gds
+
+# CHECKS
+# The shared checks run on the ECO's build folder in a run of the Makefile
+# of its own, where the frozen layout rules are left out.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 BUILD_DIR=$(ECO_DIR) SYNTH_STAGES=$(ECO_DIR)/synth_stages RTL_FILES="$(ECO_RTL_FILES)" \
+    NETLIST_SIMS_DIR=$(ECO_DIR)/netlist_sims SCAN_REPORT=$(ECO_LOGS)/eco1_edit.log
+
+eco1-early: $(ECO_DIR)/eco1_edit.odb
+	signoff run $(ECO_SIGNOFF) --early $(ECO_DIR)/eco1_edit.def --out $(ECO_DIR)/signoff_early
+
+eco1-check-route: $(ECO_DIR)/eco1_repair.odb
+	python3 scripts/check_route.py $(ECO_REPORTS) signoff/pending $(ECO_DESIGN) eco1_repair
+
+# Equivalence of the routed ECO netlist with the patched RTL, by way of the
+# patched RTL's synthesis
+eco1-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+eco1-equiv: $(ECO_DIR)/eco1_repair.odb
+	$(call equivalence,$(ECO_DIR)/eco1_repair.v,$(shell readlink -f $(ECO_DIR))/equivalence,$(ECO_DIR)/synth_stages,$(ECO_DIR)/synth.v)
+
+# The frozen layout must be release 1.0's, byte for byte.
+check-frozen-def: $(BUILD_DIR)/final.gds
+	sha256sum -c eco/eco1/release_1_0_def.sha256
+
+eco1-ci: $(ECO_SRC)/applied
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff_function
+	$(MAKE) check-frozen-def
+	$(MAKE) eco1-repair
+	$(MAKE) eco1-early
+	$(MAKE) eco1-check-route
+	$(MAKE) eco1-equiv
+
+# SIGN-OFF of the ECO's final layout and the project's checks on it
+eco1-signoff: $(ECO_DIR)/final.gds
+	status=0; \
+	signoff run $(ECO_SIGNOFF) --out $(ECO_DIR)/signoff || status=1; \
+	$(ECO_MAKE) test-boundary-check || status=1; \
+	$(ECO_MAKE) check-supply SIGNOFF_OUT=$(ECO_DIR)/signoff || status=1; \
+	$(ECO_MAKE) worst-paths SIGNOFF_OUT=$(ECO_DIR)/signoff || status=1; \
+	$(ECO_MAKE) test-netlist-checks || status=1; \
+	$(ECO_MAKE) handoff SIGNOFF_OUT=$(ECO_DIR)/signoff || status=1; \
+	exit $$status
+
+# Upper bound of what the metal fill costs in slack on the ECO's layout
+eco1-fill-bound: $(ECO_DIR)/final.gds
+	$(ECO_MAKE) fill-bound

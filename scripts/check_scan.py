@@ -11,10 +11,9 @@ SWITCHED_CHAINS = 8
 BENCH = Path("tests/netlist/scan_shift_tb.sv")
 
 
-# Lengths as the stitching step reported them after global placement; the
-# last report in the log counts.
-def stitched_lengths(build_dir):
-    log = build_dir / "logs" / "place.log"
+# Lengths as the stitching step reported them; the last report in the log
+# counts.
+def stitched_lengths(log):
     if not log.exists():
         raise sim.CheckError(f"no stitching report ({log})")
     lengths = {}
@@ -33,6 +32,7 @@ def main():
     parser.add_argument("work_dir", type=Path)
     parser.add_argument("--fault", help="fault case to put into a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--chain-report", type=Path, help="log of the stitching step (default: the placement's)")
     options = parser.parse_args()
     options.work_dir.mkdir(parents=True, exist_ok=True)
 
@@ -40,7 +40,7 @@ def main():
         netlist_path, stage = sim.latest_netlist(options.build_dir, options.work_dir)
         print(f"{NAME}: netlist {netlist_path} ({stage})")
         netlist = sim.Netlist(netlist_path)
-        lengths = stitched_lengths(options.build_dir)
+        lengths = stitched_lengths(options.chain_report or options.build_dir / "logs" / "place.log")
 
         # Every scan flop of the netlist must be on a reported chain.
         flops = netlist.scan_flops()

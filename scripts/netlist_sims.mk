@@ -4,11 +4,13 @@
 # starts the flow itself.
 
 NETLIST_SIMS_DIR := build/netlist_sims
+# The stitching step's report of the chain lengths
+SCAN_REPORT ?= $(BUILD_DIR)/logs/place.log
 
 .PHONY: check-scan check-reset-x check-power-down check-bist-netlist netlist-checks test-netlist-checks
 
 check-scan:
-	python3 scripts/check_scan.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/scan
+	python3 scripts/check_scan.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/scan --chain-report $(SCAN_REPORT)
 
 check-reset-x:
 	python3 scripts/check_reset_x.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/reset_x
@@ -33,7 +35,7 @@ define expect_fault
 endef
 
 test-netlist-checks: netlist-checks
-	$(call expect_fault,check_scan.py,scan_fault,tests/cases/netlist_scan_break.json)
+	$(call expect_fault,check_scan.py,scan_fault,tests/cases/netlist_scan_break.json --chain-report $(SCAN_REPORT))
 	$(call expect_fault,check_reset_x.py,reset_x_fault,tests/cases/netlist_reset_cut.json)
 	$(call expect_fault,check_power_down.py,power_down_fault,tests/cases/netlist_clamp_bypass.json)
 	$(call expect_fault,check_bist_netlist.py,bist_fault,tests/cases/sram_stuck_bit.json)

@@ -14,15 +14,20 @@ source $::env(ECO_PATCH)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Each added register is clocked from the leaf net of the sample register
-# that it runs beside, under the same clock gate, and takes that
+# Each added register is clocked from a leaf net of the centre sample
+# register that it runs beside, under the same clock gate, and takes that
 # register's reset tie and scan enable. A nearer leaf can be on the SRAM
-# branch, which runs about 0.6 ns early.
+# branch, which runs about 0.6 ns early. Of the register's bits, the one on
+# the leaf with the fewest sinks is taken, one new flop to a leaf, so that
+# the leaf keeps its slew. Bits 84 to 125 of the window registers are row
+# c, columns 2k and 2k+1.
 set followed {
-    u_core.u_window.quad_saturated_newest$_DFF_P_     {u_core.u_window.newest[84]$_DFFE_PP_}
-    u_core.u_window.quad_saturated_middle$_DFF_P_     {u_core.u_window.middle[84]$_DFF_P_}
-    u_core.u_regression.quad_saturated_1$_DFF_P_      {u_core.u_regression.g_row[2].g_column[2].g_used.sample_1[0]$_DFF_P_}
-    u_core.u_regression.quad_saturated_2$_DFF_P_      {u_core.u_regression.g_row[2].g_column[2].g_used.sample_2[0]$_DFF_P_}
+    u_core.u_window.quad_saturated_newest$_DFF_P_  {u_core.u_window.newest 84 125}
+    u_core.u_window.quad_saturated_middle$_DFF_P_  {u_core.u_window.middle 84 125}
+    u_core.u_regression.quad_saturated_1$_DFF_P_   {u_core.u_regression.g_row[2].g_column[2].g_used.sample_1 0 19
+                                                    u_core.u_regression.g_row[2].g_column[3].g_used.sample_1 0 19}
+    u_core.u_regression.quad_saturated_2$_DFF_P_   {u_core.u_regression.g_row[2].g_column[2].g_used.sample_2 0 19
+                                                    u_core.u_regression.g_row[2].g_column[3].g_used.sample_2 0 19}
 }
 
 # FILL AND FILLERS
@@ -53,10 +58,11 @@ foreach cell $eco_cells {
 # ADDED REGISTERS
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set added_flops {}
+set used_leaves {}
 foreach flop $eco_added_flops {
     lassign $flop name master connections
-    set leader [$block findInst [dict get $followed $name]]
-    if {$leader eq "NULL"} { error "eco: $name follows [dict get $followed $name], which the layout lacks" }
+    set leader [least_loaded_register [dict get $followed $name] $used_leaves]
+    lappend used_leaves [[[$leader findITerm CLK] getNet] getName]
     set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
     foreach connection $connections {
         lassign $connection pin reference

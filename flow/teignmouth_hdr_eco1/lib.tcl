@@ -151,9 +151,17 @@ proc place_near_connections {added} {
     foreach inst $added {
         set list {}
         foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in {RESET_B SCE SCD}} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [is_supply_net $net]} continue
+            # A flop is drawn to the leaf buffer that clocks it, as to one data neighbour.
+            if {$pin eq "CLK"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { lappend list [$other getInst] 1.0 }
+                }
+                continue
+            }
             set pins [$net getITerms]
             if {[llength $pins] > 30} continue
             set weight [expr {1.0 / max(1, [llength $pins] - 1)}]
@@ -302,6 +310,35 @@ proc report_moved_cells {before file} {
     close $out
     puts "eco: of the cells before this step, $moved moved, $resized resized, $gone removed"
     return $moved
+}
+
+# CLOCK LEAVES
+# Among the bits of the registers given as {name first last ...}, the one
+# whose clock leaf has the fewest sinks, leaves in the skip list aside.
+proc least_loaded_register {specs skip} {
+    set best ""
+    set best_sinks 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set match 0
+        foreach {register first last} $specs {
+            set prefix "$register\["
+            if {[string first $prefix $name] != 0} continue
+            set bit [lindex [split [string range $name [string length $prefix] end] \]] 0]
+            if {[string is integer -strict $bit] && $bit >= $first && $bit <= $last} { set match 1 }
+        }
+        if {!$match} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        if {[$leaf getName] in $skip} continue
+        set sinks [expr {[llength [$leaf getITerms]] - 1}]
+        if {$best eq "" || $sinks < $best_sinks || ($sinks == $best_sinks && [$inst getName] < [$best getName])} {
+            set best $inst
+            set best_sinks $sinks
+        }
+    }
+    if {$best eq ""} { error "eco: no register of $specs in the layout" }
+    return $best
 }
 
 # SCAN
