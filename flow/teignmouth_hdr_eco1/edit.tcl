@@ -10,6 +10,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 source $::env(ECO_PATCH)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,9 +19,9 @@ set db [ord::get_db]
 # register that it runs beside, under the same clock gate, and takes that
 # register's reset tie and scan enable. A nearer leaf can be on the SRAM
 # branch, which runs about 0.6 ns early. Of the register's bits, the one on
-# the leaf with the fewest sinks is taken, one new flop to a leaf, so that
-# the leaf keeps its slew. Bits 84 to 125 of the window registers are row
-# c, columns 2k and 2k+1.
+# the leaf with the most hold slack at its sinks is taken, one new flop to
+# a leaf. Bits 84 to 125 of the window registers are row c, columns 2k
+# and 2k+1.
 set followed {
     u_core.u_window.quad_saturated_newest$_DFF_P_  {u_core.u_window.newest 84 125}
     u_core.u_window.quad_saturated_middle$_DFF_P_  {u_core.u_window.middle 84 125}
@@ -61,7 +62,7 @@ set added_flops {}
 set used_leaves {}
 foreach flop $eco_added_flops {
     lassign $flop name master connections
-    set leader [least_loaded_register [dict get $followed $name] $used_leaves]
+    set leader [best_leaf_register [dict get $followed $name] $used_leaves]
     lappend used_leaves [[[$leader findITerm CLK] getNet] getName]
     set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
     foreach connection $connections {

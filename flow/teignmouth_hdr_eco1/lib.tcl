@@ -155,7 +155,8 @@ proc place_near_connections {added} {
             if {$pin in {RESET_B SCE SCD}} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [is_supply_net $net]} continue
-            # A flop is drawn to the leaf buffer that clocks it, as to one data neighbour.
+            # A flop is drawn to the leaf buffer that clocks it as to one data
+            # neighbour, which keeps the leaf's new wire short.
             if {$pin eq "CLK"} {
                 foreach other [$net getITerms] {
                     if {[$other isOutputSignal]} { lappend list [$other getInst] 1.0 }
@@ -314,10 +315,27 @@ proc report_moved_cells {before file} {
 
 # CLOCK LEAVES
 # Among the bits of the registers given as {name first last ...}, the one
-# whose clock leaf has the fewest sinks, leaves in the skip list aside.
-proc least_loaded_register {specs skip} {
+# on the leaf whose sinks have the most hold slack: one more sink delays
+# the leaf a little, which takes that much hold from every path into it.
+# Leaves in the skip list, and leaves that already drive the library's
+# fanout limit of 8, are passed over.
+proc leaf_hold_slack {leaf} {
+    set worst inf
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} continue
+        foreach pin {D SCD} {
+            set slack [get_property [sta::find_pin "[$inst getName]/$pin"] slack_min]
+            if {$slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+proc best_leaf_register {specs skip} {
     set best ""
-    set best_sinks 0
+    set best_slack 0
+    set leaves [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} continue
         set name [string map {\\ {}} [$inst getName]]
@@ -330,14 +348,17 @@ proc least_loaded_register {specs skip} {
         }
         if {!$match} continue
         set leaf [[$inst findITerm CLK] getNet]
-        if {[$leaf getName] in $skip} continue
-        set sinks [expr {[llength [$leaf getITerms]] - 1}]
-        if {$best eq "" || $sinks < $best_sinks || ($sinks == $best_sinks && [$inst getName] < [$best getName])} {
+        if {[$leaf getName] in $skip || [llength [$leaf getITerms]] - 1 >= 8} continue
+        if {![dict exists $leaves $leaf]} { dict set leaves $leaf [leaf_hold_slack $leaf] }
+        set slack [dict get $leaves $leaf]
+        if {$best eq "" || $slack > $best_slack || ($slack == $best_slack && [$inst getName] < [$best getName])} {
             set best $inst
-            set best_sinks $sinks
+            set best_slack $slack
         }
     }
     if {$best eq ""} { error "eco: no register of $specs in the layout" }
+    set leaf [[$best findITerm CLK] getNet]
+    puts [format "eco: leaf %s, %d sinks, hold slack %.3f ns at them" [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}] $best_slack]
     return $best
 }
 
