@@ -80,7 +80,8 @@ argument.
        weight sum and the divide is undefined.
      - serious
      - An unflagged tap weighs at least 1, and a zero weight sum gives the
-       scaled centre sample whatever the flags.
+       scaled centre sample whatever the flags (release 1.0; release 1.1
+       gives the quad's value, see ER-1).
      - Bench run ``saturation``: the diagonal-highlight case at a strong
        edge (61 pixels) and windows with every tap flagged,
        against the model.

@@ -429,7 +429,9 @@ register is register 36, so ``D = 36``.
 - hdr_core front (input stage, line buffers, window, tensor, solver):
   registers 2 to 22. The steering coefficients of pair ``k`` and the thirty
   samples of its window (rows ``c-2`` to ``c+2``, columns ``2k-2`` to
-  ``2k+3``, mirrored, scaled and flagged) leave register 22 together.
+  ``2k+3``, mirrored, scaled and flagged) leave register 22 together. In
+  release 1.1 the saturation bit of the centre pair's quad, formed at
+  window entry, leaves register 22 with them.
 - hdr_regression: registers 23 to 35 (broadcast 1, lane weight 2, product 1,
   adder trees 3, divide 6). Its inputs are unregistered and its outputs
   come straight from register 35.
@@ -483,7 +485,9 @@ register takes it as register 2.
 hdr_regression (parameter TAPS) takes, unregistered, ``in_valid``,
 ``in_sof``, ``in_eol``, ``c11[11:0]``, ``c12[11:0]`` (signed), ``c22[11:0]``,
 ``sample[4:0][5:0][19:0]`` and ``flag[4:0][5:0]`` (row index 0 is row
-``c-2``, column index 0 is column ``2k-2``) and ``test_enable``, and gives
+``c-2``, column index 0 is column ``2k-2``), in release 1.1 also
+``quad_saturated`` (the centre pair's quad has a saturated sample), and
+``test_enable``, and gives
 ``out_valid``, ``out_sof``, ``out_eol`` and ``out_data[39:0]`` from its
 thirteenth register.
 
