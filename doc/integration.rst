@@ -269,18 +269,20 @@ Scan and test
    ========================= ============= ===========
 
 The chains were stitched by placement, so their lengths are those of the
-last layout:
+layout. Functional ECO 1 stitched its four new flops into the nearest
+switched chains, so release 1.1's chains 5 to 7 are longer:
 
 .. table:: Chain lengths
 
-   ======== ======
-   chains   flops
-   ======== ======
-   0 to 6   1389
-   7        1388
-   8        517
-   9        18
-   ======== ======
+   ======== =========== ===========
+   chain    release 1.0 release 1.1
+   ======== =========== ===========
+   0 to 4   1389        1389
+   5, 6     1389        1390
+   7        1388        1390
+   8        517         517
+   9        18          18
+   ======== =========== ===========
 
 A chain crosses no clock and no power domain, so no lockup latch is needed
 on a chain. test_mode is static for the whole of a scan test, and scan_en
@@ -330,6 +332,12 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/teignmouth_hdr/handoff``
 from the final layout, and ``make signoff`` runs it after the sign-off run.
+For release 1.1 the same views of the ECO's layout, with the same names,
+are written into ``build/teignmouth_hdr_eco1/handoff`` from the ECO's own
+sign-off run. Release 1.1 differs from release 1.0 at the chip in the
+output value of fully flagged pixels, the scan chain lengths above and the
+timing, drop and current figures of its run; pins, outline, supply taps
+and power intent are the same.
 The timing views and the SPEF use that sign-off run's extraction, so they
 are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
 ``manifest.sha256`` lists every file with its checksum.

@@ -25,7 +25,12 @@ close $channel
 # REPAIR
 # Only the patch's cells and nets may change: every other cell and every
 # net that no new cell touches is held, so that placement and the clock
-# tree stay as frozen. Margins are the frozen flow's own ECO margins.
+# tree stay as frozen. Sign-off read the new comparator chain into
+# quad_saturated_newest 0.36 ns slower than the router's extraction does
+# (-0.051 against +0.307 ns at the slow corner), more than the frozen
+# flow's ECO margin allows for, so setup is repaired with 0.5 ns in hand.
+# Hold keeps the frozen flow's margin.
+set eco1_setup_margin 0.5
 set free_nets [dict create]
 foreach inst [dict keys $added] {
     foreach iterm [$inst getITerms] {
@@ -49,7 +54,7 @@ set before [cell_places]
 set start_nets [net_pins]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco1_setup_margin
 repair_timing -hold -hold_margin $sram_hold_margin {*}$eco_hold_options
 join_added_cells
 connect_domain_supplies
