@@ -18,10 +18,12 @@ set db [ord::get_db]
 # Each added register is clocked from a leaf net of the centre sample
 # register that it runs beside, under the same clock gate, and takes that
 # register's reset tie and scan enable. A nearer leaf can be on the SRAM
-# branch, which runs about 0.6 ns early. Of the register's bits, the one on
-# the leaf with the most hold slack at its sinks is taken, one new flop to
-# a leaf. Bits 84 to 125 of the window registers are row c, columns 2k
-# and 2k+1.
+# branch, which runs about 0.6 ns early. Of the register's leaves, one new
+# flop to a leaf, the nearest to the placed flop is taken among those with
+# 0.15 ns of hold slack at their sinks, so that its own wire stays short
+# and the leaf's other paths keep their hold. Bits 84 to 125 of the window
+# registers are row c, columns 2k and 2k+1.
+set leaf_hold_floor 0.15
 set followed {
     u_core.u_window.quad_saturated_newest$_DFF_P_  {u_core.u_window.newest 84 125}
     u_core.u_window.quad_saturated_middle$_DFF_P_  {u_core.u_window.middle 84 125}
@@ -57,24 +59,18 @@ foreach cell $eco_cells {
 }
 
 # ADDED REGISTERS
+# Their clocks are joined once they are placed.
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set added_flops {}
-set used_leaves {}
 foreach flop $eco_added_flops {
     lassign $flop name master connections
-    set leader [best_leaf_register [dict get $followed $name] $used_leaves]
-    lappend used_leaves [[[$leader findITerm CLK] getNet] getName]
     set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
     foreach connection $connections {
         lassign $connection pin reference
         [$inst findITerm $pin] connect [eco_net $reference]
     }
-    foreach pin {CLK RESET_B SCE} {
-        [$inst findITerm $pin] connect [[$leader findITerm $pin] getNet]
-    }
     lappend added $inst
     lappend added_flops $inst
-    puts "eco: $name clocked by [[[$leader findITerm CLK] getNet] getName] beside [$leader getName]"
 }
 
 # NEW DATA CONES
@@ -102,6 +98,18 @@ foreach inst $added {
 }
 place_near_connections $added
 tap_nearest_buffers $added
+place_near_connections $added
+
+# CLOCKS OF THE ADDED REGISTERS
+set used_leaves {}
+foreach inst $added_flops {
+    set leader [choose_leaf $inst [dict get $followed [$inst getName]] $used_leaves $leaf_hold_floor]
+    lappend used_leaves [[[$leader findITerm CLK] getNet] getName]
+    foreach pin {CLK RESET_B SCE} {
+        [$inst findITerm $pin] connect [[$leader findITerm $pin] getNet]
+    }
+    puts "eco: [$inst getName] clocked beside [$leader getName]"
+}
 place_near_connections $added
 set locked [lock_cells $added]
 detailed_placement

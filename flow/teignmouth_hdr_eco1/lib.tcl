@@ -155,11 +155,11 @@ proc place_near_connections {added} {
             if {$pin in {RESET_B SCE SCD}} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [is_supply_net $net]} continue
-            # A flop is drawn to the leaf buffer that clocks it as to one data
+            # A flop is drawn to the leaf buffer that clocks it as to four data
             # neighbour, which keeps the leaf's new wire short.
             if {$pin eq "CLK"} {
                 foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} { lappend list [$other getInst] 1.0 }
+                    if {[$other isOutputSignal]} { lappend list [$other getInst] 4.0 }
                 }
                 continue
             }
@@ -314,11 +314,8 @@ proc report_moved_cells {before file} {
 }
 
 # CLOCK LEAVES
-# Among the bits of the registers given as {name first last ...}, the one
-# on the leaf whose sinks have the most hold slack: one more sink delays
-# the leaf a little, which takes that much hold from every path into it.
-# Leaves in the skip list, and leaves that already drive the library's
-# fanout limit of 8, are passed over.
+# One more sink delays a leaf a little, which takes that much hold from
+# every path into its sinks.
 proc leaf_hold_slack {leaf} {
     set worst inf
     foreach iterm [$leaf getITerms] {
@@ -332,9 +329,9 @@ proc leaf_hold_slack {leaf} {
     return $worst
 }
 
-proc best_leaf_register {specs skip} {
-    set best ""
-    set best_slack 0
+# The leaves of the bits of the registers given as {name first last ...},
+# each as {net leader sinks hold_slack}
+proc register_leaves {specs} {
     set leaves [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} continue
@@ -348,18 +345,36 @@ proc best_leaf_register {specs skip} {
         }
         if {!$match} continue
         set leaf [[$inst findITerm CLK] getNet]
-        if {[$leaf getName] in $skip || [llength [$leaf getITerms]] - 1 >= 8} continue
-        if {![dict exists $leaves $leaf]} { dict set leaves $leaf [leaf_hold_slack $leaf] }
-        set slack [dict get $leaves $leaf]
-        if {$best eq "" || $slack > $best_slack || ($slack == $best_slack && [$inst getName] < [$best getName])} {
-            set best $inst
-            set best_slack $slack
+        if {[dict exists $leaves [$leaf getName]]} continue
+        dict set leaves [$leaf getName] [list $leaf $inst [expr {[llength [$leaf getITerms]] - 1}] [leaf_hold_slack $leaf]]
+    }
+    if {![dict size $leaves]} { error "eco: no register of $specs in the layout" }
+    return $leaves
+}
+
+# Of those leaves, below the library's fanout limit of 8 and not in the
+# skip list, the nearest to the flop among those with at least the given
+# hold slack at their sinks, else the one with the most.
+proc choose_leaf {flop specs skip hold_floor} {
+    lassign [inst_centre $flop] x y
+    set best ""
+    foreach {name leaf} [register_leaves $specs] {
+        lassign $leaf net leader sinks slack
+        if {$name in $skip || $sinks >= 8} continue
+        lassign [net_driver_place $net] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        set key [list [expr {$slack >= $hold_floor}] [expr {$slack >= $hold_floor ? -$distance : $slack}]]
+        if {$best eq "" || [lindex $key 0] > [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+            set best $leaf
+            set best_key $key
         }
     }
-    if {$best eq ""} { error "eco: no register of $specs in the layout" }
-    set leaf [[$best findITerm CLK] getNet]
-    puts [format "eco: leaf %s, %d sinks, hold slack %.3f ns at them" [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}] $best_slack]
-    return $best
+    if {$best eq ""} { error "eco: no leaf of $specs is free for [$flop getName]" }
+    lassign $best net leader sinks slack
+    puts [format "eco: [$flop getName] on leaf %s, %d sinks, hold slack %.3f ns at them, %.0f um away" \
+        [$net getName] $sinks $slack [expr {abs([lindex [net_driver_place $net] 0] - $x) / 1000.0 + abs([lindex [net_driver_place $net] 1] - $y) / 1000.0}]]
+    return $leader
 }
 
 # SCAN
