@@ -283,9 +283,10 @@ their ``+test`` argument as above.
        multiply, and the saturation bits are registers of their own. The
        ECO's goals come from a dry run of the ECO script.
      - The ECO sign-off's frozen check and its goals on cells_added,
-       cells_removed and nets_rerouted, and equivalence of the ECO netlist
-       with the patched RTL.
-     - open
+       cells_removed and nets_rerouted (157, 1 and 469 against 175, 10
+       and 525), and equivalence of the ECO netlist with the patched RTL
+       (sign-off's equiv, and ``make eco1-equiv`` in CI), runs r25 and r26.
+     - closed
    * - ER-3
      - A saturation bit that rides with the flag (two registers) meets the
        product stage one clock before its sample (three registers), so it
@@ -306,6 +307,9 @@ their ``+test`` argument as above.
      - minor
      - Each added flop is clocked from the leaf of the register it follows,
        under the same gate.
-     - Hold and setup of the ECO layout at both corners in every mode,
-       and equivalence with the clock gates proved as enables.
-     - open
+     - Hold and setup of the ECO layout at both corners in every mode
+       (slow setup +0.195 ns, fast hold +0.0326 ns, as release 1.0's), the
+       clock slew and fanout checks, and equivalence with the clock gates
+       proved as enables, runs r25 and r26. A first layout that put both
+       window flops on one leaf failed the clock slew check (run r24).
+     - closed

@@ -15,3 +15,19 @@ teignmouth_hdr,setup_slack_ns,0.33799
 teignmouth_hdr,synth_cells,98219
 teignmouth_hdr,timed_endpoints,90975
 teignmouth_hdr,wire_length_um,7.2076e+06
+teignmouth_hdr_eco1,bench_cycles,44032
+teignmouth_hdr_eco1,bench_latency_cycles,3408
+teignmouth_hdr_eco1,bench_pixels_per_clock,2
+teignmouth_hdr_eco1,cell_area_um2,1.72636e+06
+teignmouth_hdr_eco1,core_area_um2,4.52502e+06
+teignmouth_hdr_eco1,die_area_um2,4.58855e+06
+teignmouth_hdr_eco1,excepted_endpoints,92
+teignmouth_hdr_eco1,exceptions,20
+teignmouth_hdr_eco1,hold_slack_ns,0.032574
+teignmouth_hdr_eco1,max_delays_ns,6.667
+teignmouth_hdr_eco1,period_ns,6.667
+teignmouth_hdr_eco1,power_mw,180.681
+teignmouth_hdr_eco1,setup_slack_ns,0.195207
+teignmouth_hdr_eco1,synth_cells,98174
+teignmouth_hdr_eco1,timed_endpoints,91003
+teignmouth_hdr_eco1,wire_length_um,7.22761e+06
