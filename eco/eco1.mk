@@ -109,7 +109,8 @@ eco1-final: $(ECO_DIR)/final.gds
 # The shared checks run on the ECO's build folder in a run of the Makefile
 # of its own, where the frozen layout rules are left out.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 BUILD_DIR=$(ECO_DIR) SYNTH_STAGES=$(ECO_DIR)/synth_stages RTL_FILES="$(ECO_RTL_FILES)" \
-    NETLIST_SIMS_DIR=$(ECO_DIR)/netlist_sims SCAN_REPORT=$(ECO_LOGS)/eco1_edit.log
+    NETLIST_SIMS_DIR=$(ECO_DIR)/netlist_sims SCAN_REPORT=$(ECO_LOGS)/eco1_edit.log \
+    NETLIST_MODEL=$(ECO_SRC)/model/hdr_model_pkg.sv
 
 eco1-early: $(ECO_DIR)/eco1_edit.odb
 	signoff run $(ECO_SIGNOFF) --early $(ECO_DIR)/eco1_edit.def --out $(ECO_DIR)/signoff_early
