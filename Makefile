@@ -44,6 +44,8 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 
 synth: $(BUILD_DIR)/synth.v
 
+COMMIT = $(shell git rev-parse --short HEAD)
+
 # The layout stages are rules of the frozen build only: a run of this
 # file for another build folder (ECO_LEVEL) finds their results as files.
 ifndef ECO_LEVEL
@@ -116,7 +118,6 @@ eco: $(BUILD_DIR)/eco.odb
 
 # FINAL LAYOUT: database, DEF, netlist, GDS with the SRAMs, picture
 PICTURE_SCRIPTS := scripts/layout_image.py scripts/def_floorplan.py scripts/picture.py
-COMMIT = $(shell git rev-parse --short HEAD)
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb $(FLOW)/final.tcl scripts/merge_gds.py $(PICTURE_SCRIPTS) FORCE
 	$(stamp)

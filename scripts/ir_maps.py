@@ -2,10 +2,12 @@
 """Drop maps of each supply net and a one-page summary, from a sign-off run's static IR files."""
 import argparse
 import csv
+import hashlib
 import json
 import math
 import os
 import re
+import sys
 import textwrap
 import tomllib
 
@@ -103,11 +105,15 @@ def tap_currents(path, taps, pins):
     return amps
 
 
-def read_report(path):
+def read_report(path, def_file):
     report = json.load(open(path))
     checks = report["checks"]
     total = next(item["text"] for item in checks["power"]["items"] if item["name"] == "total")
-    layout = next(value for key, value in report["inputs"].items() if key.endswith(".def"))
+    # The run may also have read another layout (an ECO's frozen start), so
+    # the DEF drawn here must be one of its inputs, by content.
+    layout = hashlib.sha256(open(def_file, "rb").read()).hexdigest()
+    if layout not in report["inputs"].values():
+        sys.exit(f"ir_maps: {def_file} is not a layout that the run in {path} read")
     return {"power": total, "ir": checks["ir"]["status"], "def": layout[:8]}
 
 
@@ -233,7 +239,7 @@ def main():
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         raise SystemExit(f"ir_maps: missing {', '.join(missing)}")
-    report = read_report(inputs[0])
+    report = read_report(inputs[0], args.def_file)
     plan = Floorplan(args.def_file, read_sizes(args.lef))
     srams = [item for item in plan.instances if not item[1].startswith("sg13g2_")]
     logs = {net: read_log(os.path.join(folder, f"{net}.log"), net) for net in sources}
