@@ -29,3 +29,4 @@ r22,r22_release_1_0.rst,make signoff from a clean clone (release 1.0),0.338,0.00
 r23,r23_fill_bound.rst,fill bound on the release layout (own extraction with grounded fill),0.302,0.00,2.022,0.294,-0.008,,,98219,,e42f503
 r24,r24_eco1_dry_run.rst,ECO 1 dry run and sign-off of its first layout (clock slew and fanout failed),0.314,0.00,2.146,0.263,0.033,,0,98174,,37b7afa
 r25,r25_eco1_signoff.rst,ECO 1 sign-off with --record (SIGNOFF OPEN on mutants),0.195,0.00,2.146,0.317,0.033,,0,98174,,569f61d
+r26,r26_release_1_1.rst,make signoff from a clean clone (release 1.1; ECO 1 and the frozen design),0.195,0.00,2.146,0.317,0.033,,0,98174,,c8edde1
