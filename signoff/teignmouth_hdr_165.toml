@@ -1,43 +1,12 @@
-# Functional ECO 1 on the routed database of release 1.0: a fully flagged
-# pixel gives its quad's value
-include = "signoff/teignmouth_hdr.limits.toml"
-design = "eco/teignmouth_hdr_eco1.json"
+include = "signoff/teignmouth_hdr_165.limits.toml"
+design = "design.json"
 # About 100,000 cells and twenty SRAMs: every tool gets three times its time
 patience = 3
 
 [files]
-synth = "build/teignmouth_hdr_eco1/synth.v"
-def = "build/teignmouth_hdr_eco1/final.def"
-gds = "build/teignmouth_hdr_eco1/final.gds"
-
-# FROZEN LAYOUT
-# The ECO starts from release 1.0's routed layout, whose ports, pins,
-# outline, placement and clock tree it keeps.
-[frozen]
-start = "build/teignmouth_hdr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_core.u_window.quad_saturated_newest$_DFF_P_",
-    "u_core.u_window.quad_saturated_middle$_DFF_P_",
-    "u_core.u_regression.quad_saturated_1$_DFF_P_",
-    "u_core.u_regression.quad_saturated_2$_DFF_P_",
-    "load_slew90116",
-]
-reason = "the four quad saturation registers are the ECO's added flops, each on the clock leaf of the sample register beside it; load_slew90116 was the repair buffer between bit 2 of the centre sample_2 and sample_3 of pixel 0, which drives nothing once sample_3 takes its new multiplexer"
-
-# The ECO's size, from its dry run on the release 1.0 database (157
-# cells added, 1 removed, 467 nets rerouted), with some room
-[[goal]]
-figure = "cells_added"
-max = 175
-
-[[goal]]
-figure = "cells_removed"
-max = 10
-
-[[goal]]
-figure = "nets_rerouted"
-max = 525
+synth = "build/teignmouth_hdr_165/synth.v"
+def = "build/teignmouth_hdr_165/final.def"
+gds = "build/teignmouth_hdr_165/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
