@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "pix_clk",
-      "period_ns": 6.667,
-      "target_ns": 6.667
+      "period_ns": 6.06,
+      "target_ns": 6.06
     },
     {
       "port": "pm_clk",

@@ -4,7 +4,7 @@ set reset_ports [get_ports {pix_rst_n pm_rst_n}]
 # Both resets assert asynchronously and release through a two-flop
 # synchronizer in each domain, so the pin only has to reach the first
 # stages within a pix_clk period.
-set_max_delay 6.667 -ignore_clock_latency -from $reset_ports
+set_max_delay $sync_bound -ignore_clock_latency -from $reset_ports
 # Removal at the synchronizers is settled by their second stage.
 set_false_path -hold -from $reset_ports
 

@@ -1,4 +1,7 @@
-set pix_period 6.667
+source constraints/pix_period.sdc
+set pix_period $pix_clk_period
+# Crossings and reset releases are bounded by one functional period.
+set sync_bound $pix_clk_period
 source constraints/clocks.sdc
 
 # MODE

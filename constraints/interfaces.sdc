@@ -10,7 +10,7 @@ set sync_inputs [get_pins -of_objects [get_cells -hierarchical *first_stage*] -f
 # request level for many pm_clk cycles and the memory test waits for an
 # idle pipeline, so one pix_clk period from pin to synchronizer is ample
 # and keeps both wires short.
-set_max_delay 6.667 -ignore_clock_latency -from $async_inputs -to $sync_inputs
+set_max_delay $sync_bound -ignore_clock_latency -from $async_inputs -to $sync_inputs
 # Hold is meaningless on an input without a clock; the two-flop
 # synchronizer takes whatever edge it sees.
 set_false_path -hold -from $async_inputs
@@ -19,13 +19,13 @@ set_false_path -hold -from $async_inputs
 # until the other side has answered through its own synchronizer, several
 # cycles of the slower clock. One pix_clk period bounds the wire so the
 # first stage sees a settled value within that budget.
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pm_clk] -to $sync_inputs
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks pm_clk] -to $sync_inputs
 # Hold between the unrelated clocks is settled by the synchronizer.
 set_false_path -hold -from [get_clocks pm_clk] -to $sync_inputs
 
 # Same budget the other way, for the drain and status levels that pix_clk
 # logic reports to the power control.
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pix_clk] -to $sync_inputs
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks pix_clk] -to $sync_inputs
 # Hold between the unrelated clocks is settled by the synchronizer.
 set_false_path -hold -from [get_clocks pix_clk] -to $sync_inputs
 
@@ -36,6 +36,6 @@ set reset_sync_clears [get_pins -of_objects [get_cells -hierarchical *u_core_res
 # reset synchronizer and holds the next step for four pm_clk cycles, so
 # the release only has to reach the synchronizer's clear pins within one
 # pix_clk period.
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks pm_clk] -to $reset_sync_clears
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks pm_clk] -to $reset_sync_clears
 # Removal against an unrelated clock is settled by the synchronizer.
 set_false_path -hold -from [get_clocks pm_clk] -to $reset_sync_clears

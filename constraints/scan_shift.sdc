@@ -1,4 +1,7 @@
 set pix_period 40.0
+# The crossings keep a bound of their own in test, independent of the
+# functional period and within the specification's longest max delay.
+set sync_bound 6.0
 source constraints/clocks.sdc
 
 # MODE
