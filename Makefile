@@ -1,6 +1,9 @@
 DESIGN := teignmouth_hdr
-BUILD_DIR := build/$(DESIGN)
-SIGNOFF := signoff/$(DESIGN).toml
+# The 165 MHz grade of the block, which the sign-off configuration and
+# the build folder are named after; the top module keeps its name.
+CONFIG := teignmouth_hdr_165
+BUILD_DIR := build/$(CONFIG)
+SIGNOFF := signoff/$(CONFIG).toml
 FLOW := flow/$(DESIGN)
 
 include tools/tools.mk
@@ -13,7 +16,7 @@ DESIGN_TOP := $(DESIGN)
 MACRO_NAME := RM_IHPSG13_1P_256x48_c2_bm_bist
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILE := constraints/flow.sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := $(wildcard constraints/*.sdc) design.json
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 
@@ -46,9 +49,6 @@ synth: $(BUILD_DIR)/synth.v
 
 COMMIT = $(shell git rev-parse --short HEAD)
 
-# The layout stages are rules of the frozen build only: a run of this
-# file for another build folder (ECO_LEVEL) finds their results as files.
-ifndef ECO_LEVEL
 # FLOORPLAN, SCAN FLOPS AND GRID
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -128,7 +128,6 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(BUILD_DIR)/final.def LAYOUT_IMAGE=$(REPORTS_DIR)/layout.png
 
 final: $(BUILD_DIR)/final.gds
-endif
 
 # The README's picture: placed cells by unit, SRAMs, regions and pins,
 # without wires. LAYOUT_RUN names the run in the picture's text.
@@ -179,7 +178,7 @@ test-floorplan-check: check-floorplan
 # The routed layout must hold no router violation and no negative slack
 # that signoff/pending does not list.
 check-route: $(BUILD_DIR)/route.odb
-	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(DESIGN)
+	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(CONFIG)
 
 # Every net into the switched domain passes an input gate or the domain
 # clock gate, and every net out of it loads only output clamps.
@@ -230,7 +229,6 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
-	$(MAKE) eco1-ci
 
 # SIGN-OFF of the final layout, outside CI
 signoff: $(BUILD_DIR)/final.gds
@@ -241,8 +239,6 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	$(MAKE) test-netlist-checks || status=1; \
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) check-frozen-def || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS of the final layout, timed on the sign-off run's
@@ -400,9 +396,3 @@ fill-bound: $(BUILD_DIR)/final.gds
 
 clean:
 	rm -rf $(BUILD_DIR)
-
-# FUNCTIONAL ECO 1, on the routed database above. Its own synthesis runs
-# this file again with ECO_LEVEL set, where only the frozen rules stand.
-ifndef ECO_LEVEL
-include eco/eco1.mk
-endif
