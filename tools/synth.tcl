@@ -36,7 +36,7 @@ set kept_cells [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1 || re
 puts "synth: dont_touch on [llength $kept_cells] clamp, clock-gate and reset-mux cells"
 set_dont_touch $kept_cells
 
-read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $env(SDC_FILE)
 
 # BUILD
 # The inner stages guide the equivalence check of the layout's netlist.
