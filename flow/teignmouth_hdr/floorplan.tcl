@@ -5,9 +5,12 @@ link_design teignmouth_hdr
 set block [ord::get_db_block]
 
 # OUTLINE
-# Sized from the synthesized cells and the SRAMs at 62% utilization, the
-# die 1.6 times as wide as tall. The core's margins are whole sites across
-# and whole rows up, so rows, sites and tracks stay in step.
+# The die is the released one, so that the grade replaces the 150 MHz
+# block at the chip: it was sized at RTL freeze from 1,394,094 um2 of
+# synthesized cells and the SRAMs at 62% utilization, 1.6 times as wide
+# as tall. The core's margins are whole sites across and whole rows up,
+# so rows, sites and tracks stay in step.
+set frozen_cell_area 1394094.0
 set utilization 0.62
 set aspect 1.6
 set row_height 3.78
@@ -26,7 +29,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set sram_area [expr {[llength $srams] * 596.48 * 118.78}]
-set core_target [expr {($cell_area + $sram_area) / $utilization}]
+set core_target [expr {($frozen_cell_area + $sram_area) / $utilization}]
 
 # Die height h from (aspect*h - 2*margin_x) * (h - 2*margin_y) = core area
 set a $aspect
@@ -44,8 +47,9 @@ set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
 
-puts [format "floorplan: cells %.0f um2, SRAMs %d (%.0f um2), die %.2f x %.2f um, %d rows" \
-    $cell_area [llength $srams] $sram_area $die_width $die_height $rows]
+puts [format "floorplan: cells %.0f um2, SRAMs %d (%.0f um2), die %.2f x %.2f um, %d rows, starting utilization %.1f%%" \
+    $cell_area [llength $srams] $sram_area $die_width $die_height $rows \
+    [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
