@@ -12,3 +12,10 @@ unset_case_analysis [get_ports scan_en]
 # tester's 16 ns outside the block, which checks these two exceptions.
 set_multicycle_path 6 -setup -from [get_ports scan_en] -to [get_clocks pix_clk]
 set_multicycle_path 5 -hold -from [get_ports scan_en] -to [get_clocks pix_clk]
+
+# Scan enable is timed against pix_clk, whose 6.06 ns no longer divides
+# pm_clk's 40 ns, so its paths into the pm_clk registers would be held to
+# the closest pair of edges (under 0.1 ns). It changes only between shift
+# and capture, which sign-off's scan_shift mode times with both clocks at
+# 40 ns; the flow keeps the hold check for repair.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks pm_clk]
