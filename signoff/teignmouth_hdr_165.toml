@@ -3,10 +3,14 @@ design = "design.json"
 # About 100,000 cells and twenty SRAMs: every tool gets three times its time
 patience = 3
 
+# The build folder; a trial layout is judged with -D build=FOLDER
+[vars]
+build = "build/teignmouth_hdr_165"
+
 [files]
-synth = "build/teignmouth_hdr_165/synth.v"
-def = "build/teignmouth_hdr_165/final.def"
-gds = "build/teignmouth_hdr_165/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
