@@ -40,6 +40,7 @@ def run(netlist, netlist_path, work_dir, fault, expect_fail):
     log = work_dir / "bist_netlist.log"
     status, seconds = sim.simulate(work_dir, [netlist_path, BENCH], "bist_netlist_tb",
                                    [f"+expect_fail={expect_fail}"], log)
+    sim.ran_at(f"{NAME}: {work_dir.name}", log, sim.clock_periods())
     passed, verdict, failures = sim.bench_result(log, status)
     for line in log.read_text(errors="replace").splitlines():
         if line.startswith(("stuck cell", "bist_done rose")):

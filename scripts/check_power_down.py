@@ -139,6 +139,7 @@ def main():
         log = options.work_dir / "power_down.log"
         status, seconds = sim.simulate(options.work_dir, [options.model, netlist_path, BENCH], "power_down_tb",
                                        [f"+seed={options.seed}"], log)
+        sim.ran_at(NAME, log, sim.clock_periods())
         passed, verdict, failures = sim.bench_result(log, status)
         for line in log.read_text(errors="replace").splitlines():
             if line.startswith(("wake:", "power-down:", "rail off:")):

@@ -27,6 +27,7 @@ def main():
 
         log = options.work_dir / "reset_x.log"
         status, seconds = sim.simulate(options.work_dir, [netlist_path, BENCH], "reset_x_tb", [], log)
+        sim.ran_at(NAME, log, sim.clock_periods())
         passed, verdict, failures = sim.bench_result(log, status)
         for line in log.read_text(errors="replace").splitlines():
             if line.startswith("scan_out "):

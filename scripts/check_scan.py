@@ -61,6 +61,7 @@ def main():
         plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)] + [f"+seed={options.seed}"]
         log = options.work_dir / "scan_shift.log"
         status, seconds = sim.simulate(options.work_dir, [netlist_path, BENCH], "scan_shift_tb", plusargs, log)
+        sim.ran_at(NAME, log)
         passed, verdict, failures = sim.bench_result(log, status)
         for line in log.read_text(errors="replace").splitlines():
             if line.startswith("chain "):

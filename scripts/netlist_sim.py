@@ -14,6 +14,8 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endm
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SIM_TIMEOUT_S = 1800
+DESIGN_FILE = Path("design.json")
+PERIOD_TOLERANCE_NS = 0.0005
 
 # Exit codes: a fault found, or a check that could not run. Both fail.
 FOUND = 1
@@ -183,6 +185,40 @@ def read_fault(path):
         raise CheckError(f"cannot read fault {path}: {error}")
 
 
+# CLOCKS
+def clock_periods():
+    """Each clock's period from the design description, where the grade sets it once."""
+    try:
+        clocks = {clock["port"]: float(clock["period_ns"]) for clock in json.loads(DESIGN_FILE.read_text())["clocks"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"cannot read the clock periods of {DESIGN_FILE}: {error}")
+    for port in ("pix_clk", "pm_clk"):
+        if port not in clocks:
+            raise CheckError(f"{DESIGN_FILE} gives no period for {port}")
+    return clocks
+
+
+def write_clocks(work_dir, clocks):
+    (work_dir / "clocks.svh").write_text(
+        f"// written by scripts/netlist_sim.py from {DESIGN_FILE}\n"
+        f"localparam real PIX_PERIOD_NS = {clocks['pix_clk']};\n"
+        f"localparam real PM_PERIOD_NS = {clocks['pm_clk']};\n")
+
+
+def ran_at(name, log_path, clocks=None):
+    """Print the periods that the bench says it ran at; where clocks are given, they must be those."""
+    text = Path(log_path).read_text(errors="replace")
+    found = re.search(r"^clocks: pix_clk ([\d.]+) ns, pm_clk ([\d.]+) ns", text, re.M)
+    if not found:
+        raise CheckError(f"the bench printed no clock periods (see {log_path})")
+    ran = {"pix_clk": float(found.group(1)), "pm_clk": float(found.group(2))}
+    print(f"{name}: pix_clk {ran['pix_clk']:g} ns, pm_clk {ran['pm_clk']:g} ns")
+    for port, period in ran.items():
+        if clocks is not None and abs(period - clocks[port]) > PERIOD_TOLERANCE_NS:
+            raise CheckError(f"the bench ran {port} at {period:g} ns, not at {clocks[port]:g} ns as {DESIGN_FILE} sets")
+    return ran
+
+
 # SIMULATION
 def simulate(work_dir, sources, top, plusargs, log_path):
     """Run one bench on the netlist; return the exit code and the seconds taken."""
@@ -192,6 +228,7 @@ def simulate(work_dir, sources, top, plusargs, log_path):
     command = template.format(include=shlex.quote(str(work_dir)),
                               sources=" ".join(shlex.quote(str(source)) for source in sources),
                               top=top, plusargs=" ".join(shlex.quote(arg) for arg in plusargs))
+    write_clocks(work_dir, clock_periods())
     (work_dir / "command.txt").write_text(command + "\n")
     start = time.monotonic()
     with open(log_path, "w") as log:

@@ -2,8 +2,7 @@
 
 module bist_netlist_tb;
 
-  localparam real PIX_PERIOD_NS = 6.667;
-  localparam real PM_PERIOD_NS = 40.0;
+  `include "clocks.svh"  // PIX_PERIOD_NS and PM_PERIOD_NS from design.json
   localparam real PM_PHASE_NS = 7.9;
   localparam int WAKE_LIMIT = 2000;       // pix_clk clocks for pm_hdr_ack to rise
   localparam int START_CLOCKS = 8;        // bist_start held high
@@ -53,6 +52,8 @@ module bist_netlist_tb;
 
   // Stuck memory cell, if this run has one (STUCK_CELL names it)
   `include "bist_hooks.svh"
+
+  initial $display("clocks: pix_clk %0.3f ns, pm_clk %0.3f ns", PIX_PERIOD_NS, PM_PERIOD_NS);
 
   always #(PIX_PERIOD_NS / 2.0) pix_clk = ~pix_clk;
 

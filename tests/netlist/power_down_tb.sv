@@ -3,8 +3,7 @@
 module power_down_tb;
   import hdr_model_pkg::*;
 
-  localparam real PIX_PERIOD_NS = 6.667;
-  localparam real PM_PERIOD_NS = 40.0;
+  `include "clocks.svh"  // PIX_PERIOD_NS and PM_PERIOD_NS from design.json
   localparam real PM_PHASE_NS = 13.7;
   localparam int LINE_PERIOD = 1124;
   localparam int ROWS = 8;
@@ -67,6 +66,8 @@ module power_down_tb;
   // rail_unknown() counts the switched flops at X. boundary is the clamp
   // outputs.
   `include "rail.svh"
+
+  initial $display("clocks: pix_clk %0.3f ns, pm_clk %0.3f ns", PIX_PERIOD_NS, PM_PERIOD_NS);
 
   always #(PIX_PERIOD_NS / 2.0) pix_clk = ~pix_clk;
 

@@ -2,8 +2,7 @@
 
 module reset_x_tb;
 
-  localparam real PIX_PERIOD_NS = 6.667;
-  localparam real PM_PERIOD_NS = 40.0;
+  `include "clocks.svh"  // PIX_PERIOD_NS and PM_PERIOD_NS from design.json
   localparam real PM_PHASE_NS = 11.3;
   localparam int HELD_CLOCKS = 12;       // pix_clk clocks with both resets low
   localparam int AFTER_CLOCKS = 200;     // pix_clk clocks checked after the release
@@ -52,6 +51,8 @@ module reset_x_tb;
   int checks = 0;
   int errors = 0;
   int scan_out_unknown = 0;
+
+  initial $display("clocks: pix_clk %0.3f ns, pm_clk %0.3f ns", PIX_PERIOD_NS, PM_PERIOD_NS);
 
   always begin
     wait (clocks_on);

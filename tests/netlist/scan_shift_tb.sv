@@ -115,6 +115,8 @@ module scan_shift_tb;
     end
   endfunction
 
+  initial $display("clocks: pix_clk %0.3f ns, pm_clk %0.3f ns", SHIFT_PERIOD_NS, SHIFT_PERIOD_NS);
+
   // PIX_CLK CHAINS
   initial begin : pix_shift
     int edges;
