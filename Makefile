@@ -352,20 +352,30 @@ read-views:
 	($(call read_view,openroad -no_splash,$(READ_VIEWS_WORK)/lef.log,VIEWS_KIND=lef)) || status=1; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    ($(call read_view,sta,$(READ_VIEWS_WORK)/model_$${mode}_$${corner}.log,VIEWS_KIND=model VIEWS_MODEL=$(HANDOFF)/$(DESIGN)_$${mode}_$${corner}.lib)) || status=1; \
-	    ($(call read_view,sta,$(READ_VIEWS_WORK)/timing_$${mode}_$${corner}.log,VIEWS_KIND=timing VIEWS_CORNER=$${corner} VIEWS_SDC=$(HANDOFF)/$(DESIGN)_$${mode}.sdc)) || status=1; \
+	    ($(call read_view,sta,$(READ_VIEWS_WORK)/timing_$${mode}_$${corner}.log,VIEWS_KIND=timing VIEWS_MODE=$${mode} VIEWS_CORNER=$${corner} VIEWS_SDC=$(HANDOFF)/$(DESIGN)_$${mode}.sdc)) || status=1; \
 	done; done; \
 	exit $$status ) > $(REPORTS_DIR)/read_views.rpt; status=$$?; cat $(REPORTS_DIR)/read_views.rpt; exit $$status
 
 # The readers must also be seen to fail on an SDC that names a register
-# the netlist does not have.
+# the netlist does not have, and on one whose pix_clk is a tenth slower
+# than the design description sets.
 test-read-views:
 	@mkdir -p $(READ_VIEWS_WORK)
 	sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {no_such_register\/CLK}]/' \
 	    $(HANDOFF)/$(DESIGN)_hdr_on.sdc > $(READ_VIEWS_WORK)/wrong_pin.sdc
-	@if ($(call read_view,sta,$(READ_VIEWS_WORK)/wrong_pin.log,VIEWS_KIND=timing VIEWS_CORNER=fast_1p32V_m40C VIEWS_SDC=$(READ_VIEWS_WORK)/wrong_pin.sdc)); then \
+	@if ($(call read_view,sta,$(READ_VIEWS_WORK)/wrong_pin.log,VIEWS_KIND=timing VIEWS_MODE=hdr_on VIEWS_CORNER=fast_1p32V_m40C VIEWS_SDC=$(READ_VIEWS_WORK)/wrong_pin.sdc)); then \
 	    echo "read_views passed an SDC with a wrong pin"; exit 1; \
 	else \
 	    echo "read_views: wrong pin found as expected"; \
+	fi
+	awk '/^create_clock .*-name pix_clk / { for (field = 1; field < NF; field++) if ($$field == "-period") $$(field + 1) *= 1.1 } { print }' \
+	    $(HANDOFF)/$(DESIGN)_hdr_on.sdc > $(READ_VIEWS_WORK)/wrong_period.sdc
+	@if ($(call read_view,sta,$(READ_VIEWS_WORK)/wrong_period.log,VIEWS_KIND=timing VIEWS_MODE=hdr_on VIEWS_CORNER=fast_1p32V_m40C VIEWS_SDC=$(READ_VIEWS_WORK)/wrong_period.sdc)); then \
+	    echo "read_views passed an SDC with a wrong period"; exit 1; \
+	elif ! grep -q '^read_views: FAIL pix_clk runs at' $(READ_VIEWS_WORK)/wrong_period.log; then \
+	    echo "read_views failed without naming the pix_clk period"; exit 1; \
+	else \
+	    echo "read_views: wrong period found as expected"; \
 	fi
 
 # The views run six at a time on two threads each, once the layout is

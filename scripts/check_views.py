@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import sys
@@ -9,7 +10,28 @@ CORNERS = {"slow_1p08V_125C": 1.08, "fast_1p32V_m40C": 1.32}
 CLOCKS = ("pix_clk", "pm_clk")
 ARRIVAL_TOLERANCE_NS = 0.01
 ARRIVAL_TOLERANCE_PCT = 1.0
-FIXTURE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "views_faults")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+FIXTURE = os.path.join(ROOT, "tests", "cases", "views_faults")
+DESIGN_FILE = os.path.join(ROOT, "design.json")
+# Scan shift runs both clocks at a test period of its own.
+SHIFT_PERIOD_NS = 40.0
+PERIOD_TOLERANCE_NS = 0.0005
+
+
+# CLOCK PERIODS
+def design_periods():
+    """Each clock's period from the design description, where the grade sets it once."""
+    clocks = {clock["port"]: float(clock["period_ns"]) for clock in json.load(open(DESIGN_FILE))["clocks"]}
+    missing = [clock for clock in CLOCKS if clock not in clocks]
+    if missing:
+        raise SystemExit(f"check_views: FAIL {DESIGN_FILE} gives no period for {', '.join(missing)}")
+    return clocks
+
+
+def mode_periods(mode, clocks):
+    if mode == "scan_shift":
+        return {clock: SHIFT_PERIOD_NS for clock in CLOCKS}
+    return {clock: clocks[clock] for clock in CLOCKS}
 
 
 # LEF
@@ -155,15 +177,26 @@ def check(folder, design, lef):
     expected = lef_pins(lef)
     if not expected:
         return [f"{lef}: no signal pins"]
+    clocks = design_periods()
+    print(f"check_views: pix_clk {clocks['pix_clk']:g} ns, pm_clk {clocks['pm_clk']:g} ns from design.json;"
+          f" both {SHIFT_PERIOD_NS:g} ns in scan_shift")
     for mode in MODES:
         views = {}
+        periods = mode_periods(mode, clocks)
         sdc_path = os.path.join(folder, f"{design}_{mode}.sdc")
         sdc = open(sdc_path).read() if os.path.exists(sdc_path) else ""
         if not sdc:
             failures.append(f"{sdc_path}: missing or empty")
         for clock in CLOCKS:
-            if sdc and not re.search(rf"create_clock\b[^\n]*-name\s+{clock}\b", sdc):
+            found = re.search(rf"create_clock\b[^\n]*-name\s+{clock}\b[^\n]*", sdc)
+            period = re.search(r"-period\s+([\d.eE+-]+)", found.group(0)) if found else None
+            if sdc and not found:
                 failures.append(f"{sdc_path}: no clock {clock}")
+            elif sdc and not period:
+                failures.append(f"{sdc_path}: no period on clock {clock}")
+            elif sdc and abs(float(period.group(1)) - periods[clock]) > PERIOD_TOLERANCE_NS:
+                failures.append(f"{sdc_path}: {clock} period {float(period.group(1)):g} ns, expected"
+                                f" {periods[clock]:g} ns")
         if sdc and ("set_input_delay" not in sdc or "set_output_delay" not in sdc):
             failures.append(f"{sdc_path}: no port delays")
         for corner, volts in CORNERS.items():
@@ -207,6 +240,9 @@ def check(folder, design, lef):
                 elif fast_periods[clock] >= slow_periods[clock]:
                     failures.append(f"{mode}: minimum period of {clock} no shorter at the fast corner"
                                     f" ({fast_periods[clock]:.3f} against {slow_periods[clock]:.3f} ns)")
+                if slow_periods.get(clock, 0.0) > periods[clock] + PERIOD_TOLERANCE_NS:
+                    failures.append(f"{mode}: minimum period of {clock} {slow_periods[clock]:.3f} ns at the slow"
+                                    f" corner, over its {periods[clock]:g} ns period")
             print(f"  {mode:10} pins {len(views['slow_1p08V_125C']['pins'])}, clock-to-output arcs {len(slow)},"
                   f" slowest {max(slow.values(), default=0):.3f} ns slow, {max(fast.values(), default=0):.3f} ns fast")
     return failures
@@ -216,10 +252,19 @@ def self_test():
     failures = check(FIXTURE, "block", os.path.join(FIXTURE, "block.lef"))
     print("\n".join(f"  expected fault: {failure}" for failure in failures))
     wanted = ("pins missing", "no faster at the fast corner", "no shorter at the fast corner", "no clock pm_clk",
-              "ns in the model and 2.520 ns flat", "setup of a_in[0]")
+              "ns in the model and 2.520 ns flat", "setup of a_in[0]", "block_hdr_off.sdc: pix_clk period",
+              "at the slow corner, over its")
     unseen = [text for text in wanted if not any(text in failure for failure in failures)]
     if unseen:
         print(f"check_views self-test: FAIL, faults not found: {', '.join(unseen)}")
+        return 1
+    # Only the one SDC with a wrong period may be flagged: any other means
+    # that the fixture was made for another period and must be generated
+    # again.
+    periods = [failure for failure in failures if " period " in failure and "minimum period" not in failure]
+    if len(periods) != 1:
+        print(f"check_views self-test: FAIL, {len(periods)} SDC periods flagged where one is wrong"
+              f" (run tests/cases/views_faults/generate.sh after a change of period)")
         return 1
     print("check_views self-test: 1 passed, 0 failed")
     return 0

@@ -10,6 +10,21 @@ proc fail {text} {
     incr ::failures
 }
 
+# CLOCK PERIODS
+# Both clocks run at the periods of the design description, except in scan
+# shift, which runs them at 40 ns.
+proc design_period {port} {
+    set handle [open design.json]
+    set text [read $handle]
+    close $handle
+    if {![regexp "\"port\": \"$port\",\\s*\"period_ns\": (\[0-9.\]+)" $text -> period]} {
+        error "no period_ns of $port in design.json"
+    }
+    return $period
+}
+set pix_period [design_period pix_clk]
+set pm_period [design_period pm_clk]
+
 # ABSTRACT
 # The LEF is read as a chip's floorplan reads it, after the kit's
 # technology LEF, and held to the die and pins of the layout.
@@ -74,8 +89,9 @@ if {$kind eq "model"} {
         set ports [dict keys $directions]
         read_verilog $wrapper
         link_design $top
-        create_clock -name pix_clk -period 6.667 [get_ports pix_clk]
-        create_clock -name pm_clk -period 40.0 [get_ports pm_clk]
+        create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
+        create_clock -name pm_clk -period $pm_period [get_ports pm_clk]
+        puts "read_views: model clocks pix_clk $pix_period ns, pm_clk $pm_period ns"
         set_input_delay 0 -clock pix_clk [get_ports pi_*]
         set_output_delay 0 -clock pix_clk [get_ports po_*]
         set_output_delay 0 -clock pm_clk [get_ports pm_hdr_ack]
@@ -104,6 +120,22 @@ if {$kind eq "timing"} {
     read_verilog $views/final.v
     link_design $design
     read_sdc $::env(VIEWS_SDC)
+    set periods [dict create pix_clk $pix_period pm_clk $pm_period]
+    if {$::env(VIEWS_MODE) eq "scan_shift"} {
+        set periods [dict create pix_clk 40.0 pm_clk 40.0]
+    }
+    dict for {name period} $periods {
+        set clock [get_clocks -quiet $name]
+        if {[llength $clock] != 1} {
+            fail "[file tail $::env(VIEWS_SDC)] defines no clock $name"
+            continue
+        }
+        set read [get_property $clock period]
+        puts "read_views: [file tail $::env(VIEWS_SDC)] $name [format %g $read] ns"
+        if {abs($read - $period) > 0.0005} {
+            fail "$name runs at [format %g $read] ns in [file tail $::env(VIEWS_SDC)], expected $period ns"
+        }
+    }
     read_spef $views/spef/$corner.spef
     # A driver whose net has no load carries no parasitics: only loaded
     # nets count.
