@@ -142,6 +142,9 @@ proc report_clock_fanout {limit file} {
 proc report_stage_summary {stage} {
     set file $::env(BUILD_DIR)/reports/${stage}_summary.rpt
     set out [open $file w]
+    foreach clock [all_clocks] {
+        puts $out [format "clock %s period %.3f ns" [get_name $clock] [get_property $clock period]]
+    }
     foreach corner {slow fast} {
         puts $out [format "setup %-4s WNS %8.3f ns  TNS %10.2f ns" $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
         puts $out [format "hold  %-4s WNS %8.3f ns  TNS %10.2f ns" $corner [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
