@@ -24,6 +24,16 @@ LEFS = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef", f"{KIT}/sg13g2_stdcell/lef/
 FIXTURE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "supply_overload")
 
 
+# The sign-off run's constraints take the pix_clk period from the design
+# description.
+def pix_period():
+    clocks = json.load(open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")))["clocks"]
+    period = next((clock["period_ns"] for clock in clocks if clock["port"] == "pix_clk"), None)
+    if period is None:
+        raise SystemExit("no pix_clk period in design.json")
+    return float(period)
+
+
 # LEF
 def blocks(text, keyword):
     return re.findall(rf"^\s*{keyword}\s+(\S+)[^\n;]*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
@@ -601,6 +611,7 @@ def main():
         sys.exit(self_test())
     if not args.def_file:
         parser.error("give the sign-off folder and the DEF")
+    print(f"check_supply: pix_clk {pix_period():g} ns")
     failures = run(args.folder, args.def_file, args.lef or LEFS)
     print("check_supply: " + ("FAIL\n" + "\n".join(f"  {failure}" for failure in failures) if failures else "PASS"))
     sys.exit(1 if failures else 0)

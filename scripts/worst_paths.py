@@ -3,10 +3,22 @@
 sign-off run's endpoint tables."""
 import argparse
 import glob
+import json
 import os
 import sys
 
 CORNERS = ("slow", "fast")
+SHIFT_PERIOD_NS = 40.0
+
+
+# The sign-off run's constraints take the pix_clk period from the design
+# description.
+def pix_period():
+    clocks = json.load(open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")))["clocks"]
+    period = next((clock["period_ns"] for clock in clocks if clock["port"] == "pix_clk"), None)
+    if period is None:
+        raise SystemExit("no pix_clk period in design.json")
+    return float(period)
 
 
 def read_slacks(path):
@@ -45,6 +57,7 @@ def main():
     tables = [folder for folder in folders if os.path.basename(folder).split("_")[0] in CORNERS]
     if not tables:
         raise SystemExit(f"worst_paths: no slow or fast corner under {args.signoff}/timing")
+    print(f"worst_paths: pix_clk {pix_period():g} ns in hdr_on and hdr_off, {SHIFT_PERIOD_NS:g} ns in scan_shift")
     lines = []
     for folder in tables:
         path = os.path.join(folder, "sta.tsv")
