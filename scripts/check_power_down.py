@@ -120,7 +120,6 @@ def main():
     parser.add_argument("work_dir", type=Path)
     parser.add_argument("--fault", help="fault case to put into a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--model", type=Path, default=MODEL, help="reference model of the netlist's RTL")
     options = parser.parse_args()
     options.work_dir.mkdir(parents=True, exist_ok=True)
 
@@ -137,7 +136,7 @@ def main():
             netlist_path = options.work_dir / "faulty.v"
 
         log = options.work_dir / "power_down.log"
-        status, seconds = sim.simulate(options.work_dir, [options.model, netlist_path, BENCH], "power_down_tb",
+        status, seconds = sim.simulate(options.work_dir, [MODEL, netlist_path, BENCH], "power_down_tb",
                                        [f"+seed={options.seed}"], log)
         sim.ran_at(NAME, log, sim.clock_periods())
         passed, verdict, failures = sim.bench_result(log, status)

@@ -32,7 +32,6 @@ def main():
     parser.add_argument("work_dir", type=Path)
     parser.add_argument("--fault", help="fault case to put into a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--chain-report", type=Path, help="log of the stitching step (default: the placement's)")
     options = parser.parse_args()
     options.work_dir.mkdir(parents=True, exist_ok=True)
 
@@ -40,7 +39,7 @@ def main():
         netlist_path, stage = sim.latest_netlist(options.build_dir, options.work_dir)
         print(f"{NAME}: netlist {netlist_path} ({stage})")
         netlist = sim.Netlist(netlist_path)
-        lengths = stitched_lengths(options.chain_report or options.build_dir / "logs" / "place.log")
+        lengths = stitched_lengths(options.build_dir / "logs" / "place.log")
 
         # Every scan flop of the netlist must be on a reported chain.
         flops = netlist.scan_flops()

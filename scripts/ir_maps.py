@@ -109,8 +109,7 @@ def read_report(path, def_file):
     report = json.load(open(path))
     checks = report["checks"]
     total = next(item["text"] for item in checks["power"]["items"] if item["name"] == "total")
-    # The run may also have read another layout (an ECO's frozen start), so
-    # the DEF drawn here must be one of its inputs, by content.
+    # The DEF drawn here must be one that the run read, by content.
     layout = hashlib.sha256(open(def_file, "rb").read()).hexdigest()
     if layout not in report["inputs"].values():
         sys.exit(f"ir_maps: {def_file} is not a layout that the run in {path} read")

@@ -3,22 +3,18 @@
 # test. Each runs on the latest netlist that the flow has written and never
 # starts the flow itself.
 
-NETLIST_SIMS_DIR := build/netlist_sims
-# The stitching step's report of the chain lengths
-SCAN_REPORT ?= $(BUILD_DIR)/logs/place.log
-# The reference model of the netlist's RTL
-NETLIST_MODEL ?= model/hdr_model_pkg.sv
+NETLIST_SIMS_DIR := $(BUILD_DIR)/netlist_sims
 
 .PHONY: check-scan check-reset-x check-power-down check-bist-netlist netlist-checks test-netlist-checks
 
 check-scan:
-	python3 scripts/check_scan.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/scan --chain-report $(SCAN_REPORT)
+	python3 scripts/check_scan.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/scan
 
 check-reset-x:
 	python3 scripts/check_reset_x.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/reset_x
 
 check-power-down:
-	python3 scripts/check_power_down.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/power_down --model $(NETLIST_MODEL)
+	python3 scripts/check_power_down.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/power_down
 
 check-bist-netlist:
 	python3 scripts/check_bist_netlist.py $(BUILD_DIR) $(NETLIST_SIMS_DIR)/bist
@@ -37,7 +33,7 @@ define expect_fault
 endef
 
 test-netlist-checks: netlist-checks
-	$(call expect_fault,check_scan.py,scan_fault,tests/cases/netlist_scan_break.json --chain-report $(SCAN_REPORT))
+	$(call expect_fault,check_scan.py,scan_fault,tests/cases/netlist_scan_break.json)
 	$(call expect_fault,check_reset_x.py,reset_x_fault,tests/cases/netlist_reset_cut.json)
-	$(call expect_fault,check_power_down.py,power_down_fault,tests/cases/netlist_clamp_bypass.json --model $(NETLIST_MODEL))
+	$(call expect_fault,check_power_down.py,power_down_fault,tests/cases/netlist_clamp_bypass.json)
 	$(call expect_fault,check_bist_netlist.py,bist_fault,tests/cases/sram_stuck_bit.json)
