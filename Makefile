@@ -162,13 +162,13 @@ check-grid: $(BUILD_DIR)/place.odb
 	$(call pnr,flow/lib/check_grid.tcl,$(LOGS)/check_grid.log)
 
 check-floorplan: $(BUILD_DIR)/place.odb
-	CHECK_DEF=$(BUILD_DIR)/place.def CHECK_SETUP=$(FLOW)/setup.tcl \
+	CHECK_DEF=$(BUILD_DIR)/place.def CHECK_SETUP=$(FLOW)/setup.tcl CHECK_SIGNOFF=$(SIGNOFF) \
 	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|note|check_floorplan):' $(LOGS)/check_floorplan.log | tee $(REPORTS_DIR)/check_floorplan.rpt; exit $$status
 
 # The check must also be seen to fail on a floorplan with known faults.
 test-floorplan-check: check-floorplan
-	@if CHECK_DEF=tests/cases/floorplan_faults.def CHECK_SETUP=$(FLOW)/setup.tcl \
+	@if CHECK_DEF=tests/cases/floorplan_faults.def CHECK_SETUP=$(FLOW)/setup.tcl CHECK_SIGNOFF=$(SIGNOFF) \
 	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_faults.log 2>&1; then \
 	    echo "check_floorplan passed a floorplan with known faults"; exit 1; \
 	else \

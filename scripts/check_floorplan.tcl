@@ -246,7 +246,7 @@ foreach name {VDD_AON VDD_HDR VSS} {
 verdict [expr {$top_metal2 == 0}] "TopMetal2 is left to the chip ($top_metal2 supply shapes on it)"
 
 # Sign-off feeds each net at its [power] sources, which must be the pins
-set signoff_file [file join [file dirname [file dirname $flow_dir]] signoff teignmouth_hdr.toml]
+set signoff_file $::env(CHECK_SIGNOFF)
 if {[file exists $signoff_file]} {
     set handle [open $signoff_file]
     set text [read $handle]
