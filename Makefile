@@ -25,7 +25,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -161,6 +161,23 @@ early: $(BUILD_DIR)/place.odb
 check-grid: $(BUILD_DIR)/place.odb
 	$(call pnr,flow/lib/check_grid.tcl,$(LOGS)/check_grid.log)
 
+# The grid check must also fail on the placed layout with one followpin
+# cut off from the grid.
+GRID_FAULT_DIR := $(BUILD_DIR)/grid_fault
+
+test-grid-check: check-grid
+	@mkdir -p $(GRID_FAULT_DIR)/reports
+	GRID_FAULT_SOURCE=$(BUILD_DIR)/place.odb BUILD_DIR=$(GRID_FAULT_DIR) \
+	    $(call pnr,tests/cases/grid_lost_vias.tcl,$(LOGS)/grid_fault.log)
+	@grep '^grid fault:' $(LOGS)/grid_fault.log
+	@if BUILD_DIR=$(GRID_FAULT_DIR) $(call pnr,flow/lib/check_grid.tcl,$(LOGS)/check_grid_fault.log); then \
+	    echo "check_grid passed a grid with a followpin cut off"; exit 1; \
+	elif ! grep -q '^check_grid: VDD_HDR FAILED' $(LOGS)/check_grid_fault.log; then \
+	    echo "check_grid failed without naming VDD_HDR"; exit 1; \
+	else \
+	    grep '^check_grid:' $(LOGS)/check_grid_fault.log; echo "check_grid: cut followpin found as expected"; \
+	fi
+
 check-floorplan: $(BUILD_DIR)/place.odb
 	CHECK_DEF=$(BUILD_DIR)/place.def CHECK_SETUP=$(FLOW)/setup.tcl CHECK_SIGNOFF=$(SIGNOFF) \
 	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
@@ -224,7 +241,7 @@ ci:
 	$(MAKE) test-views-check
 	$(MAKE) route
 	$(MAKE) early
-	$(MAKE) check-grid
+	$(MAKE) test-grid-check
 	$(MAKE) test-floorplan-check
 	$(MAKE) check-route
 	$(MAKE) test-netlist-checks
