@@ -248,15 +248,20 @@ ci:
 	$(MAKE) equiv
 
 # SIGN-OFF of the final layout, outside CI
+# Every step runs even after one has failed, and a failure leaves a mark
+# that fails the target at the end. The sign-off run has a line of its
+# own, so that make -n prints it and does not start it.
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff.failed
+
 signoff: $(BUILD_DIR)/final.gds
-	status=0; \
-	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) test-boundary-check || status=1; \
-	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) test-netlist-checks || status=1; \
-	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || echo "sign-off run" >> $(SIGNOFF_FAILED)
+	$(MAKE) test-boundary-check || echo test-boundary-check >> $(SIGNOFF_FAILED)
+	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo check-supply >> $(SIGNOFF_FAILED)
+	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo worst-paths >> $(SIGNOFF_FAILED)
+	$(MAKE) test-netlist-checks || echo test-netlist-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo handoff >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # HAND-OFF VIEWS of the final layout, timed on the sign-off run's
 # parasitics, so that make signoff writes them after its run. Each timing
