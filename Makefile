@@ -127,6 +127,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DIR)/final.def $@ $(PLATFORM_DIR) $(MACRO_NAME) > $(LOGS)/merge_gds.log 2>&1
 	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(BUILD_DIR)/final.def LAYOUT_IMAGE=$(REPORTS_DIR)/layout.png
 
+# The final stage writes the DEF and netlist beside the GDS.
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
+
 final: $(BUILD_DIR)/final.gds
 
 # The README's picture: placed cells by unit, SRAMs, regions and pins,
