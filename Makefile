@@ -8,6 +8,7 @@ FLOW := flow/$(DESIGN)
 
 include tools/tools.mk
 include tools/netlist_sims.mk
+include tools/lane_study.mk
 include scripts/netlist_sims.mk
 
 PYTHON_EXE ?= python3
