@@ -107,12 +107,17 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 
 route: $(BUILD_DIR)/route.odb
 
+# EXTRACTION of the routed layout as sign-off makes it, by the open
+# extractor, for the ECO's repairs
+$(BUILD_DIR)/route_parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/route.odb $(FLOW)/extract.tcl
+	openroad -exit -no_init -no_splash -threads $(PNR_THREADS) $(FLOW)/extract.tcl > $(LOGS)/extract.log 2>&1
+
 # ECO
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.odb $(FLOW)/eco.tcl $(STAGE_INPUTS) FORCE
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route_parasitics/slow_1p08V_125C.spef $(FLOW)/eco.tcl $(STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco.log)
+	ECO_SPEF_DIR=$(BUILD_DIR)/route_parasitics $(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco.log)
 	cat $(REPORTS_DIR)/eco_summary.rpt
 
 eco: $(BUILD_DIR)/eco.odb
