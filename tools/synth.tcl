@@ -38,6 +38,14 @@ set_dont_touch $kept_cells
 
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $env(SDC_FILE)
 
+# Synthesis sees plain flops, and the scan flops that replace them after
+# the floorplan cost each stage 0.18 ns. Its estimate also read the
+# solver's 20 x 10 products 1.3 ns better than the routed layout did
+# (run r29). So synthesis aims at pix_clk with this much more setup
+# uncertainty than the constraints give.
+set synthesis_margin $env(SYNTH_SETUP_MARGIN)
+set_clock_uncertainty -setup [expr {0.2 + $synthesis_margin}] [get_clocks pix_clk]
+
 # BUILD
 # The inner stages guide the equivalence check of the layout's netlist.
 file delete -force $env(SYNTH_STAGES)

@@ -11,7 +11,9 @@ SYNTH_KEEP_MODULES ?= hdr_aon hdr_core hdr_pkt_decoder* hdr_config* hdr_bypass* 
     hdr_power_ctrl* hdr_out_select* hdr_input_stage* hdr_line_buffer* hdr_window* hdr_tensor* \
     hdr_solver* hdr_regression* hdr_bist*
 SYNTH_STAGES ?= $(BUILD_DIR)/synth_stages
-export SYNTH_THREADS SYNTH_EFFORT SYNTH_KEEP_MODULES SYNTH_STAGES
+# Setup time that synthesis keeps in hand beyond the constraints' uncertainty
+SYNTH_SETUP_MARGIN ?= 0.4
+export SYNTH_THREADS SYNTH_EFFORT SYNTH_KEEP_MODULES SYNTH_STAGES SYNTH_SETUP_MARGIN
 # $(1): run record, then the log
 synthesize = gatesyn --run-record $(1) tools/synth.tcl > $(2) 2>&1
 
