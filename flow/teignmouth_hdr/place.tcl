@@ -20,6 +20,30 @@ puts "place: [llength $kept_cells] clamp and clock-gate cells kept"
 # cover every row. Repair follows once the cells stand.
 global_placement -timing_driven -virtual_cts -density 0.70 -keep_resize_below_overflow 0
 
+# PIXEL INPUT LOGIC AT THE WEST PINS
+# pi_* has 3.06 ns inside the block at 6.06 ns, and the packet decoder's
+# input registers and the frame-mode flops load on the edge that takes
+# the start-of-frame pair, so no register may go in front of them. The
+# placer spread the two units over 1 mm of the strip (pi_* 0.115 to
+# 0.213 ns short in run r31), so their cells are drawn to the middle of
+# the pixel input pins and legalized there; repair follows.
+set pin_ys {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match pi_* [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set west_x [ord::microns_to_dbu 30.0]
+set west_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+set west_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_aon.u_pkt_decoder.* [$inst getName]] && ![string match u_aon.u_frame_ctrl.* [$inst getName]]} continue
+    $inst setLocation $west_x $west_y
+    incr west_cells
+}
+detailed_placement
+puts "place: $west_cells pixel input cells drawn to the west pins"
+
 # SCAN CHAINS
 # Stitched by location once the cells stand
 source flow/lib/scan.tcl
