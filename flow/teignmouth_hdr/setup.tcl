@@ -57,8 +57,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # SETUP MARGINS
-set place_setup_margin 0.2
-set groute_setup_margin 0.1
+# Sign-off read the routed layout up to 0.35 ns worse than the router's
+# estimates and extraction did (run r30), and the ECO's repair on the
+# routed layout gains little, so placement and global routing keep more
+# in hand than at 150 MHz (0.2 and 0.1 ns).
+set place_setup_margin 0.3
+set groute_setup_margin 0.2
 
 # ECO
 set sram_input_slew 0.45
@@ -79,6 +83,15 @@ if {[[ord::get_db] getChip] ne "NULL"} {
 # The extraction rules let the estimates foretell the extracted wires.
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
+
+# The platform gives each via a tenth of the kit's resistance per cut,
+# which sign-off and the kit's LEF use; at that value estimates and the
+# router's extraction read sign-off's worst endpoints 19 ps better on
+# average and up to 0.17 ns (run r30).
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # CONSTRAINTS
 set main_sdc constraints/flow.sdc
