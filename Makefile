@@ -26,7 +26,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -237,6 +237,22 @@ IR_RUN ?= at commit $(COMMIT)
 
 ir-maps:
 	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)"
+
+# Correlation of the flow's setup slack with sign-off's on sign-off's
+# worst endpoints of the final layout, outside CI
+CORRELATION := $(BUILD_DIR)/correlation
+
+correlation: $(BUILD_DIR)/final.gds
+	@mkdir -p $(CORRELATION)
+	python3 scripts/correlation.py ends $(SIGNOFF_OUT) > $(CORRELATION)/ends.txt
+	EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_OUT=$(CORRELATION)/open \
+	    openroad -exit -no_init -no_splash -threads $(PNR_THREADS) $(FLOW)/extract.tcl > $(LOGS)/correlation_extract.log 2>&1
+	CORRELATION_ENDS=$(CORRELATION)/ends.txt CORRELATION_OUT=$(CORRELATION)/slack \
+	    CORRELATION_SPEFS="open=$(CORRELATION)/open/slow_1p08V_125C.spef signoff=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef" \
+	    $(call pnr,scripts/correlation.tcl,$(LOGS)/correlation.log)
+	python3 scripts/correlation.py compare $(SIGNOFF_OUT) --flow router=$(CORRELATION)/slack.flow \
+	    router_vias=$(CORRELATION)/slack.vias open=$(CORRELATION)/slack.open signoff=$(CORRELATION)/slack.signoff \
+	    | tee $(REPORTS_DIR)/correlation.rpt
 
 # Worst endpoints of each mode and corner, and the worst slack on the
 # pixel ports, from the same run's endpoint tables.

@@ -1,6 +1,6 @@
 # Setup slack of sign-off's worst endpoints as the flow reads them on the
 # final layout: with the flow's own extraction, with the kit's via
-# resistances (those that sign-off sets), and with sign-off's own SPEF.
+# resistances (those that sign-off sets), and with given SPEF files.
 read_db $::env(BUILD_DIR)/final.odb
 source flow/teignmouth_hdr/setup.tcl
 set ::clock_tree_built 1
@@ -20,7 +20,7 @@ proc slacks {label} {
     set out [open $::env(CORRELATION_OUT).$label w]
     foreach name $endpoints {
         set pin [get_pins $name]
-        puts $out "$name\t[format %.4f [expr {[get_property $pin slack_max] * 1e9}]]"
+        puts $out "$name\t[format %.4f [get_property $pin slack_max]]"
     }
     close $out
     puts "correlation: $label, [llength $endpoints] endpoints"
@@ -38,6 +38,10 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 slacks vias
 
-# SIGN-OFF PARASITICS
-read_spef -corner slow $::env(CORRELATION_SPEF)
-slacks signoff_spef
+# OTHER PARASITICS
+# Each LABEL=FILE of CORRELATION_SPEFS, read in turn
+foreach entry $::env(CORRELATION_SPEFS) {
+    lassign [split $entry =] label file
+    read_spef -corner slow $file
+    slacks $label
+}

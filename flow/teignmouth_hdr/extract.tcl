@@ -10,7 +10,9 @@ set build $::env(BUILD_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram_master.lef
-read_def $build/route.def
+set layout [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : "$build/route.def"}]
+set out [expr {[info exists ::env(EXTRACT_OUT)] ? $::env(EXTRACT_OUT) : "$build/route_parasitics"}]
+read_def $layout
 
 # VIA RESISTANCE
 # The kit's values, per cut
@@ -22,6 +24,6 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 # One set of parasitics serves both corners, as at sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/route_parasitics
-write_spef $build/route_parasitics/slow_1p08V_125C.spef
-file copy -force $build/route_parasitics/slow_1p08V_125C.spef $build/route_parasitics/fast_1p32V_m40C.spef
+file mkdir $out
+write_spef $out/slow_1p08V_125C.spef
+file copy -force $out/slow_1p08V_125C.spef $out/fast_1p32V_m40C.spef
