@@ -26,7 +26,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation test-route-check all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -153,10 +153,10 @@ layout-image:
 # rtl_equivalence with its figure; a difference found always fails.
 EQUIV_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence
 
-equiv-run: $(BUILD_DIR)/route.odb
-	$(call equivalence,$(BUILD_DIR)/route.v,$(EQUIV_DIR),$(SYNTH_STAGES),$(BUILD_DIR)/synth.v)
+equiv-run: $(BUILD_DIR)/final.gds
+	$(call equivalence,$(BUILD_DIR)/final.v,$(EQUIV_DIR),$(SYNTH_STAGES),$(BUILD_DIR)/synth.v)
 
-equiv: $(BUILD_DIR)/route.odb
+equiv: $(BUILD_DIR)/final.gds
 	@if $(MAKE) --no-print-directory equiv-run; then echo "equivalence: proved"; exit 0; fi; \
 	    if grep -qF '$(EQUIV_UNDECIDED)' $(EQUIV_DIR)/equivalence.log && grep -q '^rtl_equivalence ' signoff/pending; then \
 	        echo "equivalence: no answer, listed in signoff/pending:"; grep '^rtl_equivalence ' signoff/pending; exit 0; \
@@ -203,8 +203,17 @@ test-floorplan-check: check-floorplan
 
 # The routed layout must hold no router violation and no negative slack
 # that signoff/pending does not list.
-check-route: $(BUILD_DIR)/route.odb
-	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(CONFIG)
+check-route: $(BUILD_DIR)/eco.odb
+	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(CONFIG) eco
+
+# The check must also fail on a stage with router violations and
+# negative slack.
+test-route-check: check-route
+	@if python3 scripts/check_route.py tests/cases/route_check_faults signoff/pending $(CONFIG) eco; then \
+	    echo "check_route passed a stage with known faults"; exit 1; \
+	else \
+	    echo "check_route: faults found as expected"; \
+	fi
 
 # Every net into the switched domain passes an input gate or the domain
 # clock gate, and every net out of it loads only output clamps.
@@ -264,11 +273,11 @@ ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 	$(MAKE) test-boundary-check
 	$(MAKE) test-views-check
-	$(MAKE) route
+	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) test-grid-check
 	$(MAKE) test-floorplan-check
-	$(MAKE) check-route
+	$(MAKE) test-route-check
 	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
 

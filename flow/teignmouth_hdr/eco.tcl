@@ -137,7 +137,13 @@ join_added_cells
 connect_domain_supplies
 check_placement
 check_domain_placement $reports/eco_domains.rpt
-check_antennas -report_file $reports/eco_antennas.rpt
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+set check [open $reports/eco_check.rpt w]
+puts $check "router violations [detailed_route_num_drvs]"
+puts $check "antenna violations $antennas"
+puts $check "wiring faults [check_wiring]"
+puts $check "all nets routed [design_is_routed -verbose]"
+close $check
 save_stage eco
 
 # REPORTS
