@@ -174,7 +174,15 @@ proc stitch_scan_chains {} {
     set ordered [order_by_location $switched 8]
     set size [expr {int(ceil([llength $ordered] / 8.0))}]
     for {set chain 0} {$chain < 8} {incr chain} {
-        set flops [keep_synchronizer_off_end [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]]
+        set flops [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+        # Each chain ends at its southern end, next to its output clamp and
+        # pin: the chain's last flop drives scan_out in function too, with
+        # the pixel output's budget, and from the line-buffer tier it
+        # missed 6.06 ns by 0.19 ns (run r31).
+        if {[lindex [inst_location [lindex $flops end]] 1] > [lindex [inst_location [lindex $flops 0]] 1]} {
+            set flops [lreverse $flops]
+        }
+        set flops [keep_synchronizer_off_end $flops]
         set input [input_gate_output [port_net "scan_in\[$chain\]"]]
         finish_chain "scan_out\[$chain\]" [chain_flops $flops $input] 1
         puts "scan: chain $chain, switched pix_clk, [llength $flops] flops"
