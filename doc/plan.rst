@@ -4,12 +4,17 @@ teignmouth_hdr specification and floorplan
 
 teignmouth_hdr rebuilds a linear HDR value at every pixel of a 2048 x 2048
 sensor whose 2x2 exposure pattern gives each quad four exposure times. It
-takes two 12-bit pixels per clock on pix_clk (150 MHz), gives two 20-bit
+takes two 12-bit pixels per clock on pix_clk (165 MHz), gives two 20-bit
 pixels per clock, and keeps its datapath on a supply (VDD_HDR) that an
 off-chip load switch can cut. Each output value is a locally steered kernel
 regression over the exposure-scaled samples around the pixel. The block is
 one flat level in IHP SG13G2 with twenty RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAMs.
+
+The design described here is the 165 MHz grade, which will be release 2.0.
+Releases 1.0 and 1.1 ran pix_clk at 150 MHz. The grade keeps their function,
+ports, pins, outline, supply taps, power intent, modes and latency, and
+section Speed grade 165 MHz gives what changes.
 
 This document is the specification. Ports, registers and what is seen at
 them are tabled in the interface notes. The reference model follows the
@@ -38,7 +43,8 @@ Line and frame timing
 A line lasts 2248 pixel times, which is 1124 clocks. Its 1024 pairs arrive
 on 1024 consecutive clocks with ``pi_valid`` high, ``pi_sof`` on pair 0 of
 row 0 and ``pi_eol`` on pair 1023 of every row. A frame of the full sensor
-is 2224 lines, so 60 frames/s needs 2224 x 1124 x 60 = 149.99 MHz.
+is 2224 lines, so 66 frames/s needs 2224 x 1124 x 66 = 164.99 MHz. Releases
+1.0 and 1.1 gave 60 frames/s at 150 MHz (149.99 MHz needed).
 
 The block needs, from its source:
 
@@ -514,42 +520,28 @@ as estimates. The first synthesis replaces them.
 Clock and stage budget
 ----------------------
 
-A line of 2248 pixel times at two pixels a clock is 1124 clocks, and 2224
-lines at 60 frames/s need 2224 x 1124 x 60 = 149.99 MHz. pix_clk runs at
-150 MHz, a period of 6.667 ns.
-
-.. table:: Stage budget at the slow corner
-
-   =============================== ======= ==========================================
-   item                            ns      note
-   =============================== ======= ==========================================
-   period                          6.667
-   setup uncertainty               -0.200  leaves 6.467 ns
-   5% derate                       -0.308  6.467 / 1.05 = 6.16 ns register to register
-   clock to Q                      -0.44   derated
-   setup                           -0.23
-   scan mux                        -0.18
-   logic a stage                   5.31
-   =============================== ======= ==========================================
-
-We size every stage for about 5.3 ns of logic, and long paths are pipelined
-in the RTL rather than left to the flow.
+pix_clk runs at 165 MHz, a period of 6.06 ns, for the 66 frames/s of
+section Line and frame timing. It is timed at the slow corner (1.08 V,
+125 C) with 5% OCV, 0.2 ns of setup uncertainty and 0.05 ns of hold
+uncertainty. Every stage is sized for the logic that section Speed grade
+165 MHz derives, and long paths are pipelined in the RTL rather than left
+to the flow. Releases 1.0 and 1.1 ran pix_clk at 6.667 ns, and their
+stages were sized for 5.31 ns of logic.
 
 SRAM read and hold timing
 -------------------------
 
-Clock to ``A_DOUT`` is 5.26 to 5.57 ns at the slow corner. Derated by 5% and
-with 0.23 ns of setup, the read needs 6.08 ns of the 6.467 ns left after
-uncertainty, which leaves 0.39 ns for the wire to the capturing register and
-for skew. Read data therefore goes into a register at the macro pins with no
-logic before it, and the SRAM clock branch runs about 0.5 to 0.8 ns early,
-which raises that margin to about 0.9 to 1.2 ns.
+Read data goes into a register at the macro pins with no logic before it,
+and the SRAM clock branch arrives ahead of the register leaves. At 165 MHz
+the read fits only because of that lead, as section Speed grade 165 MHz
+shows. At 150 MHz the read left 0.39 ns without a lead, and release 1.x's
+branch ran 0.5 to 0.8 ns early.
 
 Hold on the SRAM inputs is about 1 ns at the slow corner and 0.5 to 0.6 ns
 at the fast corner. It applies to ``A_DIN``, ``A_ADDR`` and the enables of
 both ports, 119 pins a macro or 2,380 in all. The bit masks (``A_BM``,
 ``A_BIST_BM``) and ``A_DLY`` are tied in the wrapper and carry no path. The
-early branch adds its 0.5 to 0.8 ns to every one of these hold paths, on top
+early branch adds its lead to every one of these hold paths, on top
 of the launching register's clock to Q, and delay cells in the channels make
 up the rest. The inputs come straight from registers at the pins, so the
 setup they give up to the early clock is spare.
@@ -660,11 +652,11 @@ Clocks
   regression lanes, the tensor store and the memory test have their own
   gates below it.
 - The SRAM branch (``A_CLK`` and ``A_BIST_CLK`` of every SRAM) leaves the
-  switched branch ahead of the register leaves and arrives about 0.5 to
-  0.8 ns earlier than they do.
+  switched branch ahead of the register leaves and arrives 0.65 ns earlier
+  than they do.
 - pm_clk enters on the south edge and drives only the power control, in the
   middle of the strip. Its crossings with pix_clk go through two-flop
-  synchronizers, with a maximum delay of one pix_clk period.
+  synchronizers, with a maximum delay of one pix_clk period (6.06 ns).
 - In scan shift both clocks run at 25 MHz, and every clock gate is held
   open by its test enable.
 
@@ -726,3 +718,160 @@ process specification (SG13G2 Process Specification, section 2.15 Maximum
 Current Densities) gives the same figures in mA per um of width and mA a
 via, for 11 years at 105 C, below the 125 C of the slow corner. We apply
 them as given, and the sign-off current reports are held under 70% of them.
+
+Speed grade 165 MHz
+===================
+
+The camera's 66 frames/s mode needs pix_clk at 165 MHz, and this grade
+replaces release 1.1 at the chip. Only the pix_clk period and the
+handshake's max delay change in the limits. Function (ECO 1's rule
+included), ports, pin places, outline, supply taps, UPF, modes, scan shift
+and pm_clk (both 25 MHz) stay as they are. The latency also stays exactly
+3 x 1124 + 36 = 3408 clocks, because the downstream stage's frame timing is
+set for ``D = 36``. What the ports show, clock by clock, is release 1.1's.
+Release 1.1's testbench and model check that, and the netlist is proved
+equal to the grade's RTL.
+
+The grade draws about 10% more supply current than release 1.1, about
+199 mW at the workload (an estimate, release 1.1's 180.68 mW of run r25
+scaled with the clock). The drop shares and tap cuts that follow for the
+chip are in the integration notes, section Supplies.
+
+Stage budget
+------------
+
+.. table:: Logic a stage at the slow corner (ns)
+
+   ================================================ ============= =======
+   item                                             release 1.x   grade
+   ================================================ ============= =======
+   period                                           6.667         6.06
+   less 0.2 ns setup uncertainty                    6.467         5.86
+   divided by 1.05 (OCV)                            6.16          5.58
+   less clock to Q 0.44, setup 0.23, scan mux 0.18  5.31          4.73
+   ================================================ ============= =======
+
+A stage has 0.58 ns (11%) less logic than release 1.x's stages were built
+for. The derate scales the path and not the period, so an endpoint's slack
+at 165 MHz is its slack at 150 MHz less 0.607 ns. Every endpoint of release
+1.1 under +0.607 ns therefore fails at the grade. Release 1.1's sign-off
+had 208 of them (run r26), with its worst at +0.195 ns on ECO 1's
+comparator, and release 1.0's worst was +0.338 ns on a lane product (run
+r22).
+
+SRAM read
+---------
+
+Clock to ``A_DOUT`` is 5.26 to 5.57 ns at the slow corner. Derated by 5%
+and with 0.23 ns of setup, the read needs 6.08 ns, against 5.86 ns after
+uncertainty. The SRAM clock branch must therefore lead the register leaves
+by at least 0.22 ns, plus the wire to the capturing register and the skew.
+
+The clock tree sets the lead at 0.65 ns (flow setting ``sram_clock_lead``),
+which leaves about 0.43 ns for the wire and the skew. The clock stage
+reports the lead that it reached in ``clock_arrivals.rpt``, and the current
+run measured 0.604 to 0.651 ns at the slow corner. The SRAM inputs come
+straight from registers at the pins, so the setup they give up to the lead
+is spare.
+
+Pixel ports
+-----------
+
+The 3.0 ns input delay of ``pi_*`` leaves 3.06 ns inside the block,
+against 3.67 ns at 150 MHz, so release 1.1's worst ``pi_*`` setup slack of
++0.477 ns (run r25) becomes about -0.13 ns. That path ends at the
+frame-mode flops (``hdr_frame``, ``bypass_frame``), which load from
+``pi_valid``, ``pi_pkt`` and ``pi_sof`` on the edge that takes the
+start-of-frame pair.
+
+No register may be added on a ``pi_*`` path. The frame-mode flops would
+then load one clock late, and the start-of-frame pair would take the
+previous frame's mode (design review, finding GR-3). The gate and the two
+flops, with the packet decoder, are placed at the west pins instead, on
+the shortest wires. In run r31 the placer had spread them over 1 mm of the
+strip, and ``pi_*`` missed by 0.115 to 0.213 ns.
+
+The 2.7 ns output delay of ``po_*`` leaves 3.36 ns, and release 1.1's
++2.685 ns becomes about +2.08 ns.
+
+Closing the stages
+------------------
+
+A stage that fails is mended by the first of these that works:
+
+1. Move logic across a stage boundary into a neighbour with slack, within
+   the same register count. The coefficient path keeps its 36 registers,
+   and the samples stay aligned with it at the lanes.
+2. Use a faster structure in the failing stage.
+3. Copy a register whose fan-out dominates its path. The steering
+   coefficients of a quad reach 42 lanes, and a copy for each lane group,
+   placed with its lanes, adds no clock.
+4. Mend it in the layout: lane groups placed beside their coefficient
+   copies, sizing, buffering and the clock tree. Useful skew is allowed
+   only as a scripted set of clock latencies whose reason is in the run
+   record.
+
+The lane's 8 x 20 product must stay in its one stage. Split carry-save into
+the adder trees, it gives each tree 42 terms, which three 3:1 steps cannot
+reduce, and split into the weight stage, it adds about 2,350 flops (design
+review, finding GR-2). The speed fixes may add at most about 5% to release
+1.1's synthesized cell area, so that the channels beside the SRAM strips
+keep their routing.
+
+The following are not allowed:
+
+- a register on the coefficient path, since the latency would leave 3408
+  clocks;
+- a smaller OCV, uncertainty or port budget;
+- a multicycle path without a proof or a testbench assertion.
+
+Clock period
+------------
+
+The pix_clk period is set in one place, the ``clocks`` list of
+``design.json`` (6.06 ns). The functional constraints read it, and so do
+the netlist benches, which write it into their clock settings and print the
+period they ran at, and the views check, which holds each mode's SDC and
+the models to it. Crossings and reset releases are bounded at one
+functional period, 6.06 ns. The scan_shift mode keeps its 40 ns and a
+crossing bound of its own, 6.0 ns. No check of the grade can therefore run
+at 150 MHz unnoticed.
+
+RTL changes for the grade
+-------------------------
+
+The RTL changes only where a timing report calls for it, and each change
+keeps the register count and the latency.
+
+.. table:: RTL changes and the reports that called for them
+
+   ================= ============================================== ==============================================
+   unit              change                                         report
+   ================= ============================================== ==============================================
+   input stage       the sample is set against the three knees by   run r29's sign-off at 6.06 ns: the offset
+                     three parallel differences, whose signs pick   registers -1.344 ns, the worst group
+                     the segment, in place of compare, select and
+                     subtract in a row (commit 2af5819)
+   window            exposure scale and flags move into the last    the grade's first routed reports (run r29
+                     sample-delay stage, which held no logic, and   among them): window entry 0.30 to 0.79 ns
+                     the quads' scale reads a ratio copy of its     short; release 1.1's sign-off +0.323 ns
+                     own (commit f50ed68)                           (run r26), which is -0.284 ns at 6.06 ns
+   line buffer       each slot's read mux takes its own copy of     run r31's sign-off: the window row registers
+                     the pair and half selects, in place of one     -0.438 ns (12 endpoints), behind a select
+                     register across the tier (commit 5aa916e)      register that spans the line-buffer tier
+   regression lane   none                                           run r27: every form of the product reaches
+                                                                    3.5 to 3.7 ns, inside the 4.73 ns stage
+   ================= ============================================== ==============================================
+
+Run r31 is the first layout with the input stage's and the window's
+changes. Its offset registers pass, although the input stage's other
+registers are 0.2 to 0.3 ns short, and no window-entry endpoint misses.
+
+Outline and utilization
+-----------------------
+
+The die stays 2709.60 x 1693.44 um, sized at RTL freeze (section Outline),
+with the same pins and taps. The grade's synthesis at release 1.1's RTL
+gives 1,398,041 um2 of cells, and with the twenty SRAMs (1,416,998 um2)
+that is a starting utilization of 62.2% of the released core (run r29). A
+later run may refine it. Release 1.1 is placed at 69.5% (run r25).
