@@ -14,6 +14,15 @@ The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
 as wide as it is tall, fixed at the RTL freeze (see the specification,
 section Floorplan and clocking).
 
+These notes describe the 165 MHz grade, which will be release 2.0 and
+replaces release 1.1 at the chip. pix_clk runs at 165 MHz in place of
+150 MHz, with the same pins, supply taps, UPF and timing modes. The supply
+current rises by about 10%, so the chip must give each tap ten TopVia2
+cuts, size the load switch for about 200 mA and keep its mesh's drop within
+smaller shares, as given under Supplies. Every measured figure below
+names its run, and runs r11 to r26 measured release 1.0's or release 1.1's
+layout at 150 MHz (release 1.x). The grade's release run will replace them.
+
 Pins
 ====
 
@@ -55,12 +64,14 @@ Supplies
    ========= ================================= ================================== =====================================
 
 Each tap is a 16 x 10 um TopMetal1 pin. The nominal supply is 1.2 V on both
-rails. The currents below are from the static drop analysis of sign-off run
-r21 at the workload's power (180.5 mW, every sample valid, typical corner),
-and at 1.25 times it, the scale of the specification's IR limit. The IR
-summary (doc/ir_drop.rst) gives the drop maps and how the figures were read.
+rails. The currents below are release 1.x's, from the static drop analysis
+of sign-off run r21 at the workload's power (180.5 mW, every sample valid,
+typical corner), and at 1.25 times it, the scale of the specification's IR
+limit. Release 1.1's ECO moved that power by 0.1% (180.68 mW, run r25). The
+IR summary (doc/ir_drop.rst) gives the drop maps and how the figures were
+read.
 
-.. table:: Supply taps and their currents (run r21)
+.. table:: Supply taps and their currents, release 1.x at 150 MHz (run r21)
 
    ========= ================= ============= ============
    net       centre (um)       current (mA)  x 1.25 (mA)
@@ -79,25 +90,49 @@ summary (doc/ir_drop.rst) gives the drop maps and how the figures were read.
    VSS       2016.72, 1270.08  43.71         54.63
    ========= ================= ============= ============
 
-The rails carry 5.91 mA (VDD_AON), 144 mA (VDD_HDR) and 150 mA (VSS) in all.
+In release 1.x the rails carry 5.91 mA (VDD_AON), 144 mA (VDD_HDR) and
+150 mA (VSS) in all. Dynamic power scales with the clock, so the grade's
+workload draws about 199 mW and every tap about 10% more current. This is
+an estimate from the specification (section Speed grade 165 MHz), and no
+sign-off run of the grade has measured its tap currents yet.
+
 TopMetal2 over the block belongs to the chip, and the chip connects to the
-block only at the twelve tap pins. At the kit's TopVia2 limit of 10 mA a
-cut, the busiest tap (59.6 mA at 1.25 times the workload) needs at least
-nine TopVia2 cuts to stay under 70% of the limit. The off-chip load switch
-must carry 180 mA on VDD_HDR at 1.25 times the workload. The inrush current
-when it closes was not analysed.
+block only at the twelve tap pins. The busiest tap, on VSS, carries about
+65.7 mA at 1.25 times the grade's power (estimate, release 1.x's 59.6 mA
+with the grade's 10%). At the kit's TopVia2 limit of 10 mA a cut, it needs
+ten TopVia2 cuts to stay under 70% of the limit, since nine would reach
+73%. With the same 10% the off-chip load switch must carry about 200 mA
+on VDD_HDR at 1.25 times the grade's power (estimate), where release 1.x
+needed 180 mA. The inrush current when it closes was not analysed.
 
 The specification's static IR-drop limit (2% at 1.25 times the workload)
 applies at the cells, and the chip's own drop to the taps adds to the
-block's. At 1.25 times the workload the block's worst drop is 1.541% on VSS,
-1.449% on VDD_HDR and 0.248% on VDD_AON (run r21), so the chip's mesh may
-drop at most 0.459% (5.5 mV) on VSS, 0.551% (6.6 mV) on VDD_HDR and 1.752%
-(21.0 mV) on VDD_AON at the taps.
+block's. At 1.25 times its workload, release 1.x's block dropped at most
+1.541% on VSS, 1.449% on VDD_HDR and 0.248% on VDD_AON (run r21), which
+left the chip 0.459% (5.5 mV), 0.551% (6.6 mV) and 1.752% (21.0 mV). With
+the grade's 10% more current, a chip mesh built to those shares drops
+about 0.505% on VSS and 0.606% on VDD_HDR. The grade therefore holds the
+block's own drop at 1.25 times its power to 1.49% on VSS and 1.39% on
+VDD_HDR, and the project's IR summary checks the block against these
+shares beside sign-off's limit.
 
-The block's grid covers 62.9% of its area in TopMetal1 (2,885,251 um2 of
-straps in the routed DEF of run r11), inside the kit's global TopMetal1
-density window of 25% to 70% (SG13G2 Layout Rules, section 5.22
-TopMetal1), so the block needs no TopMetal1 fill.
+.. table:: Static drop shares at 1.25 times the grade's power
+
+   ========= ================== =====================
+   net       block at most      chip's mesh at most
+   ========= ================== =====================
+   VSS       1.49%              0.505% (6.1 mV)
+   VDD_HDR   1.39%              0.606% (7.3 mV)
+   VDD_AON   about 0.27%        about 1.73% (20.8 mV)
+   ========= ================== =====================
+
+The VDD_AON figures are estimates from the specification (release 1.x's
+0.248% with the grade's 10%).
+
+Release 1.x's grid covers 62.9% of the block's area in TopMetal1
+(2,885,251 um2 of straps in the routed DEF of run r11), inside the kit's
+global TopMetal1 density window of 25% to 70% (SG13G2 Layout Rules,
+section 5.22 TopMetal1), so the block needs no TopMetal1 fill.
 
 Metal1 to Metal5 carry floating fill squares (1 to 5 um, on each layer's
 filler datatype), which bring their densities within the kit's limits. The
@@ -159,7 +194,7 @@ pm_hdr_req must stay low until pm_hdr_ack has fallen. pm_hdr_ack rises on
 the 19th or 20th rising edge of pm_clk after pm_hdr_req rises (about
 770 ns). The block lowers pm_hdr_ack only after the last HDR frame has left
 and any memory test has finished, which can take up to about one frame time
-(16.7 ms at 60 frames/s) plus a memory test, and then 19 or 20 pm_clk edges
+(15.2 ms at 66 frames/s) plus a memory test, and then 19 or 20 pm_clk edges
 more. A request that changes during a sequence lets that sequence finish
 first. VDD_AON and VSS stay up throughout, and frames pass through the
 bypass while VDD_HDR is off.
@@ -187,19 +222,26 @@ Clocks
    ======== ========== ================================ ==========================================
    clock    frequency  source                           used by
    ======== ========== ================================ ==========================================
-   pix_clk  150 MHz    the chip's clock tree, the       both domains, all but the power control
+   pix_clk  165 MHz    the chip's clock tree, the       both domains, all but the power control
                        clock of the sensor receiver
                        and the tone-mapping stage
    pm_clk   25 MHz     the chip's power manager,        the power control only
                        asynchronous to pix_clk
    ======== ========== ================================ ==========================================
 
-The port budgets at 150 MHz are 3.0 ns of input delay on pi_* (the sensor
-receiver alongside) and 2.7 ns of output delay on po_* (the tone-mapping
-stage). They count from the mean clock arrival at the block's registers,
-which the chip's clock tree must match at its own registers on these paths.
+pix_clk has a period of 6.06 ns, and releases 1.0 and 1.1 ran it at
+6.667 ns. The port budgets are unchanged: 3.0 ns of input delay on pi_*
+(the sensor receiver alongside) and 2.7 ns of output delay on po_* (the
+tone-mapping stage). They count from the mean clock arrival at the block's
+registers, which the chip's clock tree must match at its own registers on
+these paths. The handshake, bist_start and the reset releases are bounded
+by a max delay of one pix_clk period, 6.06 ns, and the scan_shift mode
+keeps its own bound of 6.0 ns.
 
-.. table:: Mean clock arrival at the registers, from the clock pin (run r21)
+The arrivals below are release 1.x's. The grade's clock tree is built
+anew, and its release run gives the grade's own arrivals.
+
+.. table:: Mean clock arrival at the registers, from the clock pin, release 1.x (run r21)
 
    ======== ================ ================
    clock    slow (1.08 V)    fast (1.32 V)
@@ -270,7 +312,9 @@ Scan and test
 
 The chains were stitched by placement, so their lengths are those of the
 layout. Functional ECO 1 stitched its four new flops into the nearest
-switched chains, so release 1.1's chains 5 to 7 are longer:
+switched chains, so release 1.1's chains 5 to 7 are longer. The grade's
+placement stitches its chains anew, and its release run gives their
+lengths.
 
 .. table:: Chain lengths
 
@@ -303,7 +347,7 @@ VDD_HDR must be up (load switch closed) for as long as test_mode is high.
 The memory test is started by a rising edge on bist_start, which is
 synchronized on pix_clk and may come at any time. The request waits until
 no HDR frame is in flight, and the test of all twenty SRAMs then takes 5128
-pix_clk cycles (34.2 us). Frames that start while it is pending or running
+pix_clk cycles (31.1 us). Frames that start while it is pending or running
 pass through the bypass. bist_done rises at the end, with bist_fail high if
 any word read back wrong. Both are always-on registers, held across a
 power-down and cleared by the next request. A request while the switched
@@ -330,14 +374,15 @@ nearest that the kit has).
 Hand-off views
 ==============
 
-``make handoff`` writes the views below into ``build/teignmouth_hdr/handoff``
-from the final layout, and ``make signoff`` runs it after the sign-off run.
-For release 1.1 the same views of the ECO's layout, with the same names,
-are written into ``build/teignmouth_hdr_eco1/handoff`` from the ECO's own
-sign-off run. Release 1.1 differs from release 1.0 at the chip in the
-output value of fully flagged pixels, the scan chain lengths above and the
-timing, drop and current figures of its run; pins, outline, supply taps
-and power intent are the same.
+``make handoff`` writes the views below into
+``build/teignmouth_hdr_165/handoff`` from the final layout, and ``make
+signoff`` runs it after the sign-off run. The timing models are the
+grade's, with pix_clk at 6.06 ns. Releases 1.0 and 1.1 rebuild their views
+from their own commits. Release 1.1 differs from release 1.0 at the chip in
+the output value of fully flagged pixels, the scan chain lengths above and
+the timing, drop and current figures of its run. The grade differs from
+release 1.1 in its clock, its chains and those figures. Pins, outline,
+supply taps and power intent are the same in all three.
 The timing views and the SPEF use that sign-off run's extraction, so they
 are only as current as the run in the folder that ``SIGNOFF_OUT`` names.
 ``manifest.sha256`` lists every file with its checksum.
@@ -530,7 +575,7 @@ What the chip must check or add
 ===============================
 
 - TopMetal2 over the block: the mesh that lands on the twelve taps, with
-  at least nine TopVia2 cuts on each, and fill to bring TopMetal2 within
+  at least ten TopVia2 cuts on each, and fill to bring TopMetal2 within
   the kit's 25% to 70%. The block draws nothing on TopMetal2.
 - The kit's density rules on the assembled chip, TopMetal2's included
   (sign-off leaves them out at block level).
@@ -544,5 +589,6 @@ What the chip must check or add
   models leave out, from the block's SDC.
 - Antenna rules on its own wires into the block's pins, with the gate and
   diffusion areas and the block's own metal that the LEF gives for each pin.
-- The load switch on VDD_HDR and its sequence with pm_hdr_req, as under
-  Power sequence, and that VDD_HDR is up whenever test_mode is high.
+- The load switch on VDD_HDR, sized for about 200 mA, and its sequence
+  with pm_hdr_req, as under Power sequence, and that VDD_HDR is up whenever
+  test_mode is high.
