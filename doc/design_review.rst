@@ -6,7 +6,8 @@ The architecture was reviewed against the requirements before design work
 began, and the specification was reviewed again once it was written. Both
 reviews worked concrete cases through the plan and kept only faults that a
 case could show. Findings DR-1 to DR-15 come from the first review and SR-1
-to SR-4 from the second.
+to SR-4 from the second. Functional ECO 1 and the 165 MHz grade had reviews
+of their own, whose findings are ER-1 to ER-4 and GR-1 to GR-4 below.
 
 Every finding is fixed in the specification, except DR-7, where the reason
 for having no fix is given. A finding stays open until the test or run that
@@ -313,3 +314,120 @@ their ``+test`` argument as above.
        proved as enables, runs r25 and r26. A first layout that put both
        window flops on one leaf failed the clock slew check (run r24).
      - closed
+
+Speed grade 165 MHz
+===================
+
+The 165 MHz grade changes no function, but it moves every timing and
+supply budget of the block, so the specification's section Speed grade
+165 MHz had the same review as the plan. The review worked cases through
+that section with the requirements, the specification and release 1.1's
+documents, runs and RTL. It found the section's own arithmetic sound
+(164.99 MHz, 4.73 ns of logic a stage, 0.607 ns less slack, the SRAM read).
+Findings GR-1 to GR-4 come from it, and the specification carries each
+fix. Every one stays open until the grade's release run covers it.
+
+.. list-table:: Findings of the speed-grade review
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+     - state
+   * - GR-1
+     - The grade is not a drop-in at the supply. Release 1.1's integration
+       notes leave the chip's mesh 0.459% on VSS and 0.551% on VDD_HDR.
+       With 10% more current the block's drop at 1.25 times the workload
+       grows from 1.545% to about 1.70% on VSS and the chip's part to
+       about 0.505%, 2.20% together against the 2% limit, and VDD_HDR
+       grows alike. The busiest VSS tap reaches about 65.7 mA, 73% of
+       the limit of nine TopVia2 cuts, and a load switch rated for 180 mA
+       must carry about 200 mA.
+     - serious
+     - The block's own drop at 1.25 times the grade's power is held to
+       1.49% on VSS and 1.39% on VDD_HDR by a stronger grid. The
+       integration notes give the chip ten cuts a tap, about 200 mA for
+       the load switch and the shares of all three rails.
+     - Sign-off's ir check at the grade's workload, and the IR summary
+       (``make ir-maps``), which fails when a rail exceeds its share;
+       integration notes, section Supplies.
+     - open
+   * - GR-2
+     - The lane fix first planned, a carry-save product split over two
+       stages, cannot keep both latency and area. The weight is
+       registered a stage ahead, so the 8 x 20 product fills its own
+       stage. Split into the adder trees, it gives each tree 42 terms,
+       and three 3:1 steps reduce at most 27 to one, so a fourth clock
+       would make the latency 3409. Split into the weight stage, the
+       register holds sum and carry, about 2,350 flops or 115,000 um2,
+       over 8% of the cell area against the 5% allowed for the speed
+       fixes.
+     - serious
+     - The product stays in one stage. Where it must be faster, it takes
+       a Booth-recoded form (digits recoded in the weight stage) with a
+       fast final adder. One lane is synthesized alone against the
+       4.73 ns stage before the RTL changes. Run r27 found every form at
+       3.5 to 3.7 ns, so the lane stays as released.
+     - Run r27 (the lane alone and in the regression array at 4.73 ns);
+       the routed timing of the lanes at sign-off; ``+test=workload``
+       measures 3408 clocks on release 1.1's bench.
+     - open
+   * - GR-3
+     - A register behind the pixel pins changes the mode of the
+       start-of-frame pair. The worst ``pi_*`` path at 6.06 ns ends at
+       ``bypass_frame``, which loads with ``hdr_frame`` from
+       ``pi_valid``, ``pi_pkt`` and ``pi_sof`` on the edge that takes that
+       pair. Behind a register both load a clock late, so after a wake
+       the start-of-frame pair leaves as a bypass frame of one pair and
+       the HDR frame enters without its start.
+     - minor
+     - No register on a ``pi_*`` path. The gate and the two frame-mode
+       flops, with the packet decoder, are drawn to the west pins after
+       global placement (commit b082a04).
+     - ``pi_*`` setup and hold at the slow and fast corners in sign-off
+       (0.115 to 0.213 ns short in run r31, before the placement change);
+       bench run ``power``, whose mode changes come at a start of frame.
+     - open
+   * - GR-4
+     - The checks keep 150 MHz. The reset-release and crossing bounds
+       were ``set_max_delay 6.667``, over the grade's 6.06 ns, and the
+       same interface constraints are read in scan_shift. The netlist
+       benches and the views check clocked pix_clk at 6.667 ns, so the
+       grade's own checks would have run at 150 MHz.
+     - minor
+     - Functional bounds are one period, 6.06 ns, and scan_shift keeps
+       its own (6.0 ns). The pix_clk period is set once, in
+       ``design.json``, which the constraints, the netlist benches and
+       the views check read.
+     - Sign-off's exceptions and crossings checks; the netlist benches
+       and the views check, which print the period they ran at and fail
+       at any other than ``design.json``'s.
+     - open
+
+Correlation with sign-off
+-------------------------
+
+The ECO of release 1.1 read its comparator path 0.43 ns better in the
+router's extraction than sign-off did, and the grade leaves no room for
+such a gap. This was found by a run and not by the review. Run r30
+compared sign-off's 200 worst setup endpoints of hdr_on at the slow corner
+with the flow's timing of the same layout (run r29's). The flow read 132
+of them more than 50 ps better, 69 ps on average and up to 0.348 ns.
+
+The timers agree, since sign-off's own parasitics in the flow's timer give
+sign-off's slack within 10 ps. The gap lies in the flow's extraction,
+whose via resistances were a tenth of the kit's (2 against 20 ohm a cut
+on Via1 to Via4) and whose long wires carried 5 to 8% less capacitance.
+The ECO stage now repairs on an extraction made as sign-off makes it,
+with the kit's via resistances, and ``make correlation`` repeats the
+comparison on any final layout.
+
+In run r31, the first closure run with that change, the ECO's setup repair
+gained little, and the router's estimates before it still read 0.2 to
+0.3 ns better than sign-off. The router's estimates and extraction now
+take the kit's via resistance as well, and placement and global routing
+keep 0.3 and 0.2 ns of setup in hand (commit eddc977). No run has yet
+measured the spread after these changes.
