@@ -1,8 +1,8 @@
 # The router's own extraction read sign-off's worst 200 setup endpoints
-# 69 ps better on average and up to 0.35 ns better (run r29): its vias
-# have a tenth of the kit's resistance, and its extractor gives long
-# wires about 7% less capacitance than the one sign-off runs. The ECO
-# therefore repairs on this extraction, made as sign-off makes it.
+# 69 ps better on average and up to 0.35 ns better (run r30): its vias
+# had a tenth of the kit's resistance, and its capacitance is nominal at
+# both corners. The ECO therefore repairs on this extraction, made as
+# sign-off makes it.
 set platform $::env(PLATFORM_DIR)
 set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set build $::env(BUILD_DIR)
@@ -21,9 +21,21 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 }
 
 # EXTRACTION
-# One set of parasitics serves both corners, as at sign-off.
+# One extraction serves both corners. Sign-off takes the slow corner's
+# capacitance 12% over the rules and the fast corner's 12% under them,
+# by the capacitance unit of each file, and so does the flow.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $out
-write_spef $out/slow_1p08V_125C.spef
-file copy -force $out/slow_1p08V_125C.spef $out/fast_1p32V_m40C.spef
+write_spef $out/nominal.spef
+set nominal_file [open $out/nominal.spef]
+set nominal [read $nominal_file]
+close $nominal_file
+foreach {corner scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
+    set count [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" text]
+    if {$count != 1} { error "extract: no capacitance unit in $out/nominal.spef" }
+    set corner_file [open $out/$corner.spef w]
+    puts -nonewline $corner_file $text
+    close $corner_file
+}
+file delete $out/nominal.spef
