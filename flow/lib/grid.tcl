@@ -160,11 +160,14 @@ proc thin_channel_stacks {channels nets strap_width clearance} {
             set net [[ord::get_db_block] findNet $net_name]
             # pdngen's rail stacks inside the channel: vias under 2 um
             # tall (a Metal5 strap's array is taller), centred in the
-            # channel
+            # channel. Where a strap reaches a few um past the channel's
+            # edge, pdngen also draws a Metal5 pad of its own for the
+            # stack, which would float once the vias go, so it goes too.
             foreach swire [$net getSWires] {
                 foreach sbox [$swire getWires] {
-                    if {![$sbox isVia] || [$sbox getTechVia] ne "NULL"} continue
+                    if {[$sbox getTechVia] ne "NULL"} continue
                     if {[$sbox yMax] - [$sbox yMin] > [um 2.0]} continue
+                    if {![$sbox isVia] && ([[$sbox getTechLayer] getName] ne "Metal5" || [$sbox xMax] - [$sbox xMin] > [um 10.0])} continue
                     set vx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
                     set vy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
                     if {$vx <= $cx0 || $vx >= $cx1 || $vy < $cy0 || $vy > $cy1} continue

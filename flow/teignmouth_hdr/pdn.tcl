@@ -24,24 +24,35 @@ odb::dbBox_create $grid_region [um $core_x0] [um $core_y0] [um $core_x1] [um [ex
 set_voltage_domain -power VDD_HDR -ground VSS
 set_voltage_domain -name AON -region aon_grid_region -power VDD_AON -ground VSS
 
-# Per net: Metal5 straps 3 um wide every 30.24 um (eight rows, so each
-# stays centred on a rail of its own net and the rail vias pass it) and
-# TopMetal1 straps 16 um wide every 50 um. Ground straps stand at the same
-# places in both grids, so that they can be joined across the boundary.
-# An offset of 7.56 um puts the first Metal5 strap on a ground rail; at
-# 6.06 um they stood 1.5 um off, and their TopVia1 arrays broke the cut
-# spacing beside those of the rail stacks (13,114 router markers).
+# Per net: Metal5 straps every 30.24 um (eight rows, so each stays
+# centred on a rail of its own net and the rail vias pass it) and
+# TopMetal1 straps every 50 um. Ground straps stand at the same places in
+# both grids, so that they can be joined across the boundary. An offset
+# of 7.56 um puts the first Metal5 strap on a ground rail; at 6.06 um they
+# stood 1.5 um off, and their TopVia1 arrays broke the cut spacing beside
+# those of the rail stacks (13,114 router markers).
 #
-# The TopMetal1 straps are 16 um wide, so that each net covers a third
-# of the layer: with 4 um the static drop was 2.7% of VDD_HDR and 2.8% of
-# VSS (bar 1.6%), most of it along the straps. The stacks from the rails
-# keep the 4 um straps' ten via columns, so that they block no more of
-# Metal2 to Metal4 than before.
+# The stacks from the rails keep the 4 um straps' ten via columns whatever
+# the strap width, so that they block no more of Metal2 to Metal4 than
+# before.
+#
+# The 165 MHz grade draws about 10% more current, and the chip's mesh
+# leaves the block 1.49% (VSS) and 1.39% (VDD_HDR) at 1.25 times its
+# power, against 1.55% and 1.45% with release 1.1's grid at the old
+# current. Most of that drop builds up east to west between the taps and
+# the middle of the die, where Metal5 and the rails carry the current
+# alone, and in the line-buffer channels, fed down their TopMetal1 straps.
+# TopMetal1 goes from 16 to 22 um (3 um apart), and Metal5 from 3 to 5 um,
+# which costs the router about one Metal5 track in seven outside the
+# SRAMs.
 set top_pitch 50.0
-set top_width 16.0
+set top_width 22.0
 set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
 set rail_columns 10
 set ground_offset 10.0
+set metal5_pitch 30.24
+set metal5_width 5.0
+set metal5_spacing [expr {3 * $row_height - $metal5_width}]  ;# supply rail three rows above ground
 
 # SWITCHED GRID
 define_pdn_grid -name hdr_grid
@@ -52,13 +63,15 @@ add_pdn_connect -grid hdr_grid -layers {Metal1 TopMetal1} -max_columns $rail_col
 # Metal5 runs parallel to the rails, so it stands in a grid of its own:
 # in the rails' grid pdngen finds no strap above them and stops.
 define_pdn_grid -name hdr_spread
-add_pdn_stripe -grid hdr_spread -layer Metal5 -width 3.0 -pitch 30.24 -offset 7.56 -spacing 8.34
+add_pdn_stripe -grid hdr_spread -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset 7.56 -spacing $metal5_spacing
 add_pdn_connect -grid hdr_spread -layers {Metal5 TopMetal1}
 
 # SRAM supply pins on Metal4, east to west once turned, joined to the
-# TopMetal1 straps that cross them
+# TopMetal1 straps that cross them. The arrays keep the 33 via columns
+# that a 16 um strap gave them, because their Metal5 pads stand in the
+# tracks that cross the strips.
 define_pdn_grid -macro -name sram_grid -cells $sram_master -grid_over_boundary
-add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1} -max_columns 33
 
 # ALWAYS-ON GRID
 define_pdn_grid -name aon_grid -voltage_domains AON
@@ -85,8 +98,8 @@ for {set row 0} {$row <= $strip_rows} {incr row} {
     if {$row % 8 == 2} { lappend ground_centres $y }
     if {$row % 8 == 5} { lappend supply_centres $y }
 }
-add_strip_straps VSS $ground_centres $core_x0 $core_x1 3.0 via5_6_[expr {int($top_width * 1000)}]_3000_*
-add_strip_straps VDD_AON $supply_centres $core_x0 $core_x1 3.0 via5_6_[expr {int($top_width * 1000)}]_3000_*
+add_strip_straps VSS $ground_centres $core_x0 $core_x1 $metal5_width via5_6_[expr {int($top_width * 1000)}]_[expr {int($metal5_width * 1000)}]_*
+add_strip_straps VDD_AON $supply_centres $core_x0 $core_x1 $metal5_width via5_6_[expr {int($top_width * 1000)}]_[expr {int($metal5_width * 1000)}]_*
 bridge_ground_straps VSS $strip_top 8.0
 
 # SUPPLY PINS
