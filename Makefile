@@ -26,7 +26,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation test-route-check all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation test-route-check all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -244,8 +244,14 @@ IR_DEF ?= $(BUILD_DIR)/final.def
 IR_MAPS_OUT ?= doc
 IR_RUN ?= at commit $(COMMIT)
 
-ir-maps:
-	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)"
+# The summary also holds VSS and VDD_HDR to the block's shares of the
+# drop, and fails beyond them; the self-test shows it failing on the
+# committed bad case first.
+ir-maps: test-ir-maps
+	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)" --config $(SIGNOFF)
+
+test-ir-maps:
+	python3 scripts/ir_maps.py --self-test
 
 # Correlation of the flow's setup slack with sign-off's on sign-off's
 # worst endpoints of the final layout, outside CI

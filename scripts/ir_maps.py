@@ -7,7 +7,9 @@ import json
 import math
 import os
 import re
+import shutil
 import sys
+import tempfile
 import textwrap
 import tomllib
 
@@ -15,6 +17,16 @@ from def_floorplan import Floorplan, read_sizes
 from picture import Canvas, ramp
 
 LOAD_FACTOR = 1.25  # the specification's limit applies at 1.25 times the workload's power
+
+# The chip's mesh adds its own drop to the block's, and the two together
+# must stay within 2% at 1.25 times the grade's workload power. At the
+# grade's current the mesh takes about 0.505% on VSS and 0.606% on VDD_HDR,
+# which leaves the block these shares of the supply at that power.
+BLOCK_SHARES_PCT = {"VSS": 1.49, "VDD_HDR": 1.39}
+CHIP_SHARES_PCT = {"VSS": 0.505, "VDD_HDR": 0.606}
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+BAD_CASE = os.path.join(ROOT, "tests", "cases", "ir_share_exceeded")
 MIN_MAP_HEIGHT = 40
 BAR_HEIGHT = 10
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -33,13 +45,25 @@ def read_config(path):
         config = tomllib.load(handle)
     limits = {}
     if "include" in config:
-        with open(config["include"], "rb") as handle:
+        include = config["include"]
+        if not os.path.isfile(include):
+            include = os.path.join(ROOT, include)
+        with open(include, "rb") as handle:
             limits = tomllib.load(handle)
     sources = config.get("power", {}).get("sources")
     limit = limits.get("limits", {}).get("ir_drop_pct")
     if not sources or limit is None:
         raise SystemExit(f"{path}: no [power] sources, or no ir_drop_pct in the limits it includes")
     return sources, float(limit)
+
+
+def read_period(path):
+    """pix_clk's period in ns, as design.json sets it for every check of the grade."""
+    clocks = json.load(open(path)).get("clocks", [])
+    period = next((clock.get("period_ns") for clock in clocks if clock.get("port") == "pix_clk"), None)
+    if period is None:
+        raise SystemExit(f"{path}: no pix_clk period")
+    return float(period)
 
 
 def read_log(path, net):
@@ -228,10 +252,20 @@ def main():
     parser.add_argument("out", help="folder for ir_drop.rst and its maps")
     parser.add_argument("lef", nargs="+", help="cell and SRAM LEFs")
     parser.add_argument("--run", required=True, help="the run's name, as the summary gives it")
-    parser.add_argument("--config", default="signoff/teignmouth_hdr.toml")
+    parser.add_argument("--config", default="signoff/teignmouth_hdr_165.toml")
+    parser.add_argument("--design", default="design.json", help="the design file that sets the pix_clk period")
     args = parser.parse_args()
+    return summarize(args)
 
+
+def summarize(args):
+    """Writes the summary and maps; returns 1 when a rail's drop at LOAD_FACTOR exceeds its block share."""
     sources, limit_pct = read_config(args.config)
+    period = read_period(args.design)
+    print(f"ir_maps: run made at pix_clk {period:g} ns ({1000 / period:.1f} MHz), read from {args.design}")
+    missing_shares = [net for net in BLOCK_SHARES_PCT if net not in sources]
+    if missing_shares:
+        raise SystemExit(f"ir_maps: {args.config} gives no taps for {', '.join(missing_shares)}, whose shares are checked")
     folder = os.path.join(args.signoff, "ir")
     inputs = [os.path.join(args.signoff, "report.json"), args.def_file] + args.lef + \
         [os.path.join(folder, f"{net}.{kind}") for net in sources for kind in ("log", "voltage.csv", "current.csv")]
@@ -248,7 +282,7 @@ def main():
     full_scale = supply * limit_pct / 100
     os.makedirs(args.out, exist_ok=True)
 
-    rails, places, figures, tap_rows = [], [], [], []
+    rails, places, figures, tap_rows, share_rows, exceeded = [], [], [], [], [], []
     for net, taps in sources.items():
         watts, volts = logs[net]
         pins = voltages[net]
@@ -270,6 +304,13 @@ def main():
                       f"{1000 * drop:.2f} ({100 * drop / supply:.3f}%)",
                       f"{1000 * drop * LOAD_FACTOR:.2f} ({100 * drop * LOAD_FACTOR / supply:.3f}%)",
                       f"{1000 * sum(drops) / len(drops):.2f}", f"{len(pins):,}"])
+        at_load_pct = 100 * drop * LOAD_FACTOR / supply
+        if net in BLOCK_SHARES_PCT:
+            verdict = "pass" if at_load_pct <= BLOCK_SHARES_PCT[net] else "FAIL"
+            if verdict == "FAIL":
+                exceeded.append(f"{net} {at_load_pct:.3f}% (share {BLOCK_SHARES_PCT[net]:g}%)")
+            share_rows.append([net, f"{at_load_pct:.3f}", f"{CHIP_SHARES_PCT[net]:g}", f"{BLOCK_SHARES_PCT[net]:g}", verdict])
+            print(f"ir_maps: {net} share: {at_load_pct:.3f}% at {LOAD_FACTOR:g} times, at most {BLOCK_SHARES_PCT[net]:g}%: {verdict}")
         places.append([net, f"``{worst[0]}``", f"{worst[2]:.2f}, {worst[3]:.2f}", worst[1],
                        where(worst[2], worst[3], plan, srams)])
         taller = f" Its height is drawn at {stretch:g} times the scale of its width, so that the strip can be read." \
@@ -287,7 +328,8 @@ def main():
         wrap(f"""teignmouth_hdr takes two supplies and a ground. VDD_HDR feeds the switched region and VDD_AON the
         always-on strip along the south edge, and VSS returns the current of both. Each net enters at four taps
         on TopMetal1. The figures and maps below are read from the static IR files of sign-off run {args.run},
-        on the layout DEF whose checksum begins {report['def']}. The analysis loads every cell with its power in
+        on the layout DEF whose checksum begins {report['def']}. The run was made with pix_clk at {period:g} ns,
+        as {os.path.basename(args.design)} sets it. The analysis loads every cell with its power in
         the workload run ({report['power']}) and holds each tap at its ideal voltage. Sign-off's IR check
         {status} in that run."""),
         "Drop and current\n================",
@@ -299,6 +341,12 @@ def main():
         multiplied by {LOAD_FACTOR:g}. Sign-off checks the same limit at the workload's power, as {limit_pct:g}%
         ({1000 * full_scale:.1f} mV). A rail's current is the power that the analysis placed on it, to the three digits
         that the rail's log gives, over {supply:g} V."""),
+        "Block shares\n============",
+        table(["rail", f"drop at x {LOAD_FACTOR:g} (%)", "chip's mesh (%)", "block's share (%)", "result"], share_rows),
+        wrap(f"""The chip's mesh adds its own drop to the block's, and the two together must stay within
+        {limit_pct * LOAD_FACTOR:g}% at {LOAD_FACTOR:g} times the workload's power. The mesh's part is the
+        chip's figure at the grade's current, and the block's share is what it leaves. The script fails when a
+        rail's drop exceeds its share, beside sign-off's own check."""),
         "Current per tap\n===============",
         table(["rail", "layer", "centre x, y (um)", "current (mA)", f"x {LOAD_FACTOR:g} (mA)"], tap_rows),
         wrap("""A tap's current is the sum of the currents in the current file's segments that cross the edge of a
@@ -321,7 +369,31 @@ def main():
     with open(os.path.join(args.out, "ir_drop.rst"), "w") as handle:
         handle.write(summary)
     print(f"ir_maps: summary written to {os.path.join(args.out, 'ir_drop.rst')}")
+    if exceeded:
+        print(f"ir_maps: FAIL, drop over the block's share: {', '.join(exceeded)}")
+        return 1
+    return 0
+
+
+def self_test():
+    """The committed bad case passes sign-off's 1.6% but exceeds the VSS share, so it must fail."""
+    out = tempfile.mkdtemp(prefix="ir_maps_")
+    try:
+        args = argparse.Namespace(signoff=os.path.join(BAD_CASE, "signoff"), def_file=os.path.join(BAD_CASE, "layout.def"),
+                                  out=out, lef=[os.path.join(BAD_CASE, "cells.lef")], run="ir_share_exceeded",
+                                  config=os.path.join(BAD_CASE, "config.toml"), design=os.path.join(BAD_CASE, "design.json"))
+        status = summarize(args)
+        summary = open(os.path.join(out, "ir_drop.rst")).read()
+    finally:
+        shutil.rmtree(out)
+    if status != 1 or "FAIL" not in summary or "6.06 ns" not in summary:
+        print("ir_maps self-test: FAIL, the bad case's VSS share was not caught")
+        return 1
+    print("ir_maps self-test: 1 passed, 0 failed")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    if sys.argv[1:] == ["--self-test"]:
+        sys.exit(self_test())
+    sys.exit(main())
