@@ -209,30 +209,31 @@ proc thin_channel_stacks {channels nets strap_width clearance} {
 
 # Where a rail stack ends under a Metal5 strap's own TopVia1 array, the
 # two arrays' cuts can stand too close (where a strap is clipped at the
-# domain boundary, say). The rail stack's top via goes there: the strap's
+# domain boundary, say, or where the two arrays differ in column count
+# by an odd number). The rail stack's top via goes there: the strap's
 # array joins both.
 proc drop_covered_vias {net_names} {
     set dropped 0
     foreach net_name $net_names {
         set net [[ord::get_db_block] findNet $net_name]
+        set rail_tops {}
+        set strap_tops {}
         foreach swire [$net getSWires] {
-            set rail_tops {}
-            set strap_tops {}
             foreach sbox [$swire getWires] {
                 if {![$sbox isVia] || [$sbox getTechVia] ne "NULL"} continue
                 set name [[$sbox getBlockVia] getName]
                 if {![string match via5_6_* $name]} continue
                 if {[$sbox yMax] - [$sbox yMin] > [um 2.0]} { lappend strap_tops $sbox } else { lappend rail_tops $sbox }
             }
-            foreach rail $rail_tops {
-                set x [expr {([$rail xMin] + [$rail xMax]) / 2}]
-                set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-                foreach strap $strap_tops {
-                    if {$x > [$strap xMin] && $x < [$strap xMax] && $y >= [$strap yMin] && $y <= [$strap yMax]} {
-                        odb::dbSBox_destroy $rail
-                        incr dropped
-                        break
-                    }
+        }
+        foreach rail $rail_tops {
+            set x [expr {([$rail xMin] + [$rail xMax]) / 2}]
+            set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+            foreach strap $strap_tops {
+                if {$x > [$strap xMin] && $x < [$strap xMax] && $y >= [$strap yMin] && $y <= [$strap yMax]} {
+                    odb::dbSBox_destroy $rail
+                    incr dropped
+                    break
                 }
             }
         }
@@ -269,3 +270,67 @@ proc narrow_rail_tops {net_names columns} {
     }
     puts "grid: $narrowed rail-stack TopVia1 arrays cut to $columns columns"
 }
+
+# Areas east of each SRAM tier, as boxes {x0 y0 x1 y1} in dbu: from the
+# tier's last strip to the core's east edge, and from the tier's foot up
+# to the next tier's foot (or the core's top)
+proc east_of_tiers {srams core_x1 core_y1} {
+    set tiers [dict create]
+    foreach inst $srams {
+        set box [$inst getBBox]
+        set foot [$box yMin]
+        if {![dict exists $tiers $foot] || [$box xMax] > [dict get $tiers $foot]} { dict set tiers $foot [$box xMax] }
+    }
+    set feet [lsort -integer [dict keys $tiers]]
+    set areas {}
+    foreach foot $feet next [concat [lrange $feet 1 end] [um $core_y1]] {
+        lappend areas [list [dict get $tiers $foot] $foot [um $core_x1] $next]
+    }
+    return $areas
+}
+
+# Each horizontal strap of the nets on the layer is widened, about its
+# own centre line, where it runs inside one of the areas and stays inside
+# it once widened. The strap is cut into abutting pieces so that every
+# piece keeps one width.
+proc widen_straps {net_names layer_name width areas} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set half [expr {[um $width] / 2}]
+    set widened 0
+    foreach net_name $net_names {
+        set net [[ord::get_db_block] findNet $net_name]
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} continue
+                set x0 [$sbox xMin]
+                set x1 [$sbox xMax]
+                set y0 [$sbox yMin]
+                set y1 [$sbox yMax]
+                if {$x1 - $x0 < [um 20.0] || $y1 - $y0 >= 2 * $half} continue
+                set centre [expr {($y0 + $y1) / 2}]
+                set spans {}
+                foreach area $areas {
+                    lassign $area ax0 ay0 ax1 ay1
+                    if {$centre - $half < $ay0 || $centre + $half > $ay1} continue
+                    set lo [expr {max($x0, $ax0)}]
+                    set hi [expr {min($x1, $ax1)}]
+                    if {$hi > $lo} { lappend spans [list $lo $hi] }
+                }
+                if {![llength $spans]} continue
+                set shape [$sbox getWireShapeType]
+                odb::dbSBox_destroy $sbox
+                set at $x0
+                foreach span [lsort -integer -index 0 $spans] {
+                    lassign $span lo hi
+                    if {$lo > $at} { odb::dbSBox_create $swire $layer $at $y0 $lo $y1 $shape }
+                    odb::dbSBox_create $swire $layer [expr {max($lo, $at)}] [expr {$centre - $half}] $hi [expr {$centre + $half}] $shape
+                    set at [expr {max($at, $hi)}]
+                    incr widened
+                }
+                if {$at < $x1} { odb::dbSBox_create $swire $layer $at $y0 $x1 $y1 $shape }
+            }
+        }
+    }
+    puts "grid: $widened $layer_name strap pieces widened to $width um"
+}
+

@@ -39,19 +39,21 @@ set_voltage_domain -name AON -region aon_grid_region -power VDD_AON -ground VSS
 # The 165 MHz grade draws about 10% more current, and the chip's mesh
 # leaves the block 1.49% (VSS) and 1.39% (VDD_HDR) at 1.25 times its
 # power, against 1.55% and 1.45% with release 1.1's grid at the old
-# current. Most of that drop builds up east to west between the taps and
-# the middle of the die, where Metal5 and the rails carry the current
-# alone, and in the line-buffer channels, fed down their TopMetal1 straps.
-# TopMetal1 goes from 16 to 22 um (3 um apart), and Metal5 from 3 to 5 um,
-# which costs the router about one Metal5 track in seven outside the
-# SRAMs.
+# current. The drop builds up east to west between the taps and the
+# middle of the die, where Metal5 and the rails carry the current alone.
+# TopMetal1 goes from 16 to 17 um, which puts it at about 67% of the
+# block's area, under the kit's 70% ceiling on TopMetal1 density. Metal5
+# stays 3 um wide where the rows are busy with east-west routing, and is
+# widened to 6 um east of each SRAM tier and in the pin channels, where
+# few signals run east to west.
 set top_pitch 50.0
-set top_width 22.0
+set top_width 17.0
 set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
 set rail_columns 10
 set ground_offset 10.0
 set metal5_pitch 30.24
-set metal5_width 5.0
+set metal5_width 3.0
+set metal5_wide 6.0
 set metal5_spacing [expr {3 * $row_height - $metal5_width}]  ;# supply rail three rows above ground
 
 # SWITCHED GRID
@@ -89,6 +91,11 @@ thin_channel_stacks [pin_channels $srams 30.0] {VSS VDD_HDR} $top_width 5.0
 drop_covered_vias {VSS VDD_HDR}
 narrow_rail_tops {VSS VDD_HDR VDD_AON} 4
 
+# WIDE METAL5
+# A 6 um strap still clears the other net's rail stacks, one row away,
+# by about 0.5 um.
+widen_straps {VSS VDD_HDR} Metal5 $metal5_wide [concat [east_of_tiers $srams $core_x1 $core_y1] [pin_channels $srams 30.0]]
+
 # Strip straps on Metal5, centred on the ground rails of rows 2, 10 and 18
 # and the always-on rails of rows 5 and 13
 set ground_centres {}
@@ -101,6 +108,7 @@ for {set row 0} {$row <= $strip_rows} {incr row} {
 add_strip_straps VSS $ground_centres $core_x0 $core_x1 $metal5_width via5_6_[expr {int($top_width * 1000)}]_[expr {int($metal5_width * 1000)}]_*
 add_strip_straps VDD_AON $supply_centres $core_x0 $core_x1 $metal5_width via5_6_[expr {int($top_width * 1000)}]_[expr {int($metal5_width * 1000)}]_*
 bridge_ground_straps VSS $strip_top 8.0
+drop_covered_vias {VSS VDD_AON}
 
 # SUPPLY PINS
 # Four taps per net on TopMetal1: the always-on ones spread along the
