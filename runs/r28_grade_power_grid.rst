@@ -8,8 +8,12 @@ levels share at 1.25 times the workload's power. The block's own drop
 must therefore stay at or under 1.49% on VSS and 1.39% on VDD_HDR at that
 power. Release 1.1's grid (run r26) gave 1.545% and 1.451% at release
 1.1's current, about 1.70% and 1.60% at the grade's, so the grid has to
-lose at least 13% of its drop for the same current. We sized it for about
-25%.
+lose at least 13% of its drop for the same current.
+
+No layout of this record meets the VSS share. VDD_HDR meets its share
+on the committed grid (1.334%), and VSS stays about 0.07% over it
+(1.557%), because its worst pins sit in the SRAMs of line-buffer slot 4,
+where widening Metal5 does little.
 
 Cause
 =====
@@ -48,84 +52,166 @@ TopMetal1 22, Metal5 5 everywhere       10.61       10.12
 ======================================  ==========  ==========
 
 Wider TopMetal1 alone gains only about 9%, because the drop builds up
-across the die, not along it. Metal5 in the channels counts as much as
-in the middle band, since the worst pins sit in the channels.
+across the die, not along it. The first attempt read Metal5 in the
+channels as counting as much as in the middle band. The model set per
+area, below, shows that it counts far less than the areas east of the
+tiers.
 
-Change
-======
+First attempt
+=============
 
-- TopMetal1 straps 22 um wide (was 16), 3 um apart, at the same centres,
-  so the taps stay where the sign-off configuration puts them.
-- Metal5 straps 5 um wide (was 3), on the same rails, also in the
-  channels. Metal5 straps need no stack through Metal2 to Metal4, so the
-  channels keep their tracks below Metal5.
-- The SRAM grid's via arrays keep 33 columns, the width that a 16 um
-  strap gave them, so that their Metal5 pads over the strips stay as
-  they were.
-- Where a wider strap now reaches a few um past a channel's edge,
-  pdngen draws a Metal5 pad for the rail stack there, which floated once
-  the channel's stacks were thinned (295 floating pads, ``make
-  check-grid`` failed on VSS and VDD_HDR). Those pads are now removed
-  with the stacks, and the grid check passes on the new floorplan.
+The first attempt widened TopMetal1 to 22 um and Metal5 to 5 um over the
+whole core, which the model put at 10.61 mV (VSS) and 10.12 mV
+(VDD_HDR). It was built before the floorplan fixed the die at the
+released 2709.60 x 1693.44 um, so its die and taps were off, and it never
+reached sign-off's ir check. After global routing it had 8,370 tracks of
+overflow against 7,486 on release 1.1's grid in the same floorplan
+(Metal3 3,998 against 2,351), and 21 gcell edges short of real tracks
+against none.
+
+Two faults came to light in the second attempt, one of that grid and one
+of the flow:
+
+- 22 um TopMetal1 straps cover about 86% of the block. Run r14 measured
+  62.9% with 16 um straps, and the kit's rule TM1.d allows at most 70%.
+  Sign-off leaves the kit's density deck out for this block, so no check
+  of ours would have caught it.
+- With TopMetal1 17 um wide, the strip straps' TopVia1 arrays have 19
+  columns and the always-on rail stacks' arrays 4. Their cuts then stand
+  half a pitch apart and touch, which gave 2,160 TopVia1 cut shorts on
+  VSS and VDD_AON in the strip. An 18-column array, as at 16 um, lines up
+  with the rail stack and hid this. ``drop_covered_vias`` now looks
+  across all of a net's wires and also runs after the strip straps, so
+  those rail-stack tops go.
+
+Second attempt
+==============
+
+We rebased the branch on the head that fixes the die, and refitted the
+choice to the model and the global-route congestion of the head's own
+layout (the head's build on release 1.1's grid). That layout's
+east-west overflow is in the middle band, about 2,000 tracks and nearly
+all west of x = 1200 um, and in the always-on strip (about 1,900
+tracks). Its overflow in the pin channels runs north to south, on
+Metal2 and Metal4. East of the lower tier (x > 1288 um) and of the upper
+tier (x > 1886 um) there was almost none (under 30 tracks). The model, with
+Metal5 set per area, gave for the same current as release 1.1
+(VSS / VDD_HDR in mV):
+
+==============================================================  =============
+grid                                                            model (mV)
+==============================================================  =============
+release 1.1: TopMetal1 16, Metal5 3                             14.49 / 13.80
+TopMetal1 22, Metal5 4 everywhere                               11.69 / 11.16
+TopMetal1 22, Metal5 5 east of the tiers                        11.51 / 10.93
+TopMetal1 17, Metal5 6 east of the tiers                        11.84 / 11.14
+TopMetal1 17, Metal5 6 east of the tiers and in channels (A)    11.57 / 10.88
+TopMetal1 16, Metal5 6 east of the tiers and in channels        11.80 / 11.08
+==============================================================  =============
+
+The areas east of the tiers count for most: with TopMetal1 22 um and
+3 um there, the model rose to 11.96 mV on VSS even with 5 um in the
+middle band. The pin channels add little (0.27 mV).
+
+We built three layouts with ``make final PNR_THREADS=4`` and ran
+``signoff run signoff/teignmouth_hdr_165.toml --only ir`` on each
+(``--only power,ir`` on B, so that ``make ir-maps`` had its power total):
+
+- A: TopMetal1 17 um (about 67% of the block, under TM1.d), Metal5 3 um
+  with 6 um straps east of each tier and in the pin channels.
+  ``widen_straps`` in ``flow/lib/grid.tcl`` cuts pdngen's 3 um straps
+  into pieces of one width each. A 6 um strap clears the other net's rail
+  stacks, one row away, by about 0.5 um. Sign-off folder
+  ``build/so_ir_a``.
+- B: A, with the VSS straps also 6 um along the whole middle band, since
+  A left VSS 1.5 to 2 mV over VDD_HDR there. Sign-off folder
+  ``build/so_ir``, maps and summary in ``build/so_ir_maps``.
+- C: A with the strip via fix, the grid committed here. Sign-off folder
+  ``build/so_ir_c``.
+
+Sign-off's ir check passed on all three (bar 1.6%), and VSS is over its
+share on all three::
+
+    A  drop/VSS 1.2463 % (at most 1.6), 15 mV at u_core.u_line_buffer.g_slot[4].g_half[1].u_sram.u_macro_81566 (1445.24, 1323.13)
+    A  drop/VDD_HDR 0.97242 % (at most 1.6), 11.7 mV at u_core.u_solver.b_2[9]$_DFF_P_ (1156.37, 328.368)
+    B  drop/VSS 1.2328 % (at most 1.6), 14.8 mV at u_core.u_line_buffer.g_slot[4].g_half[0].u_sram.u_macro_81423 (1389.15, 1323.13)
+    B  drop/VDD_HDR 1.0869 % (at most 1.6), 13 mV at sram_pin_buffer84248 (1388.71, 1318.94)
+    B  ir_maps: VSS share: 1.541% at 1.25 times, at most 1.49%: FAIL
+    B  ir_maps: VDD_HDR share: 1.359% at 1.25 times, at most 1.39%: pass
+    C  drop/VSS 1.2452 % (at most 1.6), 14.9 mV at u_core.u_bist._1247_ (1391.01, 1315.69)
+    C  drop/VDD_HDR 1.0674 % (at most 1.6), 12.8 mV at sram_pin_buffer84282 (1129.03, 1379.42)
+
+VDD_HDR lost about 25% of its drop on A for its current, as the model
+said, but VSS only about 10%. Along the middle band VSS reads 11.8 mV at
+most (A), and it climbs to 15.0 mV in the SRAMs of slot 4 in the upper
+tier, fed down their TopMetal1 straps. The model leaves out that climb
+and the VSS current of the strip, and had put both nets at 21% less. At the
+same power B's VSS drop equals A's (14.8 mV at 198.6 mW against 15.0 mV
+at 202 mW), and it cost 3,300 more tracks of overflow, so it was not
+kept. VDD_HDR's grid is the same in A, B and C, yet its drop ranges
+from 0.97% to 1.09%, so the placement alone moves the figures by about
+0.1%.
 
 Results
 =======
 
-We built the layout of the grid change with ``make final
-PNR_THREADS=4`` in a fresh build folder, from the head's grade RTL and
-constraints, before the pad fix above. The detailed router had not finished
-when this record was written, so sign-off's ir check (``signoff run
-signoff/teignmouth_hdr_165.toml --only ir --out build/so_ir``) had not
-run on it, and the drop of the new grid is so far the model's only. The
-baseline below is the head with release 1.1's grid, built in the main
-build folder.
+Release 1.1's figures are from r26 at 150 MHz. "Head" is the head's
+build of the grade on release 1.1's grid, read after global routing. The
+drop at 1.25 times is the ir check's figure times 1.25. The power of A
+and C is the ir analysis' total, as only B ran the power check.
 
-======================================  =================  =================
-figure                                  release 1.1 (r26)  this run
-======================================  =================  =================
-pix_clk period (ns)                     6.667              6.06
-power at the workload (mW)              180.68             not run
-drop VDD_HDR, workload power            1.161%             not run
-drop VDD_HDR, 1.25 times                1.451%             not run
-drop VSS, workload power                1.236%             not run
-drop VSS, 1.25 times                    1.545%             not run
-drop VDD_AON, 1.25 times                0.248%             not run
-followpin rail bound, 1.25 times        58.8%              not run
-======================================  =================  =================
+==========================================  =======  =======  =======  =======  =======
+figure                                      r26      head     A        B        C
+==========================================  =======  =======  =======  =======  =======
+pix_clk period (ns)                         6.667    6.06     6.06     6.06     6.06
+power at the workload (mW)                  180.68   no run   202      198.59   200
+drop VSS, workload power                    1.236%   no run   1.246%   1.233%   1.245%
+drop VSS, 1.25 times (share 1.49%)          1.545%   no run   1.558%   1.541%   1.557%
+drop VDD_HDR, workload power                1.161%   no run   0.972%   1.087%   1.067%
+drop VDD_HDR, 1.25 times (share 1.39%)      1.451%   no run   1.216%   1.359%   1.334%
+drop VDD_AON, 1.25 times                    0.248%   no run   0.263%   0.222%   0.254%
+followpin rail bound, 1.25 times            58.8%    no run   no run   56.1%    60.2%
+global-route overflow (tracks)              no read  6,929    8,890    12,200   6,160
+Metal2 overflow                             no read  2,057    3,402    4,085    1,858
+Metal3 overflow                             no read  3,344    3,499    5,318    3,001
+Metal5 overflow                             no read  997      1,163    1,725    915
+gcell edges short of real tracks            no read  10       0        1        16
+overflow in open rows                       no read  2,773    2,542    5,098    2,590
+overflow in pin channels                    no read  1,533    2,226    2,982    1,365
+router violations after routing             0        0        2,160    0        0
+==========================================  =======  =======  =======  =======  =======
 
-Against the grade built on release 1.1's grid, after global routing:
+A's overflow was 28% over the head's, most of it on Metal2 (1,345
+tracks) and a third of it in the pin channels, north to south, where the
+wider Metal5 blocks no track. C, on the same Metal5 with the strip fix,
+came to 6,160 tracks, under the head's 6,929, with 16 gcell edges short
+of real tracks against the head's 10 and A's 0. The spread between runs
+of one grid (about 2,700 tracks) is thus larger than what the wide
+Metal5 costs, which single runs cannot resolve. B's wide VSS straps in
+the busy middle band doubled the east-west overflow there (4,143 tracks
+against the head's 2,070).
 
-======================================  =================  =================
-figure                                  grade, old grid    grade, this grid
-======================================  =================  =================
-overflow (tracks)                       7,486              8,370
-Metal3 / Metal5 overflow                2,351 / 715        3,998 / 926
-gcell edges short of real tracks        0                  21
-overflow in open rows                   1,486              3,008
-overflow in pin channels                3,096              1,933
-setup slow WNS (ns), global route       -5.165             -4.412
-======================================  =================  =================
-
-The overflow got worse, by 12% in all and twice over in the open rows,
-and 21 gcell edges are short of real tracks. The wider Metal5 takes
-about one track in seven outside the SRAMs, and the router moved
-horizontal wires onto Metal3. The pin channels' overflow fell, which
-we have not explained. Setup fails far on both
-layouts, since the grade's timing fixes are not in yet, so the
-difference in slack is not read as a gain.
+The supply check (``make check-supply``) on B and C failed on the Metal1
+segments, as ``signoff/pending`` lists under supply_check. On both it
+also read one VSS TopMetal1 segment over the limit (107.9% on B, 111.8%
+on C) at the tap at (2016.72, 423.36), taken on a 2.94 um via pad inside
+the 17 um strap. Over the strap's width that would be about 19%, but
+the check does not say so, and the figure is open. The rail bound on C
+is 48.2% on the VSS followpins, 60.2% at 1.25 times, under 70%.
 
 What went unchecked
 ===================
 
-- Sign-off's ir check, the drop per rail at 1 and 1.25 times, the
-  supply check's rail bound, the routed setup and the router's
-  violations of this layout were not read here. The model predicts
-  about 27% less sheet drop on both rails for the same current. Taken as
-  25% for the local drop that it leaves out, that gives about 1.27%
-  (VSS) and 1.20% (VDD_HDR) at 1.25 times the grade's power, but that is an estimate until sign-off's ir check has run.
-- The layout with the pad fix was built only to the floorplan and its
-  grid checked (``check_grid``: all three nets connected). It was not
-  placed or routed.
-- The overflow result calls for another try before this grid is taken:
-  Metal5 at 4 um, or 5 um only in the middle band and the channels,
-  keeps more of Metal5 for the router, at less of the gain.
+- ``make ir-maps`` ran on B only. On C it stops for want of the power
+  check, which ``--only ir`` does not run, so C's shares above are the
+  ir check's figures times 1.25.
+- A's followpin rail bound and supply check: its DEF was overwritten by
+  B's before they ran.
+- Setup timing was not judged, since the grade's RTL does not close at
+  6.06 ns yet. DRC, LVS and the kit's density deck were not run on any
+  of these layouts.
+- VSS misses its share by 0.05 to 0.07% on every layout so far. The
+  worst pins are the SRAM pins of slot 4 in the upper tier, at
+  x 1389 to 1445 um. What is left to try there is the SRAM grid's
+  TopVia1 columns (33 now) and the TopMetal1 over that strip pair, within
+  the 70% density ceiling, and a model that includes the tier's climb.

@@ -30,3 +30,6 @@ r23,r23_fill_bound.rst,fill bound on the release layout (own extraction with gro
 r24,r24_eco1_dry_run.rst,ECO 1 dry run and sign-off of its first layout (clock slew and fanout failed),0.314,0.00,2.146,0.263,0.033,,0,98174,,37b7afa
 r25,r25_eco1_signoff.rst,ECO 1 sign-off with --record (SIGNOFF OPEN on mutants),0.195,0.00,2.146,0.317,0.033,,0,98174,,569f61d
 r26,r26_release_1_1.rst,make signoff from a clean clone (release 1.1; ECO 1 and the frozen design),0.195,0.00,2.146,0.317,0.033,,0,98174,,c8edde1
+r28a,r28_grade_power_grid.rst,final layout and sign-off ir (grid A: TopMetal1 17 um and Metal5 6 um east of the tiers and in the channels; working tree on 30aa7de),-1.522,-17.71,1.834,0.215,0.099,8890,2160,98765,3193584,30aa7de
+r28b,r28_grade_power_grid.rst,final layout and sign-off power and ir (grid B: A with VSS 6 um along the middle band; working tree on 30aa7de),0.258,0.00,1.726,0.265,0.098,12200,0,98765,3145824,30aa7de
+r28c,r28_grade_power_grid.rst,final layout and sign-off ir (grid C: A with the strip via fix),-2.147,-33.36,1.717,0.210,0.096,6160,0,98765,3183683,c9c99ae
