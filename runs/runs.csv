@@ -33,3 +33,8 @@ r26,r26_release_1_1.rst,make signoff from a clean clone (release 1.1; ECO 1 and 
 r28a,r28_grade_power_grid.rst,final layout and sign-off ir (grid A: TopMetal1 17 um and Metal5 6 um east of the tiers and in the channels; working tree on 30aa7de),-1.522,-17.71,1.834,0.215,0.099,8890,2160,98765,3193584,30aa7de
 r28b,r28_grade_power_grid.rst,final layout and sign-off power and ir (grid B: A with VSS 6 um along the middle band; working tree on 30aa7de),0.258,0.00,1.726,0.265,0.098,12200,0,98765,3145824,30aa7de
 r28c,r28_grade_power_grid.rst,final layout and sign-off ir (grid C: A with the strip via fix),-2.147,-33.36,1.717,0.210,0.096,6160,0,98765,3183683,c9c99ae
+r27,r27_lane_product_study.rst,synthesis of one lane and of the regression array against the 4.73 ns stage (no layout),,,,,,,,,,cdcccad
+r29,r29_gap_table.rst,ECO and GDS; sign-off slack (gap table of release 1.1's RTL at 6.06 ns),-1.344,-14.71,1.700,0.308,0.058,6929,0,99824,,48504bb
+r30,r30_correlation.rst,flow's timing against sign-off's on r29's and r32's final layouts (no new layout),,,,,,,,,,7d1db8c
+r31,r31_closure_1.rst,ECO and GDS; sign-off slack,-0.438,-4.32,1.688,0.322,0.083,11857,0,99725,,035e8ab
+r32,r32_closure_2.rst,ECO and GDS; sign-off slack clocks and electrical,0.268,0.00,1.908,0.245,0.083,5543,0,99725,,eddc977
