@@ -19,7 +19,7 @@ Ports
    ============= ===== ====== ========== ==================================================
    port          dir   width  clock      meaning
    ============= ===== ====== ========== ==================================================
-   pix_clk       in    1                 pixel clock, 150 MHz
+   pix_clk       in    1                 pixel clock, 165 MHz
    pix_rst_n     in    1      async      pix_clk reset, active low
    pm_clk        in    1                 power manager clock, 25 MHz
    pm_rst_n      in    1      async      pm_clk reset, active low
