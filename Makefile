@@ -117,15 +117,29 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route_parasitics/sl
 	$(stamp)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	ECO_SPEF_DIR=$(BUILD_DIR)/route_parasitics $(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco.log)
+	ECO_INPUT=route ECO_STAGE=eco ECO_SPEF_DIR=$(BUILD_DIR)/route_parasitics $(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco.log)
 	cat $(REPORTS_DIR)/eco_summary.rpt
 
-eco: $(BUILD_DIR)/eco.odb
+# SECOND ECO ROUND on the first round's routed result, extracted again:
+# the first round's own buffers and rerouted nets cost up to 0.26 ns on
+# paths that it had not touched (run r33)
+$(BUILD_DIR)/eco_parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/eco.odb $(FLOW)/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/eco.def EXTRACT_OUT=$(BUILD_DIR)/eco_parasitics \
+	    openroad -exit -no_init -no_splash -threads $(PNR_THREADS) $(FLOW)/extract.tcl > $(LOGS)/extract_eco.log 2>&1
+
+$(BUILD_DIR)/eco2.inputs: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_parasitics/slow_1p08V_125C.spef $(FLOW)/eco.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.inputs
+	ECO_INPUT=eco ECO_STAGE=eco2 ECO_SPEF_DIR=$(BUILD_DIR)/eco_parasitics $(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco2.log)
+	cat $(REPORTS_DIR)/eco2_summary.rpt
+
+eco: $(BUILD_DIR)/eco2.odb
 
 # FINAL LAYOUT: database, DEF, netlist, GDS with the SRAMs, picture
 PICTURE_SCRIPTS := scripts/layout_image.py scripts/def_floorplan.py scripts/picture.py
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb $(FLOW)/final.tcl scripts/merge_gds.py $(PICTURE_SCRIPTS) FORCE
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco2.odb $(FLOW)/final.tcl scripts/merge_gds.py $(PICTURE_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
@@ -203,8 +217,8 @@ test-floorplan-check: check-floorplan
 
 # The routed layout must hold no router violation and no negative slack
 # that signoff/pending does not list.
-check-route: $(BUILD_DIR)/eco.odb
-	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(CONFIG) eco
+check-route: $(BUILD_DIR)/eco2.odb
+	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(CONFIG) eco2
 
 # The check must also fail on a stage with router violations and
 # negative slack.

@@ -1,4 +1,8 @@
-read_db $::env(BUILD_DIR)/route.odb
+# A round of repair on a routed database: the first reads detailed
+# routing, the second the first round's result, each with parasitics
+# extracted from its input as sign-off extracts them.
+set stage $::env(ECO_STAGE)
+read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source flow/teignmouth_hdr/setup.tcl
 set ::clock_tree_built 1
 read_sdc $main_sdc
@@ -21,7 +25,7 @@ if {$spef_dir ne "" && [file exists [dict get $spef_files slow]] && [file exists
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
-report_stage_summary eco_before
+report_stage_summary ${stage}_before
 
 # SRAM inputs slow on the routed extraction, before any edit
 set routed_slews [dict create]
@@ -131,24 +135,24 @@ puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 filler_placement $filler_cells
 join_added_cells
 connect_domain_supplies
 check_placement
-check_domain_placement $reports/eco_domains.rpt
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-set check [open $reports/eco_check.rpt w]
+check_domain_placement $reports/${stage}_domains.rpt
+set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
+set check [open $reports/${stage}_check.rpt w]
 puts $check "router violations [detailed_route_num_drvs]"
 puts $check "antenna violations $antennas"
 puts $check "wiring faults [check_wiring]"
 puts $check "all nets routed [design_is_routed -verbose]"
 close $check
-save_stage eco
+save_stage $stage
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_stage_summary eco
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/eco_setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/eco_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
+report_stage_summary $stage
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/${stage}_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/${stage}_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
