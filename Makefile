@@ -315,6 +315,7 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo worst-paths >> $(SIGNOFF_FAILED)
 	$(MAKE) test-netlist-checks || echo test-netlist-checks >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo handoff >> $(SIGNOFF_FAILED)
+	grep -q '^ir_maps: FAIL' $(HANDOFF)/ir/ir_maps.rpt && echo "ir-maps (shares of the drop)" >> $(SIGNOFF_FAILED) || true
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # HAND-OFF VIEWS of the final layout, timed on the sign-off run's
@@ -469,7 +470,9 @@ handoff: $(BUILD_DIR)/final.gds test-views-check
 	cp $(SIGNOFF_OUT)/ir/*.voltage.csv $(SIGNOFF_OUT)/ir/*.current.csv $(HANDOFF)/ir/
 	python3 scripts/check_supply.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def > $(HANDOFF)/ir/supply.rpt || \
 	    grep -q '^check_supply: FAIL' $(HANDOFF)/ir/supply.rpt
-	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT) IR_MAPS_OUT=$(HANDOFF)/ir
+	$(MAKE) --no-print-directory ir-maps SIGNOFF_OUT=$(SIGNOFF_OUT) IR_MAPS_OUT=$(HANDOFF)/ir > $(HANDOFF)/ir/ir_maps.rpt 2>&1 || \
+	    grep -q '^ir_maps: FAIL' $(HANDOFF)/ir/ir_maps.rpt
+	cat $(HANDOFF)/ir/ir_maps.rpt
 	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name manifest.sha256 | sort) > manifest.sha256
 
 # Upper bound of what the metal fill costs in slack, which the sign-off
