@@ -14,14 +14,14 @@ The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
 as wide as it is tall, fixed at the RTL freeze (see the specification,
 section Floorplan and clocking).
 
-These notes describe the 165 MHz grade, which will be release 2.0 and
-replaces release 1.1 at the chip. pix_clk runs at 165 MHz in place of
-150 MHz, with the same pins, supply taps, UPF and timing modes. The supply
-current rises by about 10%, so the chip must give each tap ten TopVia2
-cuts, size the load switch for about 200 mA and keep its mesh's drop within
-smaller shares, as given under Supplies. Every measured figure below
-names its run, and runs r11 to r26 measured release 1.0's or release 1.1's
-layout at 150 MHz (release 1.x). The grade's release run will replace them.
+These notes describe the 165 MHz grade, release 2.0, which replaces
+release 1.1 at the chip. pix_clk runs at 165 MHz in place of 150 MHz, with
+the same pins, supply taps, UPF and timing modes. The supply current rises
+by about 10%, so the chip must give each tap eleven TopVia2 cuts, size the
+load switch for 200 mA and keep its mesh's drop within smaller shares, as
+given under Supplies. Every measured figure below names its run: runs r11
+to r26 measured release 1.0's or release 1.1's layout at 150 MHz (release
+1.x), and run r35 the grade's release layout.
 
 Pins
 ====
@@ -71,39 +71,37 @@ limit. Release 1.1's ECO moved that power by 0.1% (180.68 mW, run r25). The
 IR summary (doc/ir_drop.rst) gives the drop maps and how the figures were
 read.
 
-.. table:: Supply taps and their currents, release 1.x at 150 MHz (run r21)
+.. table:: Supply taps and their currents, release 2.0 at 165 MHz (run r35)
 
    ========= ================= ============= ============
    net       centre (um)       current (mA)  x 1.25 (mA)
    ========= ================= ============= ============
-   VDD_AON   341.72, 45.36     0.31          0.39
-   VDD_AON   991.72, 45.36     2.55          3.19
-   VDD_AON   1691.72, 45.36    2.07          2.58
-   VDD_AON   2391.72, 45.36    0.97          1.22
-   VDD_HDR   691.72, 423.36    26.12         32.65
-   VDD_HDR   2041.72, 423.36   45.45         56.81
-   VDD_HDR   691.72, 1270.08   30.22         37.77
-   VDD_HDR   2041.72, 1270.08  42.73         53.41
-   VSS       666.72, 423.36    25.37         31.71
-   VSS       2016.72, 423.36   47.71         59.64
-   VSS       666.72, 1270.08   33.62         42.03
-   VSS       2016.72, 1270.08  43.71         54.63
+   VDD_AON   341.72, 45.36     1.41          1.77
+   VDD_AON   991.72, 45.36     3.32          4.14
+   VDD_AON   1691.72, 45.36    1.29          1.61
+   VDD_AON   2391.72, 45.36    0.80          1.00
+   VDD_HDR   691.72, 423.36    25.94         32.42
+   VDD_HDR   2041.72, 423.36   53.32         66.66
+   VDD_HDR   691.72, 1270.08   29.72         37.15
+   VDD_HDR   2041.72, 1270.08  49.88         62.36
+   VSS       666.72, 423.36    25.57         31.96
+   VSS       2016.72, 423.36   56.34         70.42
+   VSS       666.72, 1270.08   34.11         42.63
+   VSS       2016.72, 1270.08  49.64         62.05
    ========= ================= ============= ============
 
-In release 1.x the rails carry 5.91 mA (VDD_AON), 144 mA (VDD_HDR) and
-150 mA (VSS) in all. Dynamic power scales with the clock, so the grade's
-workload draws about 199 mW and every tap about 10% more current. This is
-an estimate from the specification (section Speed grade 165 MHz), and no
-sign-off run of the grade has measured its tap currents yet.
+At the grade's workload (198.8 mW, run r35) the rails carry 6.82 mA
+(VDD_AON), 159 mA (VDD_HDR) and 166 mA (VSS) in all; release 1.x carried
+5.91, 144 and 150 mA (run r21).
 
 TopMetal2 over the block belongs to the chip, and the chip connects to the
-block only at the twelve tap pins. The busiest tap, on VSS, carries about
-65.7 mA at 1.25 times the grade's power (estimate, release 1.x's 59.6 mA
-with the grade's 10%). At the kit's TopVia2 limit of 10 mA a cut, it needs
-ten TopVia2 cuts to stay under 70% of the limit, since nine would reach
-73%. With the same 10% the off-chip load switch must carry about 200 mA
-on VDD_HDR at 1.25 times the grade's power (estimate), where release 1.x
-needed 180 mA. The inrush current when it closes was not analysed.
+block only at the twelve tap pins. The busiest tap, on VSS at (2016.72,
+423.36), carries 70.4 mA at 1.25 times the grade's power. At the kit's
+TopVia2 limit of 10 mA a cut, ten cuts would run at 70.4% of the limit, so
+each tap needs eleven TopVia2 cuts (64%); release 1.x's notes asked for
+nine. The off-chip load switch must carry 199 mA on VDD_HDR at 1.25 times
+the grade's power, where release 1.x needed 180 mA. The inrush current
+when it closes was not analysed.
 
 The specification's static IR-drop limit (2% at 1.25 times the workload)
 applies at the cells, and the chip's own drop to the taps adds to the
@@ -114,7 +112,12 @@ the grade's 10% more current, a chip mesh built to those shares drops
 about 0.505% on VSS and 0.606% on VDD_HDR. The grade therefore holds the
 block's own drop at 1.25 times its power to 1.49% on VSS and 1.39% on
 VDD_HDR, and the project's IR summary checks the block against these
-shares beside sign-off's limit.
+shares beside sign-off's limit. Release 2.0 meets the VDD_HDR share at
+1.282% and misses the VSS share at 1.629% (run r35): a chip mesh that
+keeps release 1.x's VSS drop in millivolts leaves the total at about 2.13%
+on VSS, so the chip must hold its own VSS drop to the taps to 0.37% (4.4
+mV) at the grade's current, or the block's grid must be strengthened over
+the upper SRAM tier first (signoff/pending, ir_share_vss).
 
 .. table:: Static drop shares at 1.25 times the grade's power
 
@@ -126,11 +129,12 @@ shares beside sign-off's limit.
    VDD_AON   about 0.27%        about 1.73% (20.8 mV)
    ========= ================== =====================
 
-The VDD_AON figures are estimates from the specification (release 1.x's
-0.248% with the grade's 10%).
+Release 2.0's VDD_AON drop is 0.274% at 1.25 times (run r35), which leaves
+the chip 1.726%.
 
-Release 1.x's grid covers 62.9% of the block's area in TopMetal1
-(2,885,251 um2 of straps in the routed DEF of run r11), inside the kit's
+Release 2.0's grid covers 66.8% of the block's area in TopMetal1 (17 um
+straps, 3,065,686 um2 in the routed DEF of run r34; release 1.x's 16 um
+straps covered 62.9%), inside the kit's
 global TopMetal1 density window of 25% to 70% (SG13G2 Layout Rules,
 section 5.22 TopMetal1), so the block needs no TopMetal1 fill.
 
@@ -575,13 +579,14 @@ What the chip must check or add
 ===============================
 
 - TopMetal2 over the block: the mesh that lands on the twelve taps, with
-  at least ten TopVia2 cuts on each, and fill to bring TopMetal2 within
+  at least eleven TopVia2 cuts on each, and fill to bring TopMetal2 within
   the kit's 25% to 70%. The block draws nothing on TopMetal2.
 - The kit's density rules on the assembled chip, TopMetal2's included
   (sign-off leaves them out at block level).
 - The chip mesh's own static drop to the taps, within the shares given
   under Supplies, so that the two levels together stay within 2% at 1.25
-  times the workload.
+  times the workload. On VSS release 2.0 leaves the chip 0.37%, not the
+  0.505% share.
 - Its clock tree to pix_clk and pm_clk, balanced to the block's mean
   arrival at the registers, and hold at the block's ports with the
   hand-off timing models at the fast corner.
@@ -589,6 +594,6 @@ What the chip must check or add
   models leave out, from the block's SDC.
 - Antenna rules on its own wires into the block's pins, with the gate and
   diffusion areas and the block's own metal that the LEF gives for each pin.
-- The load switch on VDD_HDR, sized for about 200 mA, and its sequence
+- The load switch on VDD_HDR, sized for 200 mA, and its sequence
   with pm_hdr_req, as under Power sequence, and that VDD_HDR is up whenever
   test_mode is high.
