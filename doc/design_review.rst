@@ -325,7 +325,7 @@ that section with the requirements, the specification and release 1.1's
 documents, runs and RTL. It found the section's own arithmetic sound
 (164.99 MHz, 4.73 ns of logic a stage, 0.607 ns less slack, the SRAM read).
 Findings GR-1 to GR-4 come from it, and the specification carries each
-fix. Every one stays open until the grade's release run covers it.
+fix. The grade's release run (r35) covers each of them.
 
 .. list-table:: Findings of the speed-grade review
    :header-rows: 1
@@ -349,12 +349,15 @@ fix. Every one stays open until the grade's release run covers it.
      - serious
      - The block's own drop at 1.25 times the grade's power is held to
        1.49% on VSS and 1.39% on VDD_HDR by a stronger grid. The
-       integration notes give the chip ten cuts a tap, about 200 mA for
-       the load switch and the shares of all three rails.
-     - Sign-off's ir check at the grade's workload, and the IR summary
-       (``make ir-maps``), which fails when a rail exceeds its share;
+       integration notes give the chip the measured tap currents
+       (busiest 70.4 mA, so eleven cuts a tap), 199 mA for the load
+       switch and the shares of all three rails. Three grids were tried
+       (run r28); the kept one meets VDD_HDR (1.282%) and misses VSS
+       (1.629%), which stands in the pending list.
+     - Sign-off's ir check at the grade's workload (passes, run r35), and
+       the IR summary (``make ir-maps``), which fails on the VSS share;
        integration notes, section Supplies.
-     - open
+     - open (VSS)
    * - GR-2
      - The lane fix first planned, a carry-save product split over two
        stages, cannot keep both latency and area. The weight is
@@ -373,8 +376,9 @@ fix. Every one stays open until the grade's release run covers it.
        3.5 to 3.7 ns, so the lane stays as released.
      - Run r27 (the lane alone and in the regression array at 4.73 ns);
        the routed timing of the lanes at sign-off; ``+test=workload``
-       measures 3408 clocks on release 1.1's bench.
-     - open
+       measures 3408 clocks on release 1.1's bench. In run r35 no lane
+       endpoint is among the failing or worst ones, and latency is 3408.
+     - closed
    * - GR-3
      - A register behind the pixel pins changes the mode of the
        start-of-frame pair. The worst ``pi_*`` path at 6.06 ns ends at
@@ -388,9 +392,10 @@ fix. Every one stays open until the grade's release run covers it.
        flops, with the packet decoder, are drawn to the west pins after
        global placement (commit b082a04).
      - ``pi_*`` setup and hold at the slow and fast corners in sign-off
-       (0.115 to 0.213 ns short in run r31, before the placement change);
-       bench run ``power``, whose mode changes come at a start of frame.
-     - open
+       (0.115 to 0.213 ns short in run r31, before the placement change;
+       +0.677 ns setup and +0.164 ns hold in run r35); bench run
+       ``power``, whose mode changes come at a start of frame (passes).
+     - closed
    * - GR-4
      - The checks keep 150 MHz. The reset-release and crossing bounds
        were ``set_max_delay 6.667``, over the grade's 6.06 ns, and the
@@ -404,8 +409,9 @@ fix. Every one stays open until the grade's release run covers it.
        the views check read.
      - Sign-off's exceptions and crossings checks; the netlist benches
        and the views check, which print the period they ran at and fail
-       at any other than ``design.json``'s.
-     - open
+       at any other than ``design.json``'s. All pass in run r35 at
+       6.06 ns.
+     - closed
 
 Correlation with sign-off
 -------------------------
@@ -418,9 +424,10 @@ with the flow's timing of the same layout (run r29's). The flow read 132
 of them more than 50 ps better, 69 ps on average and up to 0.348 ns.
 
 The timers agree, since sign-off's own parasitics in the flow's timer give
-sign-off's slack within 10 ps. The gap lies in the flow's extraction,
+sign-off's slack within 10 ps. The gap lies in the flow's parasitics,
 whose via resistances were a tenth of the kit's (2 against 20 ohm a cut
-on Via1 to Via4) and whose long wires carried 5 to 8% less capacitance.
+on Via1 to Via4) and whose capacitance was nominal at both corners, where
+sign-off takes 1.12 times it at the slow corner and 0.88 at the fast.
 The ECO stage now repairs on an extraction made as sign-off makes it,
 with the kit's via resistances, and ``make correlation`` repeats the
 comparison on any final layout.
@@ -429,5 +436,9 @@ In run r31, the first closure run with that change, the ECO's setup repair
 gained little, and the router's estimates before it still read 0.2 to
 0.3 ns better than sign-off. The router's estimates and extraction now
 take the kit's via resistance as well, and placement and global routing
-keep 0.3 and 0.2 ns of setup in hand (commit eddc977). No run has yet
-measured the spread after these changes.
+keep 0.3 and 0.2 ns of setup in hand (commit eddc977). On run r32's
+layout the ECO's extraction gave sign-off's slack within 47 ps on every
+one of the 200 endpoints, and the router's own reading was 24 ps
+optimistic on average (run r30). The first ECO round's own buffers then
+cost up to 0.26 ns on untouched paths (run r33), which a second round on
+a fresh extraction mends (run r34).
