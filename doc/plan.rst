@@ -11,7 +11,7 @@ regression over the exposure-scaled samples around the pixel. The block is
 one flat level in IHP SG13G2 with twenty RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAMs.
 
-The design described here is the 165 MHz grade, which will be release 2.0.
+The design described here is the 165 MHz grade, release 2.0.
 Releases 1.0 and 1.1 ran pix_clk at 150 MHz. The grade keeps their function,
 ports, pins, outline, supply taps, power intent, modes and latency, and
 section Speed grade 165 MHz gives what changes.
@@ -769,8 +769,10 @@ by at least 0.22 ns, plus the wire to the capturing register and the skew.
 
 The clock tree sets the lead at 0.65 ns (flow setting ``sram_clock_lead``),
 which leaves about 0.43 ns for the wire and the skew. The clock stage
-reports the lead that it reached in ``clock_arrivals.rpt``, and the current
-run measured 0.604 to 0.651 ns at the slow corner. The SRAM inputs come
+reports the lead that it reached in ``clock_arrivals.rpt``, and the release
+run measured 0.549 to 0.678 ns at the slow corner (run r35). Its worst SRAM
+read, a line-buffer A_DOUT into its read register, has +0.096 ns of setup
+slack at sign-off, the worst path of the block. The SRAM inputs come
 straight from registers at the pins, so the setup they give up to the lead
 is spare.
 
@@ -873,5 +875,8 @@ Outline and utilization
 The die stays 2709.60 x 1693.44 um, sized at RTL freeze (section Outline),
 with the same pins and taps. The grade's synthesis at release 1.1's RTL
 gives 1,398,041 um2 of cells, and with the twenty SRAMs (1,416,998 um2)
-that is a starting utilization of 62.2% of the released core (run r29). A
-later run may refine it. Release 1.1 is placed at 69.5% (run r25).
+that is a starting utilization of 62.2% of the released core (run r29).
+With the grade's RTL changes synthesis gives 1,414,169 um2, 1.4% over the
+freeze's 1,394,094 um2 and within the 5% allowed, for a starting
+utilization of 62.6%, and the release layout is placed at 70.04% (run
+r35). Release 1.1 is placed at 69.5% (run r25).
