@@ -38,3 +38,6 @@ r29,r29_gap_table.rst,ECO and GDS; sign-off slack (gap table of release 1.1's RT
 r30,r30_correlation.rst,flow's timing against sign-off's on r29's and r32's final layouts (no new layout),,,,,,,,,,7d1db8c
 r31,r31_closure_1.rst,ECO and GDS; sign-off slack,-0.438,-4.32,1.688,0.322,0.083,11857,0,99725,,035e8ab
 r32,r32_closure_2.rst,ECO and GDS; sign-off slack clocks and electrical,0.268,0.00,1.908,0.245,0.083,5543,0,99725,,eddc977
+r33,r33_release_attempt.rst,make signoff from a clean clone (SIGNOFF FAIL: six endpoints and the missing record row),-0.264,-0.80,1.955,0.232,0.064,4124,0,99821,1751673,222d634
+r34,r34_record_run.rst,make signoff from a clean clone with the second ECO round (SIGNOFF FAIL on the record row alone) and --record,0.096,0.00,1.955,0.295,0.075,4124,0,99821,1752259,90578e1
+r35,r35_release_2_0.rst,make signoff from a clean clone (release 2.0; SIGNOFF OPEN on mutants),0.096,0.00,1.955,0.295,0.075,4124,0,99821,1752259,4dbe1bd
