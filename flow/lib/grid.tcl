@@ -124,6 +124,67 @@ proc pin_channels {srams min_gap} {
     return $channels
 }
 
+# Metal5 pieces of a net over a pin channel where pdngen left none: it
+# drops a piece that meets only one of the net's straps, so a channel
+# with a single strap of the net gets no Metal5 of that net. Each piece
+# runs across that strap, 4 um past its edges, on the net's strap centres
+# and pitch, with the net's strap via array to TopMetal1.
+proc add_channel_straps {channels nets layer_name width pitch via_pattern} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set via [find_block_via $via_pattern]
+    set half [expr {[um $width] / 2}]
+    set reach [um 4.0]
+    set added 0
+    foreach channel $channels {
+        lassign $channel cx0 cy0 cx1 cy1
+        foreach net_name $nets {
+            set inside {}
+            foreach box [supply_stripes $net_name TopMetal1] {
+                lassign $box x0 y0 x1 y1
+                if {$y0 > $cy0 + [um 10.0] || $y1 < $cy1 - [um 10.0]} continue
+                if {min($x1, $cx1) - max($x0, $cx0) >= [um 4.0]} { lappend inside $box }
+            }
+            if {[llength $inside] != 1} continue
+            set centres {}
+            foreach box [supply_stripes $net_name $layer_name] {
+                lassign $box x0 y0 x1 y1
+                lappend centres [expr {($y0 + $y1) / 2}]
+                if {$x0 < $cx1 && $x1 > $cx0 && $y1 > $cy0 && $y0 < $cy1} { set centres {}; break }
+            }
+            if {![llength $centres]} continue
+            lassign [lindex $inside 0] sx0 sy0 sx1 sy1
+            set x [expr {($sx0 + $sx1) / 2}]
+            set px0 [expr {max($cx0, $sx0 - $reach)}]
+            set px1 [expr {min($cx1, $sx1 + $reach)}]
+            set step [um $pitch]
+            set y [expr {[lindex $centres 0] + $step * int(ceil(double($cy0 + $half - [lindex $centres 0]) / $step))}]
+            set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+            for {} {$y + $half <= $cy1} {incr y $step} {
+                odb::dbSBox_create $swire $layer $px0 [expr {$y - $half}] $px1 [expr {$y + $half}] STRIPE
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                incr added
+            }
+        }
+    }
+    puts "grid: $added $layer_name pieces added over pin channels with a single strap of their net"
+}
+
+# Areas below the upper tier's pin channels, as boxes {x0 y0 x1 y1} in
+# dbu: each channel widened by the margin on both sides, from depth below
+# the tier's foot up to it
+proc channel_feet {srams margin depth} {
+    set foot 0
+    foreach inst $srams { set foot [expr {max($foot, [[$inst getBBox] yMin])}] }
+    set feet {}
+    foreach channel [pin_channels $srams 30.0] {
+        lassign $channel cx0 cy0 cx1 cy1
+        if {$cy0 != $foot} continue
+        lappend feet [list [expr {$cx0 - [um $margin]}] [expr {$foot - [um $depth]}] [expr {$cx1 + [um $margin]}] $foot]
+    }
+    return $feet
+}
+
 # A copy of one of the grid's via arrays with fewer cut columns
 proc narrow_via {pattern columns} {
     set block [ord::get_db_block]

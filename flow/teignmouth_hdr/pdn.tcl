@@ -85,8 +85,17 @@ pdngen -dont_add_pins
 odb::dbRegion_destroy $grid_region
 
 # PIN CHANNELS
-# The straps run whole over the channels; under them, one narrowed stack
-# per rail and net
+# Both nets have Metal5 over every channel. The straps run whole over the
+# channels; under them, one narrowed stack per rail and net.
+#
+# Where a channel holds one strap of a net, the sign-off solver chains
+# that strap's nodes only through the via arrays of the Metal5 that
+# crosses it, so a strap with no Metal5 over the tier read as joined to
+# the grid at its top end alone, through a link back to the tier's foot
+# (run r36). With the pieces, VSS in slot 4's channel read 13.2 mV at the
+# workload's power in place of 15.6.
+add_channel_straps [pin_channels $srams 30.0] {VSS VDD_HDR} Metal5 $metal5_width $metal5_pitch \
+    via5_6_[expr {int($top_width * 1000)}]_[expr {int($metal5_width * 1000)}]_*
 thin_channel_stacks [pin_channels $srams 30.0] {VSS VDD_HDR} $top_width 5.0
 drop_covered_vias {VSS VDD_HDR}
 narrow_rail_tops {VSS VDD_HDR VDD_AON} 4
@@ -94,7 +103,15 @@ narrow_rail_tops {VSS VDD_HDR VDD_AON} 4
 # WIDE METAL5
 # A 6 um strap still clears the other net's rail stacks, one row away,
 # by about 0.5 um.
-widen_straps {VSS VDD_HDR} Metal5 $metal5_wide [concat [east_of_tiers $srams $core_x1 $core_y1] [pin_channels $srams 30.0]]
+#
+# Each channel of the upper tier sends its current down its straps into
+# the middle band at the tier's foot, where it spreads east and west
+# along Metal5 and the followpins. The rails there carried the block's
+# highest followpin currents (VSS 58.5% of the limit at the workload's
+# power under slot 2's channel, run r36), so the Metal5 straps within
+# 70 um of the foot are 6 um wide for 100 um on each side of a channel.
+widen_straps {VSS VDD_HDR} Metal5 $metal5_wide [concat [east_of_tiers $srams $core_x1 $core_y1] [pin_channels $srams 30.0] \
+    [channel_feet $srams 100.0 70.0]]
 
 # Strip straps on Metal5, centred on the ground rails of rows 2, 10 and 18
 # and the always-on rails of rows 5 and 13
