@@ -25,6 +25,8 @@ LOAD_FACTOR = 1.25  # the specification's limit applies at 1.25 times the worklo
 BLOCK_SHARES_PCT = {"VSS": 1.49, "VDD_HDR": 1.39}
 CHIP_SHARES_PCT = {"VSS": 0.505, "VDD_HDR": 0.606}
 
+TECH_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
+                        "sg13g2_tech.lef")
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 BAD_CASE = os.path.join(ROOT, "tests", "cases", "ir_share_exceeded")
 MIN_MAP_HEIGHT = 40
@@ -102,7 +104,7 @@ def read_voltages(path):
 def tap_currents(path, taps, pins):
     """Current into each tap: the sum over the segments that cross the edge of a square as wide as
     the tap's pin around its centre, which holds every node that the solver feeds there."""
-    squares = []
+    squares, widths = [], []
     for layer, x, y in taps:
         pin = next((pin for pin in pins if pin["layer"] == layer and pin["box"][0] <= x <= pin["box"][2]
                     and pin["box"][1] <= y <= pin["box"][3]), None)
@@ -110,6 +112,7 @@ def tap_currents(path, taps, pins):
             raise SystemExit(f"{path}: no supply pin of the DEF on {layer} at ({x}, {y})")
         half = (pin["box"][2] - pin["box"][0]) / 2
         squares.append((layer, x - half, y - half, x + half, y + half))
+        widths.append(2 * half)
     amps = [0.0] * len(squares)
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
@@ -126,7 +129,20 @@ def tap_currents(path, taps, pins):
                 inside = [end[0] == layer and x0 <= end[1] <= x1 and y0 <= end[2] <= y1 for end in ends]
                 if inside[0] != inside[1]:
                     amps[index] += current
-    return amps
+    return amps, widths
+
+
+def density_limits(path):
+    """Each layer's DCCURRENTDENSITY AVERAGE in the technology LEF, in mA per um."""
+    limits = {}
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        found = re.search(r"\bDCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)\s*;", body)
+        if found:
+            limits[name] = float(found.group(1))
+    if not limits:
+        raise SystemExit(f"ir_maps: {path} gives no DCCURRENTDENSITY AVERAGE")
+    return limits
 
 
 def read_report(path, def_file):
@@ -254,6 +270,7 @@ def main():
     parser.add_argument("--run", required=True, help="the run's name, as the summary gives it")
     parser.add_argument("--config", default="signoff/teignmouth_hdr_165.toml")
     parser.add_argument("--design", default="design.json", help="the design file that sets the pix_clk period")
+    parser.add_argument("--tech-lef", default=TECH_LEF, help="the technology LEF, for the layers' DC limits")
     args = parser.parse_args()
     return summarize(args)
 
@@ -278,6 +295,7 @@ def summarize(args):
     logs = {net: read_log(os.path.join(folder, f"{net}.log"), net) for net in sources}
     voltages = {net: read_voltages(os.path.join(folder, f"{net}.voltage.csv")) for net in sources}
     supply_pins = [pin for pin in plan.pins if pin["use"] in ("POWER", "GROUND")]
+    limits = density_limits(args.tech_lef)
     supply = max(volts for _, volts in logs.values())
     full_scale = supply * limit_pct / 100
     os.makedirs(args.out, exist_ok=True)
@@ -290,11 +308,16 @@ def summarize(args):
         at = max(range(len(pins)), key=drops.__getitem__)
         worst, drop = pins[at], drops[at]
         milliamps = 1000 * watts / supply
-        per_tap = [1000 * amps for amps in tap_currents(os.path.join(folder, f"{net}.current.csv"), taps, supply_pins)]
+        amps, widths = tap_currents(os.path.join(folder, f"{net}.current.csv"), taps, supply_pins)
+        per_tap = [1000 * value for value in amps]
         if abs(sum(per_tap) - milliamps) > 0.01 * milliamps:
             raise SystemExit(f"ir_maps: {net}'s taps carry {sum(per_tap):.2f} mA in all, its log gives {milliamps:.2f} mA")
-        for (layer, x, y), current in zip(taps, per_tap):
-            tap_rows.append([net, layer, f"{x:.2f}, {y:.2f}", f"{current:.2f}", f"{current * LOAD_FACTOR:.2f}"])
+        for (layer, x, y), current, width in zip(taps, per_tap, widths):
+            if layer not in limits:
+                raise SystemExit(f"ir_maps: {args.tech_lef} gives {layer} no DCCURRENTDENSITY AVERAGE")
+            density = current * LOAD_FACTOR / width
+            tap_rows.append([net, layer, f"{x:.2f}, {y:.2f}", f"{current:.2f}", f"{current * LOAD_FACTOR:.2f}",
+                             f"{width:.2f}", f"{density:.2f} ({100 * density / limits[layer]:.1f}%)"])
         picture = f"ir_drop_{net}.png"
         text = {"Title": f"Static drop of {net}, teignmouth_hdr",
                 "Source": f"sign-off run {args.run}, layout DEF {report['def']}",
@@ -348,10 +371,14 @@ def summarize(args):
         chip's figure at the grade's current, and the block's share is what it leaves. The script fails when a
         rail's drop exceeds its share, beside sign-off's own check."""),
         "Current per tap\n===============",
-        table(["rail", "layer", "centre x, y (um)", "current (mA)", f"x {LOAD_FACTOR:g} (mA)"], tap_rows),
-        wrap("""A tap's current is the sum of the currents in the current file's segments that cross the edge of a
+        table(["rail", "layer", "centre x, y (um)", "current (mA)", f"x {LOAD_FACTOR:g} (mA)", "pin width (um)",
+               f"x {LOAD_FACTOR:g} (mA/um, of limit)"], tap_rows),
+        wrap(f"""A tap's current is the sum of the currents in the current file's segments that cross the edge of a
         square as wide as the tap's pin around its centre. The four taps of each rail add up to its current above
-        within 1%, or the script stops."""),
+        within 1%, or the script stops. Each pin spans its strap's width, and the last column gives the tap's
+        current at {LOAD_FACTOR:g} times over that width against the layer's DC limit in the technology LEF.
+        The solver's current file carries a strap's current across each Metal5 crossing in a single lateral
+        link between via nodes, so it gives no density of its own at a tap."""),
         "Worst drop\n==========",
         table(["rail", "supply pin of", "x, y (um)", "layer", "where"], places),
         wrap("""The layer is the one that the voltage file gives for the pin's node."""),
@@ -381,7 +408,8 @@ def self_test():
     try:
         args = argparse.Namespace(signoff=os.path.join(BAD_CASE, "signoff"), def_file=os.path.join(BAD_CASE, "layout.def"),
                                   out=out, lef=[os.path.join(BAD_CASE, "cells.lef")], run="ir_share_exceeded",
-                                  config=os.path.join(BAD_CASE, "config.toml"), design=os.path.join(BAD_CASE, "design.json"))
+                                  config=os.path.join(BAD_CASE, "config.toml"), design=os.path.join(BAD_CASE, "design.json"),
+                                  tech_lef=TECH_LEF)
         status = summarize(args)
         summary = open(os.path.join(out, "ir_drop.rst")).read()
     finally:
