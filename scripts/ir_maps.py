@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Drop maps of each supply net and a one-page summary, from a sign-off run's static IR files."""
 import argparse
+import contextlib
 import csv
 import hashlib
+import io
 import json
 import math
 import os
@@ -405,15 +407,21 @@ def summarize(args):
 def self_test():
     """The committed bad case passes sign-off's 1.6% but exceeds the VSS share, so it must fail."""
     out = tempfile.mkdtemp(prefix="ir_maps_")
+    # The bad case's own lines are indented, so that its expected FAIL is
+    # not read as the real run's verdict.
+    printed = io.StringIO()
     try:
         args = argparse.Namespace(signoff=os.path.join(BAD_CASE, "signoff"), def_file=os.path.join(BAD_CASE, "layout.def"),
                                   out=out, lef=[os.path.join(BAD_CASE, "cells.lef")], run="ir_share_exceeded",
                                   config=os.path.join(BAD_CASE, "config.toml"), design=os.path.join(BAD_CASE, "design.json"),
                                   tech_lef=TECH_LEF)
-        status = summarize(args)
+        with contextlib.redirect_stdout(printed):
+            status = summarize(args)
         summary = open(os.path.join(out, "ir_drop.rst")).read()
     finally:
         shutil.rmtree(out)
+        for line in printed.getvalue().splitlines():
+            print(f"  bad case: {line}")
     if status != 1 or "FAIL" not in summary or "6.06 ns" not in summary:
         print("ir_maps self-test: FAIL, the bad case's VSS share was not caught")
         return 1
