@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 r36: release 2.0 rebuilt, and the solver's strap mesh
-====================================================
+=====================================================
 
 We ran ``make signoff`` on main at commit bcbd498 (release 2.0's design,
 with records and notes only since 4dbe1bd) on a new machine with an empty

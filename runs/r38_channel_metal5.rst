@@ -32,23 +32,23 @@ power,ir``, ``scripts/check_supply.py`` and ``scripts/ir_maps.py`` on it::
 Results
 =======
 
-========================================  ==========  ==========  ==========
-figure                                    r36         r37         r38
-========================================  ==========  ==========  ==========
-workload power (mW)                       198.80      198.56      198.37
-VSS drop, workload power (mV)             15.64       14.8        12.91
-VSS at 1.25 times (share 1.49%)           1.629%      1.543%      1.344%
-VDD_HDR drop, workload power (mV)         12.30       11.8        11.17
-VDD_HDR at 1.25 times (share 1.39%)       1.282%      1.229%      1.163%
-followpin rail bound at 1 / 1.25 times    58.5 / 73.2 42.4 / 53.0 46.9 / 58.6
-busiest tap at 1.25 times (VSS, mA)       70.42       no run      69.86
-global-route overflow (tracks)            4,124       5,579       4,776
-overflow in pin channels                  1,755       2,995       2,112
-Metal5 overflow                           346         353         372
-router violations after the ECO rounds    0           0           0
-setup, slow (ns; r37 the flow's)          +0.096      +0.310      +0.260
-hold, fast (ns; r37 the flow's)           +0.075      +0.086      +0.065
-========================================  ==========  ==========  ==========
+========================================  ===========  ===========  ===========
+figure                                    r36          r37          r38
+========================================  ===========  ===========  ===========
+workload power (mW)                       198.80       198.56       198.37
+VSS drop, workload power (mV)             15.64        14.8         12.91
+VSS at 1.25 times (share 1.49%)           1.629%       1.543%       1.344%
+VDD_HDR drop, workload power (mV)         12.30        11.8         11.17
+VDD_HDR at 1.25 times (share 1.39%)       1.282%       1.229%       1.163%
+followpin rail bound at 1 / 1.25 times    58.5 / 73.2  42.4 / 53.0  46.9 / 58.6
+busiest tap at 1.25 times (VSS, mA)       70.42        no run       69.86
+global-route overflow (tracks)            4,124        5,579        4,776
+overflow in pin channels                  1,755        2,995        2,112
+Metal5 overflow                           346          353          372
+router violations after the ECO rounds    0            0            0
+setup, slow (ns; r37 the flow's)          +0.096       +0.310       +0.260
+hold, fast (ns; r37 the flow's)           +0.075       +0.086       +0.065
+========================================  ===========  ===========  ===========
 
 Both rails now meet their shares, VSS with 0.146% to spare, and the
 followpin bound is under 70% at 1.25 times. The worst VSS pin is still in

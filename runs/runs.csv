@@ -44,3 +44,5 @@ r35,r35_release_2_0.rst,make signoff from a clean clone (release 2.0; SIGNOFF OP
 r36,r36_solver_strap_mesh.rst,make signoff on a new machine (release 2.0 rebuilt byte for byte; SIGNOFF OPEN on mutants),0.096,0.00,1.955,0.295,0.075,4124,0,99821,1752259,bcbd498
 r37,r37_channel_full_stacks.rst,ECO and GDS with full rail stacks in the channels; sign-off power and ir only (not kept),0.310,0.00,1.813,0.207,0.086,5579,0,99821,,not committed
 r38,r38_channel_metal5.rst,ECO and GDS with Metal5 over every pin channel; sign-off power ir slack and routing,0.260,0.00,1.958,0.231,0.065,4776,0,99821,1739937,f9147db
+r39,r39_release_attempt.rst,make signoff from a clean clone (SIGNOFF OPEN on mutants; make marked ir-maps failed on the self-test's line),0.260,0.00,1.958,0.231,0.065,4776,0,99821,1739937,5bd1210
+r40,r40_release_2_1.rst,make signoff from a clean clone (release 2.1; SIGNOFF OPEN on mutants; make fails in check-supply on its tool: row),0.260,0.00,1.958,0.231,0.065,4776,0,99821,1739937,a87dd07
