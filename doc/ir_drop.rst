@@ -1,6 +1,6 @@
 ..
    Written by scripts/ir_maps.py (make ir-maps) from the static IR files of
-   sign-off run r35, commit 4dbe1bd. Rerun it rather than edit this file.
+   sign-off run r40, commit a87dd07. Rerun it rather than edit this file.
 
 ==============
 Static IR drop
@@ -9,10 +9,10 @@ Static IR drop
 teignmouth_hdr takes two supplies and a ground. VDD_HDR feeds the switched
 region and VDD_AON the always-on strip along the south edge, and VSS returns
 the current of both. Each net enters at four taps on TopMetal1. The figures
-and maps below are read from the static IR files of sign-off run r35, commit
-4dbe1bd, on the layout DEF whose checksum begins d3c7e80f. The run was made
+and maps below are read from the static IR files of sign-off run r40, commit
+a87dd07, on the layout DEF whose checksum begins f6684afb. The run was made
 with pix_clk at 6.06 ns, as design.json sets it. The analysis loads every
-cell with its power in the workload run (198.8 mW on the run test=workload,
+cell with its power in the workload run (198.4 mW on the run test=workload,
 mode hdr_on, corner typ_1p20V_25C) and holds each tap at its ideal voltage.
 Sign-off's IR check passed in that run.
 
@@ -22,9 +22,9 @@ Drop and current
 =======  ============  ===========  ===============  ==============  ==============  =======
 rail     current (mA)  x 1.25 (mA)  worst drop (mV)  x 1.25 (mV)     mean drop (mV)  pins
 =======  ============  ===========  ===============  ==============  ==============  =======
-VDD_AON  6.82          8.52         2.63 (0.219%)    3.29 (0.274%)   1.17            14,583
-VDD_HDR  159           199          12.30 (1.025%)   15.38 (1.282%)  5.86            238,416
-VSS      166           207          15.64 (1.303%)   19.55 (1.629%)  7.24            252,979
+VDD_AON  6.89          8.61         2.80 (0.233%)    3.50 (0.291%)   1.18            14,603
+VDD_HDR  158           198          11.17 (0.931%)   13.96 (1.163%)  5.72            238,565
+VSS      165           206          12.91 (1.076%)   16.13 (1.344%)  7.12            253,148
 =======  ============  ===========  ===============  ==============  ==============  =======
 
 The specification limits the static drop of each rail to 2% of 1.2 V at 1.25
@@ -41,8 +41,8 @@ Block shares
 =======  ==================  ===============  =================  ======
 rail     drop at x 1.25 (%)  chip's mesh (%)  block's share (%)  result
 =======  ==================  ===============  =================  ======
-VDD_HDR  1.282               0.606            1.39               pass
-VSS      1.629               0.505            1.49               FAIL
+VDD_HDR  1.163               0.606            1.39               pass
+VSS      1.344               0.505            1.49               pass
 =======  ==================  ===============  =================  ======
 
 The chip's mesh adds its own drop to the block's, and the two together must
@@ -54,27 +54,31 @@ off's own check.
 Current per tap
 ===============
 
-=======  =========  ================  ============  ===========
-rail     layer      centre x, y (um)  current (mA)  x 1.25 (mA)
-=======  =========  ================  ============  ===========
-VDD_AON  TopMetal1  341.72, 45.36     1.41          1.77
-VDD_AON  TopMetal1  991.72, 45.36     3.32          4.14
-VDD_AON  TopMetal1  1691.72, 45.36    1.29          1.61
-VDD_AON  TopMetal1  2391.72, 45.36    0.80          1.00
-VDD_HDR  TopMetal1  691.72, 423.36    25.94         32.42
-VDD_HDR  TopMetal1  2041.72, 423.36   53.32         66.66
-VDD_HDR  TopMetal1  691.72, 1270.08   29.72         37.15
-VDD_HDR  TopMetal1  2041.72, 1270.08  49.88         62.36
-VSS      TopMetal1  666.72, 423.36    25.57         31.96
-VSS      TopMetal1  2016.72, 423.36   56.34         70.42
-VSS      TopMetal1  666.72, 1270.08   34.11         42.63
-VSS      TopMetal1  2016.72, 1270.08  49.64         62.05
-=======  =========  ================  ============  ===========
+=======  =========  ================  ============  ===========  ==============  ========================
+rail     layer      centre x, y (um)  current (mA)  x 1.25 (mA)  pin width (um)  x 1.25 (mA/um, of limit)
+=======  =========  ================  ============  ===========  ==============  ========================
+VDD_AON  TopMetal1  341.72, 45.36     1.40          1.75         17.00           0.10 (0.7%)
+VDD_AON  TopMetal1  991.72, 45.36     3.43          4.29         17.00           0.25 (1.7%)
+VDD_AON  TopMetal1  1691.72, 45.36    1.22          1.52         17.00           0.09 (0.6%)
+VDD_AON  TopMetal1  2391.72, 45.36    0.84          1.05         17.00           0.06 (0.4%)
+VDD_HDR  TopMetal1  691.72, 423.36    25.20         31.51        17.00           1.85 (12.4%)
+VDD_HDR  TopMetal1  2041.72, 423.36   52.93         66.16        17.00           3.89 (25.9%)
+VDD_HDR  TopMetal1  691.72, 1270.08   30.67         38.34        17.00           2.26 (15.0%)
+VDD_HDR  TopMetal1  2041.72, 1270.08  49.61         62.01        17.00           3.65 (24.3%)
+VSS      TopMetal1  666.72, 423.36    25.58         31.98        17.00           1.88 (12.5%)
+VSS      TopMetal1  2016.72, 423.36   55.89         69.86        17.00           4.11 (27.4%)
+VSS      TopMetal1  666.72, 1270.08   34.48         43.10        17.00           2.54 (16.9%)
+VSS      TopMetal1  2016.72, 1270.08  49.35         61.69        17.00           3.63 (24.2%)
+=======  =========  ================  ============  ===========  ==============  ========================
 
 A tap's current is the sum of the currents in the current file's segments
 that cross the edge of a square as wide as the tap's pin around its centre.
 The four taps of each rail add up to its current above within 1%, or the
-script stops.
+script stops. Each pin spans its strap's width, and the last column gives
+the tap's current at 1.25 times over that width against the layer's DC limit
+in the technology LEF. The solver's current file carries a strap's current
+across each Metal5 crossing in a single lateral link between via nodes, so
+it gives no density of its own at a tap.
 
 Worst drop
 ==========
@@ -82,9 +86,9 @@ Worst drop
 =======  =================================================================  ================  ======  =====================================================================================================
 rail     supply pin of                                                      x, y (um)         layer   where
 =======  =================================================================  ================  ======  =====================================================================================================
-VDD_AON  ``input84746``                                                     7.65, 64.09       Metal1  always-on strip
-VDD_HDR  ``u_core.u_line_buffer.g_slot[3].g_half[1].u_sram.u_macro_83513``  1138.69, 1160.34  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[3].g_half[0]`` and ``g_half[1]``
-VSS      ``u_core.u_line_buffer.read_data[385]$_DFF_P_``                    1395.78, 1111.02  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
+VDD_AON  ``u_aon.u_frame_ctrl._42_``                                        9.38, 41.24       Metal1  always-on strip
+VDD_HDR  ``u_core.u_line_buffer.g_slot[3].g_half[1].u_sram.u_macro_83706``  1138.21, 1319.10  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[3].g_half[0]`` and ``g_half[1]``
+VSS      ``u_core.u_line_buffer.g_slot[4].g_half[1].u_sram.u_macro_83427``  1451.48, 1308.02  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
 =======  =================================================================  ================  ======  =====================================================================================================
 
 The layer is the one that the voltage file gives for the pin's node.
@@ -101,18 +105,18 @@ hold no pin of the rail, and the SRAMs are a darker grey.
 .. figure:: ir_drop_VDD_AON.png
    :alt: static drop map of VDD_AON
 
-   VDD_AON: 14,583 pins in bins of 7.56 um, worst 2.63 mV. Its height is
+   VDD_AON: 14,603 pins in bins of 7.56 um, worst 2.80 mV. Its height is
    drawn at 4 times the scale of its width, so that the strip can be read.
 
 .. figure:: ir_drop_VDD_HDR.png
    :alt: static drop map of VDD_HDR
 
-   VDD_HDR: 238,416 pins in bins of 7.56 um, worst 12.30 mV.
+   VDD_HDR: 238,565 pins in bins of 7.56 um, worst 11.17 mV.
 
 .. figure:: ir_drop_VSS.png
    :alt: static drop map of VSS
 
-   VSS: 252,979 pins in bins of 7.56 um, worst 15.64 mV.
+   VSS: 253,148 pins in bins of 7.56 um, worst 12.91 mV.
 
 Current density
 ===============
