@@ -325,7 +325,8 @@ that section with the requirements, the specification and release 1.1's
 documents, runs and RTL. It found the section's own arithmetic sound
 (164.99 MHz, 4.73 ns of logic a stage, 0.607 ns less slack, the SRAM read).
 Findings GR-1 to GR-4 come from it, and the specification carries each
-fix. The grade's release run (r35) covers each of them.
+fix. The grade's release runs cover them, r35 for release 2.0 and r40
+for release 2.1.
 
 .. list-table:: Findings of the speed-grade review
    :header-rows: 1
@@ -352,12 +353,15 @@ fix. The grade's release run (r35) covers each of them.
        integration notes give the chip the measured tap currents
        (busiest 70.4 mA, so eleven cuts a tap), 199 mA for the load
        switch and the shares of all three rails. Three grids were tried
-       (run r28); the kept one meets VDD_HDR (1.282%) and misses VSS
-       (1.629%), which stands in the pending list.
-     - Sign-off's ir check at the grade's workload (passes, run r35), and
-       the IR summary (``make ir-maps``), which fails on the VSS share;
+       (run r28). Release 2.0's met VDD_HDR (1.282%) and missed VSS
+       (1.629%, run r35), where the solver read the single VSS strap over
+       slot 4's channel as joined to the grid at its top end alone (run
+       r36). Release 2.1 has Metal5 of both nets over every pin channel
+       and drops 1.344% on VSS and 1.163% on VDD_HDR (run r40).
+     - Sign-off's ir check at the grade's workload, and the IR summary
+       (``make ir-maps``), which checks both shares (both pass, run r40);
        integration notes, section Supplies.
-     - open (VSS)
+     - closed
    * - GR-2
      - The lane fix first planned, a carry-save product split over two
        stages, cannot keep both latency and area. The weight is

@@ -14,14 +14,15 @@ The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
 as wide as it is tall, fixed at the RTL freeze (see the specification,
 section Floorplan and clocking).
 
-These notes describe the 165 MHz grade, release 2.0, which replaces
-release 1.1 at the chip. pix_clk runs at 165 MHz in place of 150 MHz, with
+These notes describe the 165 MHz grade, release 2.1, which replaces
+release 1.1 at the chip. Release 2.1 is release 2.0 with a stronger power
+grid. pix_clk runs at 165 MHz in place of 150 MHz, with
 the same pins, supply taps, UPF and timing modes. The supply current rises
 by about 10%, so the chip must give each tap eleven TopVia2 cuts, size the
 load switch for 200 mA and keep its mesh's drop within smaller shares, as
 given under Supplies. Every measured figure below names its run: runs r11
 to r26 measured release 1.0's or release 1.1's layout at 150 MHz (release
-1.x), and run r35 the grade's release layout.
+1.x), and runs r35 and r40 the layouts of releases 2.0 and 2.1.
 
 Pins
 ====
@@ -71,36 +72,38 @@ limit. Release 1.1's ECO moved that power by 0.1% (180.68 mW, run r25). The
 IR summary (doc/ir_drop.rst) gives the drop maps and how the figures were
 read.
 
-.. table:: Supply taps and their currents, release 2.0 at 165 MHz (run r35)
+.. table:: Supply taps and their currents, release 2.1 at 165 MHz (run r40)
 
    ========= ================= ============= ============
    net       centre (um)       current (mA)  x 1.25 (mA)
    ========= ================= ============= ============
-   VDD_AON   341.72, 45.36     1.41          1.77
-   VDD_AON   991.72, 45.36     3.32          4.14
-   VDD_AON   1691.72, 45.36    1.29          1.61
-   VDD_AON   2391.72, 45.36    0.80          1.00
-   VDD_HDR   691.72, 423.36    25.94         32.42
-   VDD_HDR   2041.72, 423.36   53.32         66.66
-   VDD_HDR   691.72, 1270.08   29.72         37.15
-   VDD_HDR   2041.72, 1270.08  49.88         62.36
-   VSS       666.72, 423.36    25.57         31.96
-   VSS       2016.72, 423.36   56.34         70.42
-   VSS       666.72, 1270.08   34.11         42.63
-   VSS       2016.72, 1270.08  49.64         62.05
+   VDD_AON   341.72, 45.36     1.40          1.75
+   VDD_AON   991.72, 45.36     3.43          4.29
+   VDD_AON   1691.72, 45.36    1.22          1.52
+   VDD_AON   2391.72, 45.36    0.84          1.05
+   VDD_HDR   691.72, 423.36    25.20         31.51
+   VDD_HDR   2041.72, 423.36   52.93         66.16
+   VDD_HDR   691.72, 1270.08   30.67         38.34
+   VDD_HDR   2041.72, 1270.08  49.61         62.01
+   VSS       666.72, 423.36    25.58         31.98
+   VSS       2016.72, 423.36   55.89         69.86
+   VSS       666.72, 1270.08   34.48         43.10
+   VSS       2016.72, 1270.08  49.35         61.69
    ========= ================= ============= ============
 
-At the grade's workload (198.8 mW, run r35) the rails carry 6.82 mA
-(VDD_AON), 159 mA (VDD_HDR) and 166 mA (VSS) in all; release 1.x carried
-5.91, 144 and 150 mA (run r21).
+At the grade's workload (198.4 mW, run r40) the rails carry 6.89 mA
+(VDD_AON), 158 mA (VDD_HDR) and 165 mA (VSS) in all; release 1.x carried
+5.91, 144 and 150 mA (run r21). Release 2.0's taps (run r35) differ from
+these by at most 1 mA.
 
 TopMetal2 over the block belongs to the chip, and the chip connects to the
 block only at the twelve tap pins. The busiest tap, on VSS at (2016.72,
-423.36), carries 70.4 mA at 1.25 times the grade's power. At the kit's
-TopVia2 limit of 10 mA a cut, ten cuts would run at 70.4% of the limit, so
-each tap needs eleven TopVia2 cuts (64%); release 1.x's notes asked for
-nine. The off-chip load switch must carry 199 mA on VDD_HDR at 1.25 times
-the grade's power, where release 1.x needed 180 mA. The inrush current
+423.36), carries 69.9 mA at 1.25 times the grade's power (70.4 mA in
+release 2.0). At the kit's TopVia2 limit of 10 mA a cut, ten cuts would
+run at 70.4% of the limit in release 2.0, so each tap needs eleven
+TopVia2 cuts (64%); release 1.x's notes asked for nine. The off-chip load
+switch must carry 198 mA on VDD_HDR at 1.25 times the grade's power (199
+mA in release 2.0), where release 1.x needed 180 mA. The inrush current
 when it closes was not analysed.
 
 The specification's static IR-drop limit (2% at 1.25 times the workload)
@@ -112,12 +115,10 @@ the grade's 10% more current, a chip mesh built to those shares drops
 about 0.505% on VSS and 0.606% on VDD_HDR. The grade therefore holds the
 block's own drop at 1.25 times its power to 1.49% on VSS and 1.39% on
 VDD_HDR, and the project's IR summary checks the block against these
-shares beside sign-off's limit. Release 2.0 meets the VDD_HDR share at
-1.282% and misses the VSS share at 1.629% (run r35): a chip mesh that
-keeps release 1.x's VSS drop in millivolts leaves the total at about 2.13%
-on VSS, so the chip must hold its own VSS drop to the taps to 0.37% (4.4
-mV) at the grade's current, or the block's grid must be strengthened over
-the upper SRAM tier first (signoff/pending, ir_share_vss).
+shares beside sign-off's limit. Release 2.1 meets both, at 1.344% on VSS
+and 1.163% on VDD_HDR (run r40). Release 2.0 met the VDD_HDR share at
+1.282% and missed the VSS share at 1.629% (run r35), so with release 2.0
+the chip would have had to hold its own VSS drop to the taps to 0.37%.
 
 .. table:: Static drop shares at 1.25 times the grade's power
 
@@ -126,13 +127,13 @@ the upper SRAM tier first (signoff/pending, ir_share_vss).
    ========= ================== =====================
    VSS       1.49%              0.505% (6.1 mV)
    VDD_HDR   1.39%              0.606% (7.3 mV)
-   VDD_AON   about 0.27%        about 1.73% (20.8 mV)
+   VDD_AON   about 0.29%        about 1.71% (20.5 mV)
    ========= ================== =====================
 
-Release 2.0's VDD_AON drop is 0.274% at 1.25 times (run r35), which leaves
-the chip 1.726%.
+Release 2.1's VDD_AON drop is 0.291% at 1.25 times (run r40), which leaves
+the chip 1.709%.
 
-Release 2.0's grid covers 66.8% of the block's area in TopMetal1 (17 um
+The grade's grid covers 66.8% of the block's area in TopMetal1 (17 um
 straps, 3,065,686 um2 in the routed DEF of run r34; release 1.x's 16 um
 straps covered 62.9%), inside the kit's
 global TopMetal1 density window of 25% to 70% (SG13G2 Layout Rules,
@@ -585,8 +586,7 @@ What the chip must check or add
   (sign-off leaves them out at block level).
 - The chip mesh's own static drop to the taps, within the shares given
   under Supplies, so that the two levels together stay within 2% at 1.25
-  times the workload. On VSS release 2.0 leaves the chip 0.37%, not the
-  0.505% share.
+  times the workload. Release 2.1 leaves the chip its full shares.
 - Its clock tree to pix_clk and pm_clk, balanced to the block's mean
   arrival at the registers, and hold at the block's ports with the
   hand-off timing models at the fast corner.

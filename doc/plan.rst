@@ -11,7 +11,7 @@ regression over the exposure-scaled samples around the pixel. The block is
 one flat level in IHP SG13G2 with twenty RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAMs.
 
-The design described here is the 165 MHz grade, release 2.0.
+The design described here is the 165 MHz grade, release 2.1.
 Releases 1.0 and 1.1 ran pix_clk at 150 MHz. The grade keeps their function,
 ports, pins, outline, supply taps, power intent, modes and latency, and
 section Speed grade 165 MHz gives what changes.
@@ -769,10 +769,12 @@ by at least 0.22 ns, plus the wire to the capturing register and the skew.
 
 The clock tree sets the lead at 0.65 ns (flow setting ``sram_clock_lead``),
 which leaves about 0.43 ns for the wire and the skew. The clock stage
-reports the lead that it reached in ``clock_arrivals.rpt``, and the release
-run measured 0.549 to 0.678 ns at the slow corner (run r35). Its worst SRAM
-read, a line-buffer A_DOUT into its read register, has +0.096 ns of setup
-slack at sign-off, the worst path of the block. The SRAM inputs come
+reports the lead that it reached in ``clock_arrivals.rpt``. Release 2.0's
+run measured 0.549 to 0.678 ns at the slow corner, and its worst SRAM read,
+a line-buffer A_DOUT into its read register, had +0.096 ns of setup slack
+at sign-off, the worst path of that layout (run r35). Release 2.1's lead is
+0.594 to 0.646 ns, and its worst SRAM read, a tensor-store A_DOUT, has
++0.478 ns (run r40). The SRAM inputs come
 straight from registers at the pins, so the setup they give up to the lead
 is spare.
 
@@ -878,5 +880,30 @@ gives 1,398,041 um2 of cells, and with the twenty SRAMs (1,416,998 um2)
 that is a starting utilization of 62.2% of the released core (run r29).
 With the grade's RTL changes synthesis gives 1,414,169 um2, 1.4% over the
 freeze's 1,394,094 um2 and within the 5% allowed, for a starting
-utilization of 62.6%, and the release layout is placed at 70.04% (run
-r35). Release 1.1 is placed at 69.5% (run r25).
+utilization of 62.6%. Release 2.0's layout is placed at 70.04% (run r35)
+and release 2.1's at 69.77% (run r40). Release 1.1 is placed at 69.5% (run
+r25).
+
+Power grid
+----------
+
+At 1.25 times the grade's power the block's own static drop must stay
+within 1.49% on VSS and 1.39% on VDD_HDR, the shares that the chip's mesh
+leaves at 10% more current (integration notes, section Supplies). The
+grade's grid keeps release 1.x's pattern and taps, with three changes:
+
+- TopMetal1 straps are 17 um wide in place of 16, about 67% of the
+  block's area, under the kit's 70% density ceiling (run r28).
+- Metal5 is 6 um wide east of each SRAM tier, in the pin channels, and
+  within 70 um below the upper tier's foot for 100 um on each side of
+  each of its channels. It stays 3 um elsewhere, where the middle band's
+  routing runs east to west (runs r28 and r38).
+- Both nets have Metal5 over every pin channel. The grid generator leaves
+  none for a net with a single strap over a channel, and the sign-off
+  solver then reads that strap as joined to the grid at its top end
+  alone. Such a channel gets Metal5 pieces across its strap on the net's
+  pitch (runs r36 and r38).
+
+Inside the channels each rail keeps one narrowed stack per net, five cuts
+a level. Full stacks there took 0.8 mV off VSS for 1,240 more tracks of
+global-route overflow, and were not kept (run r37).
