@@ -100,8 +100,9 @@ TopMetal2 over the block belongs to the chip, and the chip connects to the
 block only at the twelve tap pins. The busiest tap, on VSS at (2016.72,
 423.36), carries 69.9 mA at 1.25 times the grade's power (70.4 mA in
 release 2.0). At the kit's TopVia2 limit of 10 mA a cut, ten cuts would
-run at 70.4% of the limit in release 2.0, so each tap needs eleven
-TopVia2 cuts (64%); release 1.x's notes asked for nine. The off-chip load
+run at 69.9% of the limit, with nothing left for the spread of the chip's
+own mesh, and at 70.4% in release 2.0, so each tap needs eleven TopVia2
+cuts (64%); release 1.x's notes asked for nine. The off-chip load
 switch must carry 198 mA on VDD_HDR at 1.25 times the grade's power (199
 mA in release 2.0), where release 1.x needed 180 mA. The inrush current
 when it closes was not analysed.
