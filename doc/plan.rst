@@ -907,3 +907,65 @@ grade's grid keeps release 1.x's pattern and taps, with three changes:
 Inside the channels each rail keeps one narrowed stack per net, five cuts
 a level. Full stacks there took 0.8 mV off VSS for 1,240 more tracks of
 global-route overflow, and were not kept (run r37).
+
+Power recovery: release 2.2
+===========================
+
+The chip budgets the block's power at release 1.x's 180 mW over the whole
+workload run. The specification's limits now take power and static drop
+over the workload frame's steady state, from its first output pair to the
+end of its last input line (clocks 4739 to 37299), where the budget is
+204.5 mW. Release 2.1 draws 225.48 mW there (run r42), so at least 21 mW
+must go, with function, ports, pins, latency, outline, taps, UPF, modes,
+scan ports and every timing limit unchanged.
+
+Where the power goes
+--------------------
+
+Release 2.1 in the window (run r42):
+
+=================  ========
+group              mW
+=================  ========
+sequential         117.18
+combinational      61.65
+clock              31.99
+macro              14.66
+=================  ========
+
+By unit the regression draws 82.5 mW, the clock tree 32.0, the window
+40.1, the tensor 17.8, the line buffer 16.3, the solver 15.8 and the repair
+buffers 13.9. A flop draws about 10 uW, 9 of it on its clock pin, and the
+tree adds 2 to 3 uW a flop. Nearly every bank loads on every pair clock, so
+power follows the count of flops that are clocked, not the data.
+
+The largest bank is the window's sample delay (delayed_pair, 1,800 flops,
+21.82 mW), fifteen stages of 120 bits that shift on every clock. The
+regression's sample_1 and sample_2 (1,040 flops, 9.85 mW) are two more
+stages of the same delay, kept in each used sample's lane position. The
+configuration registers (392 flops, 2.81 mW) clock on every edge and load
+only from packets and at a start of frame.
+
+Planned reductions
+------------------
+
+.. table:: Reductions and their estimates from run r42
+
+   ==============================================  ===========
+   reduction                                       estimate mW
+   ==============================================  ===========
+   window sample delay as an addressed buffer      -17.4
+   its clock leaves                                -4.2
+   regression sample_1 and sample_2 moved into     -10.3
+   the window's buffer as two more entries
+   their clock leaves                              -2.3
+   configuration registers gated by their load     -2.8
+   their clock leaves                              -1.0
+   sizing recovery after closure                   -1 to -2
+   total                                           -39 to -40
+   ==============================================  ===========
+
+The write data bus, the line counter and the read selects were looked at
+and left, since they draw under 1.5 mW together. A gate on the line
+buffer's read registers (about 3 mW) would only save power and is kept in
+reserve.

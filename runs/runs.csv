@@ -47,3 +47,4 @@ r38,r38_channel_metal5.rst,ECO and GDS with Metal5 over every pin channel; sign-
 r39,r39_release_attempt.rst,make signoff from a clean clone (SIGNOFF OPEN on mutants; make marked ir-maps failed on the self-test's line),0.260,0.00,1.958,0.231,0.065,4776,0,99821,1739937,5bd1210
 r40,r40_release_2_1.rst,make signoff from a clean clone (release 2.1; SIGNOFF OPEN on mutants; make fails in check-supply on its tool: row),0.260,0.00,1.958,0.231,0.065,4776,0,99821,1739937,a87dd07
 r41,r41_mutant_proof_time.rst,sign-off mutants only with patience 20 in a scratch configuration (not kept; same six survivors),,,,,,,,99821,,53fad91
+r42,r42_power_breakdown.rst,sign-off power and ir only on release 2.1's routed layout in the steady-state window (225.48 mW; VSS 1.181%),,,,,,,,99821,,a87dd07
