@@ -433,14 +433,16 @@ register is register 36, so ``D = 36``.
 
 - hdr_aon input register (1), then through the input gates into hdr_core.
 - hdr_core front (input stage, line buffers, window, tensor, solver):
-  registers 2 to 22. The steering coefficients of pair ``k`` and the thirty
-  samples of its window (rows ``c-2`` to ``c+2``, columns ``2k-2`` to
-  ``2k+3``, mirrored, scaled and flagged) leave register 22 together. In
-  release 1.1 the saturation bit of the centre pair's quad, formed at
-  window entry, leaves register 22 with them.
+  registers 2 to 22. The steering coefficients of pair ``k`` leave register
+  22. The thirty samples of its window (rows ``c-2`` to ``c+2``, columns
+  ``2k-2`` to ``2k+3``, mirrored, scaled and flagged) and the saturation
+  bit of the centre pair's quad leave the window's register 24, two clocks
+  later, beside the lanes' weight registers. Up to release 2.1 they left
+  register 22 with the coefficients and waited two clocks in the
+  regression.
 - hdr_regression: registers 23 to 35 (broadcast 1, lane weight 2, product 1,
-  adder trees 3, divide 6). Its inputs are unregistered and its outputs
-  come straight from register 35.
+  adder trees 3, divide 6). The samples enter its register 25. Its inputs
+  are unregistered and its outputs come straight from register 35.
 - hdr_iso_clamp (AND gates), then hdr_out_select's mux into the output
   register (36).
 
@@ -493,7 +495,8 @@ hdr_regression (parameter TAPS) takes, unregistered, ``in_valid``,
 ``sample[4:0][5:0][19:0]`` and ``flag[4:0][5:0]`` (row index 0 is row
 ``c-2``, column index 0 is column ``2k-2``), in release 1.1 also
 ``quad_saturated`` (the centre pair's quad has a saturated sample), and
-``test_enable``, and gives
+``test_enable``. From release 2.2 the samples, flags and quad bit arrive
+two clocks after ``in_valid`` and the coefficients. It gives
 ``out_valid``, ``out_sof``, ``out_eol`` and ``out_data[39:0]`` from its
 thirteenth register.
 
@@ -969,3 +972,30 @@ The write data bus, the line counter and the read selects were looked at
 and left, since they draw under 1.5 mW together. A gate on the line
 buffer's read registers (about 3 mW) would only save power and is kept in
 reserve.
+
+Gating structure and the sample delay
+-------------------------------------
+
+The window's sample delay is an addressed buffer of sixteen entries of
+120 bits (five rows of a linear pair). A one-hot select of sixteen flops
+rotates every clock. The entry it points at takes the row registers
+through its own clock gate, and the same entry, written sixteen clocks
+before, is read through an AND-OR multiplexer into an output register, so
+the samples leave the output register seventeen clocks after the row
+registers, two more than release 2.1's fifteen stages. Those two clocks
+are the regression's former sample_1 and sample_2, so the lanes now take
+the window's samples and flags straight into sample_3 and the weight
+registers. The window's edge decodes move two pass clocks later with them
+(22 and 1045). The latency at the ports is unchanged.
+
+The configuration's programmed registers are clocked only when a packet
+is in the input register, and its working copy only at a start of frame,
+each through its own gate in the always-on strip. The gates are the only
+load conditions, so a gate that is stuck open changes what the bank
+holds.
+
+Every new gate is an ``hdr_clock_gate`` whose test enable is its domain's
+scan enable (``scan_en`` in the strip, the core's gated scan enable in the
+switched domain), and none takes test_mode. Each gate's enable is a
+register output: the select flop for a delay entry, the input register's
+packet and start-of-frame flags for the configuration.
