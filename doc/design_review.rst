@@ -6,8 +6,9 @@ The architecture was reviewed against the requirements before design work
 began, and the specification was reviewed again once it was written. Both
 reviews worked concrete cases through the plan and kept only faults that a
 case could show. Findings DR-1 to DR-15 come from the first review and SR-1
-to SR-4 from the second. Functional ECO 1 and the 165 MHz grade had reviews
-of their own, whose findings are ER-1 to ER-4 and GR-1 to GR-4 below.
+to SR-4 from the second. Functional ECO 1, the 165 MHz grade and the power
+recovery had reviews of their own, whose findings are ER-1 to ER-4, GR-1 to
+GR-4 and PR-1 to PR-5 below.
 
 Every finding is fixed in the specification, except DR-7, where the reason
 for having no fix is given. A finding stays open until the test or run that
@@ -446,3 +447,89 @@ one of the 200 endpoints, and the router's own reading was 24 ps
 optimistic on average (run r30). The first ECO round's own buffers then
 cost up to 0.26 ns on untouched paths (run r33), which a second round on
 a fresh extraction mends (run r34).
+
+Power recovery (release 2.2)
+============================
+
+Release 2.2 brings the 165 MHz grade back within release 1.x's power
+budget, and the specification's section Power recovery: release 2.2 had
+the same review as the plan, with release 2.1's RTL, documents and runs.
+The review found the gate enable timing (about 4.2 ns left for enable
+logic at 6.06 ns), enable hold, power-down with the new gates,
+equivalence and the SRAM's zero clock power while disabled sound.
+Finding PR-1 was measured on release 2.1's layout before the plan was
+fixed (run r42).
+
+.. list-table:: Findings of the power-recovery review
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+     - state
+   * - PR-1
+     - The power figure was a whole-run average. The workload run has
+       11,275 of its 44,043 clocks without a pair (configuration, wake,
+       an idle line, drain), so savings in idle clocks counted more than
+       at the chip, and the drop, tap currents and load switch of every
+       release were taken about 12% below the frame's steady state
+       (release 2.1: 198.37 against 225.48 mW, run r42).
+     - serious
+     - The specification's limits take power and static drop over the
+       frame's steady state, clocks 4739 to 37299, with the goal at
+       204.5 mW there. The integration notes give the supply figures in
+       that window and say how far earlier ones understate it.
+     - Sign-off's power and ir checks in the window on release 2.2
+       (RELEASE_RUN); run r42 re-measures release 2.1 there; the IR
+       summary's shares at the window's power.
+     - STATE_PR1
+   * - PR-2
+     - Gating by the input pair's valid freezes the frame's last three
+       output rows, which are formed in the drain lines, where pi_valid
+       is low on all 1,124 clocks.
+     - serious
+     - No bank after the line buffer takes an enable from the pair's
+       valid. The delay entries are clocked by a free-running one-hot
+       select, every clock, pair or not; the regression keeps its gate,
+       which follows the row control's window_valid.
+     - Bench runs ``workload`` and ``frame_edges``, every output row
+       checked, on the RTL and on the final netlist (sign-off's bench
+       and gatesim in RELEASE_RUN).
+     - STATE_PR2
+   * - PR-3
+     - The plan's first premises were wrong: quad-rate banks load on
+       every pair clock, the array's gate already stops it in blanking,
+       and most other flops have no load condition, so gating alone
+       would give power-only gates whose stuck-open mutants cannot be
+       seen at the ports.
+     - serious
+     - The reductions follow the measured breakdown (run r42, landed
+       with its estimates before the RTL change): the sample delay as a
+       buffer of gated entries, which also takes over the regression's
+       two sample stages, and the configuration banks gated by their
+       loads. No power-only gate was added.
+     - Run r42; the mutant run of RELEASE_RUN, with any survivor in new
+       logic listed in ``signoff/pending``.
+     - STATE_PR3
+   * - PR-4
+     - Nine TopVia2 cuts a tap do not serve: release 2.1's busiest VSS
+       tap carries 55.9 mA at 198.37 mW, more in the window.
+     - medium
+     - The cut count and the load switch current come from release
+       2.2's IR run in the window, with release 2.1's 70% headroom rule.
+     - RELEASE_RUN and the integration notes' tap table.
+     - STATE_PR4
+   * - PR-5
+     - test_mode on a new gate would break capture and the power-down
+       check, which expects one test input into the core.
+     - medium
+     - Every new gate takes its domain's scan enable on SCE (the core's
+       gated scan enable for the delay entries, scan_en in the strip for
+       the configuration) and none takes test_mode.
+     - Scan shift through all ten chains, the power-down simulation with
+       eight lines and wake, and sign-off's structure and slack checks on
+       the final netlist (RELEASE_RUN).
+     - STATE_PR5

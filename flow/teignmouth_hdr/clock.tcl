@@ -13,6 +13,34 @@ set_dont_use $dont_use_cells
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == A_CLK || name == A_BIST_CLK"]
 set_clock_latency -$sram_clock_lead $sram_clock_pins
 
+# CLOCK GATES AT THEIR FLOPS
+# Each gate below the domain gate moves to the centre of the sinks that it
+# clocks, so that its tree is built from there. Gates in the always-on
+# strip keep their row and move along it; the domain gate stays where the
+# placer put it, beside the strip's clock root.
+set domain_gate u_aon.u_core_clock_gate.u_cell
+foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [$gate getName] eq $domain_gate} continue
+    set sinks 0
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sinks
+        incr x_sum $x
+        incr y_sum $y
+    }
+    if {$sinks == 0} continue
+    lassign [$gate getLocation] x y
+    set x [expr {$x_sum / $sinks}]
+    if {![string match u_aon.* [$gate getName]]} { set y [expr {$y_sum / $sinks}] }
+    $gate setLocation $x $y
+    puts "clock: [$gate getName] to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), centre of $sinks sinks"
+}
+detailed_placement
+check_placement
+
 # CLOCK TREE
 # The library's fanout limit of 8 binds the tree too, so a leaf takes at
 # most eight sinks. Skew is bounded, or the builder spends it on timing.
