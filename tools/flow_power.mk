@@ -1,4 +1,4 @@
-# Power of one layout stage as the router's timer reads it, on the
+# Power of one layout stage as openroad reads it, on the
 # workload's activity from that stage's own netlist, over the window of
 # the power limits. It runs on a stage that the flow has written and
 # never starts the flow itself.
