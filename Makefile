@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/netlist_sims.mk
 include tools/lane_study.mk
 include scripts/netlist_sims.mk
+include tools/flow_power.mk
 
 PYTHON_EXE ?= python3
 

@@ -48,3 +48,6 @@ r39,r39_release_attempt.rst,make signoff from a clean clone (SIGNOFF OPEN on mut
 r40,r40_release_2_1.rst,make signoff from a clean clone (release 2.1; SIGNOFF OPEN on mutants; make fails in check-supply on its tool: row),0.260,0.00,1.958,0.231,0.065,4776,0,99821,1739937,a87dd07
 r41,r41_mutant_proof_time.rst,sign-off mutants only with patience 20 in a scratch configuration (not kept; same six survivors),,,,,,,,99821,,53fad91
 r42,r42_power_breakdown.rst,sign-off power and ir only on release 2.1's routed layout in the steady-state window (225.48 mW; VSS 1.181%),,,,,,,,99821,,a87dd07
+r43,r43_gated_sample_delay.rst,sign-off power ir and slack only on the first layout of the gated sample delay (194.84 mW in the window),0.238,0.00,1.892,0.224,0.078,3107,0,100357,3119268,54fcad6
+r44,r44_gates_centred_recovery.rst,sign-off power ir and slack only with the clock gates at their sinks and the router's power recovery tried (194.96 mW; recovery taken back),0.245,0.00,1.884,0.265,0.080,3102,0,100357,3117116,8ce2c43
+r46,r46_flow_power_correlation.rst,the flow's own power on release 2.1's layout at three stages against run r42's sign-off power (router 191.29 mW; openroad 225.71 mW),,,,,,,,99821,,a87dd07

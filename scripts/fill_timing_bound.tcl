@@ -30,10 +30,32 @@ proc worst {label} {
     puts [format "fill bound %s %s %-8s setup %.4f hold %.4f" $mode $corner $label [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# Endpoint objects, keyed by name, with their setup slack
+proc endpoint_slacks {count} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        dict set slacks [get_full_name $endpoint] [list $endpoint [get_property $path slack]]
+    }
+    return $slacks
+}
+
+proc endpoint_slack {endpoint} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -to $endpoint] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 worst "no fill"
+set plain_slacks [endpoint_slacks 200]
+set plain_spef $build/reports/fill_bound_${mode}_${corner}_plain.spef
+file rename -force $spef $plain_spef
 
 # FILL AS GROUND
 # Grounded fill loads each wire more than floating fill does, so the
@@ -51,4 +73,31 @@ extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 worst "fill"
-file delete $spef
+
+# ENDPOINTS THAT THE FILL SLOWS
+# The 200 worst setup endpoints without fill, with their slack with it:
+# the ten worst with fill and the five that lose most, then the path of
+# the worst with the load of each stage, with fill and without.
+set losses {}
+dict for {name entry} $plain_slacks {
+    lassign $entry endpoint slack
+    set filled [endpoint_slack $endpoint]
+    lappend losses [list $name [expr {$slack - $filled}] $slack $endpoint $filled]
+}
+foreach loss [lrange [lsort -real -index 4 $losses] 0 9] {
+    lassign $loss name lost slack endpoint filled
+    puts [format "fill bound %s %s worst %.4f ns with fill, %.4f lost, at %s" $mode $corner $filled $lost $name]
+}
+foreach loss [lrange [lsort -real -decreasing -index 1 $losses] 0 4] {
+    lassign $loss name lost slack endpoint filled
+    puts [format "fill bound %s %s loss %.4f ns at %s (%.4f with fill)" $mode $corner $lost $name $filled]
+}
+set traced [lindex [lsort -real -index 4 $losses] 0 3]
+set trace $build/reports/fill_bound_${mode}_${corner}_path.rpt
+report_checks -path_delay max -to $traced -fields {capacitance slew} -digits 4 > $trace
+read_spef $plain_spef
+set note [open $trace a]
+puts $note "without fill"
+close $note
+report_checks -path_delay max -to $traced -fields {capacitance slew} -digits 4 >> $trace
+file delete $spef $plain_spef
