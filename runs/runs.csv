@@ -51,3 +51,4 @@ r42,r42_power_breakdown.rst,sign-off power and ir only on release 2.1's routed l
 r43,r43_gated_sample_delay.rst,sign-off power ir and slack only on the first layout of the gated sample delay (194.84 mW in the window),0.238,0.00,1.892,0.224,0.078,3107,0,100357,3119268,54fcad6
 r44,r44_gates_centred_recovery.rst,sign-off power ir and slack only with the clock gates at their sinks and the router's power recovery tried (194.96 mW; recovery taken back),0.245,0.00,1.884,0.265,0.080,3102,0,100357,3117116,8ce2c43
 r46,r46_flow_power_correlation.rst,the flow's own power on release 2.1's layout at three stages against run r42's sign-off power (router 191.29 mW; openroad 225.71 mW),,,,,,,,99821,,a87dd07
+r45,r45_record_attempt.rst,whole sign-off with --record on run r44's layout (SIGNOFF FAIL: rtl check read the sample buffer's unpacked array as a memory; 194.96 mW),0.245,0.00,1.884,0.265,0.080,3102,0,100357,3117116,8ce2c43
