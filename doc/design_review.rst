@@ -458,7 +458,13 @@ The review found the gate enable timing (about 4.2 ns left for enable
 logic at 6.06 ns), enable hold, power-down with the new gates,
 equivalence and the SRAM's zero clock power while disabled sound.
 Finding PR-1 was measured on release 2.1's layout before the plan was
-fixed (run r42).
+fixed (run r42). Release 2.2's run r48 covers every finding: 195.95 mW
+and the drop shares in the window (PR-1), the bench's workload and
+frame_edges runs on the RTL and the final netlist (PR-2), a mutant draw
+with no survivor in new logic (PR-3), eleven TopVia2 cuts at 64.8% of
+their limit on the busiest tap and 200 mA through the load switch (PR-4),
+and scan shift through all ten chains, power-down with eight lines and
+wake, and sign-off's structure and slack checks (PR-5).
 
 .. list-table:: Findings of the power-recovery review
    :header-rows: 1
@@ -483,9 +489,9 @@ fixed (run r42).
        204.5 mW there. The integration notes give the supply figures in
        that window and say how far earlier ones understate it.
      - Sign-off's power and ir checks in the window on release 2.2
-       (RELEASE_RUN); run r42 re-measures release 2.1 there; the IR
+       (run r48); run r42 re-measures release 2.1 there; the IR
        summary's shares at the window's power.
-     - STATE_PR1
+     - closed
    * - PR-2
      - Gating by the input pair's valid freezes the frame's last three
        output rows, which are formed in the drain lines, where pi_valid
@@ -497,8 +503,8 @@ fixed (run r42).
        which follows the row control's window_valid.
      - Bench runs ``workload`` and ``frame_edges``, every output row
        checked, on the RTL and on the final netlist (sign-off's bench
-       and gatesim in RELEASE_RUN).
-     - STATE_PR2
+       and gatesim in run r48).
+     - closed
    * - PR-3
      - The plan's first premises were wrong: quad-rate banks load on
        every pair clock, the array's gate already stops it in blanking,
@@ -511,17 +517,17 @@ fixed (run r42).
        buffer of gated entries, which also takes over the regression's
        two sample stages, and the configuration banks gated by their
        loads. No power-only gate was added.
-     - Run r42; the mutant run of RELEASE_RUN, with any survivor in new
+     - Run r42; the mutant run of run r48, with any survivor in new
        logic listed in ``signoff/pending``.
-     - STATE_PR3
+     - closed
    * - PR-4
      - Nine TopVia2 cuts a tap do not serve: release 2.1's busiest VSS
        tap carries 55.9 mA at 198.37 mW, more in the window.
      - medium
      - The cut count and the load switch current come from release
        2.2's IR run in the window, with release 2.1's 70% headroom rule.
-     - RELEASE_RUN and the integration notes' tap table.
-     - STATE_PR4
+     - Run r48 and the integration notes' tap table.
+     - closed
    * - PR-5
      - test_mode on a new gate would break capture and the power-down
        check, which expects one test input into the core.
@@ -531,5 +537,5 @@ fixed (run r42).
        the configuration) and none takes test_mode.
      - Scan shift through all ten chains, the power-down simulation with
        eight lines and wake, and sign-off's structure and slack checks on
-       the final netlist (RELEASE_RUN).
-     - STATE_PR5
+       the final netlist (run r48).
+     - closed

@@ -14,15 +14,26 @@ The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
 as wide as it is tall, fixed at the RTL freeze (see the specification,
 section Floorplan and clocking).
 
-These notes describe the 165 MHz grade, release 2.1, which replaces
-release 1.1 at the chip. Release 2.1 is release 2.0 with a stronger power
-grid. pix_clk runs at 165 MHz in place of 150 MHz, with
-the same pins, supply taps, UPF and timing modes. The supply current rises
-by about 10%, so the chip must give each tap eleven TopVia2 cuts, size the
-load switch for 200 mA and keep its mesh's drop within smaller shares, as
-given under Supplies. Every measured figure below names its run: runs r11
-to r26 measured release 1.0's or release 1.1's layout at 150 MHz (release
-1.x), and runs r35 and r40 the layouts of releases 2.0 and 2.1.
+These notes describe the 165 MHz grade, release 2.2, which replaces
+release 2.1 at the chip. Release 2.2 has release 2.1's pins, supply taps,
+UPF, timing modes and latency, and draws 13% less power in the workload
+frame's steady state (195.95 mW against 225.48 mW), because its window's
+sample delay and its configuration registers are clocked only when they
+load. pix_clk runs at 165 MHz, where release 1.x ran at 150 MHz. The
+chip must give each tap eleven TopVia2 cuts, size the load switch for
+200 mA and keep its mesh's drop within the shares given under Supplies.
+
+From release 2.2 on, the supply figures are taken at the power of the
+workload frame's steady state, from its first output pair to the end of
+its last input line, where every unit works as in a full frame. The
+figures of releases 1.0 to 2.1 were taken over the whole workload run,
+which also holds configuration, wake, an idle line and the drain lines,
+and so understate the steady state: release 2.1 draws 198.37 mW over the
+whole run and 225.48 mW in the steady state (runs r40 and r42), 12% less,
+and its tap and load-switch currents are low by the same share. Every
+measured figure below names its run: runs r11 to r26 measured release
+1.0's or release 1.1's layout at 150 MHz (release 1.x), runs r35, r40
+and r42 the layouts of releases 2.0 and 2.1, and run r48 release 2.2's.
 
 Pins
 ====
@@ -65,47 +76,50 @@ Supplies
    ========= ================================= ================================== =====================================
 
 Each tap is a 16 x 10 um TopMetal1 pin. The nominal supply is 1.2 V on both
-rails. The currents below are release 1.x's, from the static drop analysis
-of sign-off run r21 at the workload's power (180.5 mW, every sample valid,
-typical corner), and at 1.25 times it, the scale of the specification's IR
-limit. Release 1.1's ECO moved that power by 0.1% (180.68 mW, run r25). The
-IR summary (doc/ir_drop.rst) gives the drop maps and how the figures were
-read.
+rails. The currents below are release 2.2's, from the static drop analysis
+of sign-off run r48 at the power of the workload frame's steady state
+(195.95 mW, every sample valid, typical corner), and at 1.25 times it, the
+scale of the specification's IR limit. The IR summary (doc/ir_drop.rst)
+gives the drop maps and how the figures were read.
 
-.. table:: Supply taps and their currents, release 2.1 at 165 MHz (run r40)
+.. table:: Supply taps and their currents, release 2.2 at 165 MHz in the steady state (run r48)
 
    ========= ================= ============= ============
    net       centre (um)       current (mA)  x 1.25 (mA)
    ========= ================= ============= ============
-   VDD_AON   341.72, 45.36     1.40          1.75
-   VDD_AON   991.72, 45.36     3.43          4.29
-   VDD_AON   1691.72, 45.36    1.22          1.52
-   VDD_AON   2391.72, 45.36    0.84          1.05
-   VDD_HDR   691.72, 423.36    25.20         31.51
-   VDD_HDR   2041.72, 423.36   52.93         66.16
-   VDD_HDR   691.72, 1270.08   30.67         38.34
-   VDD_HDR   2041.72, 1270.08  49.61         62.01
-   VSS       666.72, 423.36    25.58         31.98
-   VSS       2016.72, 423.36   55.89         69.86
-   VSS       666.72, 1270.08   34.48         43.10
-   VSS       2016.72, 1270.08  49.35         61.69
+   VDD_AON   341.72, 45.36     1.27          1.58
+   VDD_AON   991.72, 45.36     0.90          1.13
+   VDD_AON   1691.72, 45.36    0.71          0.89
+   VDD_AON   2391.72, 45.36    0.76          0.95
+   VDD_HDR   691.72, 423.36    23.06         28.82
+   VDD_HDR   2041.72, 423.36   55.15         68.93
+   VDD_HDR   691.72, 1270.08   30.64         38.30
+   VDD_HDR   2041.72, 1270.08  50.80         63.51
+   VSS       666.72, 423.36    25.46         31.82
+   VSS       2016.72, 423.36   57.01         71.27
+   VSS       666.72, 1270.08   30.60         38.25
+   VSS       2016.72, 1270.08  50.23         62.78
    ========= ================= ============= ============
 
-At the grade's workload (198.4 mW, run r40) the rails carry 6.89 mA
-(VDD_AON), 158 mA (VDD_HDR) and 165 mA (VSS) in all; release 1.x carried
-5.91, 144 and 150 mA (run r21). Release 2.0's taps (run r35) differ from
-these by at most 1 mA.
+In the steady state the rails carry 3.64 mA (VDD_AON), 160 mA (VDD_HDR)
+and 163 mA (VSS) in all. Release 2.1 carried 6.89, 158 and 165 mA over
+the whole run (run r40), which is about 7.8, 180 and 188 mA in the
+steady state at its ratio of 1.137. Release 2.2's configuration registers
+no longer clock on every edge, which takes about 3 mA off VDD_AON.
 
 TopMetal2 over the block belongs to the chip, and the chip connects to the
 block only at the twelve tap pins. The busiest tap, on VSS at (2016.72,
-423.36), carries 69.9 mA at 1.25 times the grade's power (70.4 mA in
-release 2.0). At the kit's TopVia2 limit of 10 mA a cut, ten cuts would
-run at 69.9% of the limit, with nothing left for the spread of the chip's
-own mesh, and at 70.4% in release 2.0, so each tap needs eleven TopVia2
-cuts (64%); release 1.x's notes asked for nine. The off-chip load
-switch must carry 198 mA on VDD_HDR at 1.25 times the grade's power (199
-mA in release 2.0), where release 1.x needed 180 mA. The inrush current
-when it closes was not analysed.
+423.36), carries 71.3 mA at 1.25 times the steady state. At the kit's
+TopVia2 limit of 10 mA a cut and with 30% of it left for the spread of
+the chip's own mesh, as in release 2.1's notes, a tap needs 71.3 / 7 =
+10.2 cuts, so eleven TopVia2 cuts a tap (64.8% of their limit); ten would
+run at 71.3%. Release 2.1's busiest tap, scaled to its steady state
+(55.89 mA over the whole run, about 79.4 mA at 1.25 times), would have
+needed twelve. The off-chip load switch must carry 200 mA on VDD_HDR at
+1.25 times the steady state. Release 2.1's notes gave 198 mA at its
+whole-run power, about 225 mA in its steady state; release 1.x needed
+180 mA at its whole-run power. The inrush current when the switch closes
+was not analysed.
 
 The specification's static IR-drop limit (2% at 1.25 times the workload)
 applies at the cells, and the chip's own drop to the taps adds to the
@@ -116,10 +130,11 @@ the grade's 10% more current, a chip mesh built to those shares drops
 about 0.505% on VSS and 0.606% on VDD_HDR. The grade therefore holds the
 block's own drop at 1.25 times its power to 1.49% on VSS and 1.39% on
 VDD_HDR, and the project's IR summary checks the block against these
-shares beside sign-off's limit. Release 2.1 meets both, at 1.344% on VSS
-and 1.163% on VDD_HDR (run r40). Release 2.0 met the VDD_HDR share at
-1.282% and missed the VSS share at 1.629% (run r35), so with release 2.0
-the chip would have had to hold its own VSS drop to the taps to 0.37%.
+shares beside sign-off's limit, now at the steady state's power. Release
+2.2 meets both, at 1.268% on VSS and 1.122% on VDD_HDR (run r48). In the
+steady state release 2.1 reads 1.476% on VSS and 1.274% on VDD_HDR (run
+r42), within the shares by 0.014% on VSS; at its whole-run power it read
+1.344% and 1.163% (run r40).
 
 .. table:: Static drop shares at 1.25 times the grade's power
 
@@ -128,11 +143,11 @@ the chip would have had to hold its own VSS drop to the taps to 0.37%.
    ========= ================== =====================
    VSS       1.49%              0.505% (6.1 mV)
    VDD_HDR   1.39%              0.606% (7.3 mV)
-   VDD_AON   about 0.29%        about 1.71% (20.5 mV)
+   VDD_AON   about 0.36%        about 1.64% (19.7 mV)
    ========= ================== =====================
 
-Release 2.1's VDD_AON drop is 0.291% at 1.25 times (run r40), which leaves
-the chip 1.709%.
+Release 2.2's VDD_AON drop is 0.358% at 1.25 times the steady state (run
+r48), which leaves the chip 1.642%.
 
 The grade's grid covers 66.8% of the block's area in TopMetal1 (17 um
 straps, 3,065,686 um2 in the routed DEF of run r34; release 1.x's 16 um
@@ -587,7 +602,7 @@ What the chip must check or add
   (sign-off leaves them out at block level).
 - The chip mesh's own static drop to the taps, within the shares given
   under Supplies, so that the two levels together stay within 2% at 1.25
-  times the workload. Release 2.1 leaves the chip its full shares.
+  times the workload. Release 2.2 leaves the chip its full shares.
 - Its clock tree to pix_clk and pm_clk, balanced to the block's mean
   arrival at the registers, and hold at the block's ports with the
   hand-off timing models at the fast corner.

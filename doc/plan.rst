@@ -999,3 +999,36 @@ scan enable (``scan_en`` in the strip, the core's gated scan enable in the
 switched domain), and none takes test_mode. Each gate's enable is a
 register output: the select flop for a delay entry, the input register's
 packet and start-of-frame flags for the configuration.
+
+Power budget
+------------
+
+Release 2.2 measures 195.95 mW in the window (run r48), 8.5 mW inside the
+budget of 204.5 mW.
+
+.. table:: Power in the window, release 2.1 and release 2.2
+
+   =========================  ===========  ===========
+   part (mW)                  release 2.1  release 2.2
+   =========================  ===========  ===========
+   sequential                 117.18       92.07
+   combinational              61.65        63.41
+   clock                      31.99        25.82
+   macro                      14.66        14.66
+   total                      225.48       195.95
+   regression                 82.48        72.57
+   window                     40.13        28.71
+   clock tree buffers         31.96        25.73
+   tensor                     17.78        17.83
+   line buffer                16.32        16.02
+   solver                     15.77        15.90
+   repair and port buffers    13.90        14.75
+   configuration              2.97         0.21
+   =========================  ===========  ===========
+
+The sample buffer's entries draw 8.10 mW, where 1.7 mW was estimated.
+An entry flop that is not clocked still draws about 4 uW, since its D
+input follows the row registers on every clock. The regression and the
+configuration came out at their estimates. The flow's own power after the
+clock tree read 194.92 mW for this layout (run r47), and is the figure
+that judges a later change before routing (``make flow-power``, run r46).

@@ -50,5 +50,7 @@ under the floor), then reverted all of it::
 Scratch runs on the same databases, not kept, tried a 0.4 ns floor, 20%
 of the paths, sizing alone, and no buffering, pin swaps or remapping; each
 ended with every step taken back and the layout as before. The recovery
-stays in the flow, where it costs a few seconds, and the release keeps
-the power of r44's layout without it.
+stays in the flow, where it costs a few seconds. On release 2.2's final
+layout (runs r47 and r48) it again took back every step it tried, at
++0.332 ns in the ECO's own timing, so the release's power has no part
+from it.

@@ -52,4 +52,5 @@ r43,r43_gated_sample_delay.rst,sign-off power ir and slack only on the first lay
 r44,r44_gates_centred_recovery.rst,sign-off power ir and slack only with the clock gates at their sinks and the router's power recovery tried (194.96 mW; recovery taken back),0.245,0.00,1.884,0.265,0.080,3102,0,100357,3117116,8ce2c43
 r46,r46_flow_power_correlation.rst,the flow's own power on release 2.1's layout at three stages against run r42's sign-off power (router 191.29 mW; openroad 225.71 mW),,,,,,,,99821,,a87dd07
 r45,r45_record_attempt.rst,whole sign-off with --record on run r44's layout (SIGNOFF FAIL: rtl check read the sample buffer's unpacked array as a memory; 194.96 mW),0.245,0.00,1.884,0.265,0.080,3102,0,100357,3117116,8ce2c43
-r47,r47_release_2_2_layout.rst,make final and whole sign-off with --record (SIGNOFF OPEN on mutants; 195.95 mW in the window),0.340,0.00,1.958,0.193,0.079,3169,0,100337,3129225,4e2d99e
+r47,r47_release_2_2_layout.rst,make final and whole sign-off with --record (SIGNOFF OPEN on mutants; 195.95 mW in the window),0.340,0.00,1.958,0.193,0.079,3169,0,100357,3129225,4e2d99e
+r48,r48_release_2_2.rst,make signoff from a clean clone (release 2.2; SIGNOFF OPEN on mutants; 195.95 mW in the window; make fails in check-supply on its tool: row),0.340,0.00,1.958,0.193,0.079,3169,0,100357,3129225,d48f08b
