@@ -457,8 +457,8 @@ the same review as the plan, with release 2.1's RTL, documents and runs.
 The review found the gate enable timing (about 4.2 ns left for enable
 logic at 6.06 ns), enable hold, power-down with the new gates,
 equivalence and the SRAM's zero clock power while disabled sound.
-Finding PR-1 was measured on release 2.1's layout before the plan was
-fixed (run r42). Release 2.2's run r48 covers every finding: 195.95 mW
+Finding PR-1 rests on release 2.1's power in the window, which run r42
+measured on its layout (225.48 against 198.37 mW). Release 2.2's run r48 covers every finding: 195.95 mW
 and the drop shares in the window (PR-1), the bench's workload and
 frame_edges runs on the RTL and the final netlist (PR-2), a mutant draw
 with no survivor in new logic (PR-3), eleven TopVia2 cuts at 64.8% of
