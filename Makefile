@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation test-route-check all synth floorplan place clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation test-route-check all synth floorplan spares place early-logic clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -60,12 +60,24 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 
+# SPARE CELLS, fixed in free rows before placement, with their record
+$(BUILD_DIR)/spares.inputs: $(BUILD_DIR)/floorplan.odb $(FLOW)/spares.tcl $(FLOW)/setup.tcl $(FLOW_LIBRARY) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/spares.odb: $(BUILD_DIR)/spares.inputs
+	$(call pnr,$(FLOW)/spares.tcl,$(LOGS)/spares.log)
+	cat $(REPORTS_DIR)/spares_spares.rpt
+
+$(BUILD_DIR)/spares.tsv: $(BUILD_DIR)/spares.odb
+
+spares: $(BUILD_DIR)/spares.odb
+
 # Every layout stage also reads the setup, the flow library and the
 # constraints.
 STAGE_INPUTS := $(FLOW)/setup.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) $(PNR_SETTINGS)
 
 # PLACEMENT
-$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.odb $(FLOW)/place.tcl $(STAGE_INPUTS) FORCE
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/spares.odb $(BUILD_DIR)/spares.tsv $(FLOW)/place.tcl $(STAGE_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
@@ -181,6 +193,16 @@ equiv: $(BUILD_DIR)/final.gds
 # CHECKS
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/place.def
+
+# Sign-off's logic and gate-level checks on the placed layout, which
+# holds the spare cells from placement on, before any closure work
+EARLY_LOGIC := $(BUILD_DIR)/early_logic
+
+early-logic: $(BUILD_DIR)/place.odb
+	@rm -rf $(EARLY_LOGIC) && mkdir -p $(EARLY_LOGIC)
+	cp $(BUILD_DIR)/synth.v $(BUILD_DIR)/place.def $(EARLY_LOGIC)/
+	mv $(EARLY_LOGIC)/place.def $(EARLY_LOGIC)/final.def
+	signoff run $(SIGNOFF) --only equiv,rtl,gatesim,structure -D build=$(EARLY_LOGIC) --out $(EARLY_LOGIC)/signoff
 
 check-grid: $(BUILD_DIR)/place.odb
 	$(call pnr,flow/lib/check_grid.tcl,$(LOGS)/check_grid.log)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a placed DEF without wires: cells coloured by unit, SRAMs, regions and pins."""
+"""Picture of a placed DEF without wires: cells coloured by unit, spare modules, SRAMs, regions and pins."""
 import argparse
 import math
 
@@ -17,6 +17,8 @@ UNITS = [
     ("u_aon", (120, 70, 30)),
 ]
 OTHER = (150, 150, 150)  # clock tree, repair and pin buffers, and the few cells of u_core itself
+SPARE = (200, 0, 160)
+SPARE_PIXELS = 3  # least height of a spare module's mark, which is one or two rows tall
 SKIPPED = ("sg13g2_fill", "sg13g2_decap")
 
 WHITE = (255, 255, 255)
@@ -56,11 +58,16 @@ def main():
     area = [[0.0] * (width * height) for _ in range(len(UNITS) + 1)]
     counts = [0] * (len(UNITS) + 1)
     srams = []
+    spares = {}
     for name, master, x0, y0, x1, y1 in plan.instances:
         if master.startswith(SKIPPED):
             continue
         if not master.startswith("sg13g2_"):
             srams.append((x0, y0, x1, y1))
+            continue
+        if name.startswith("spare_"):
+            box = spares.setdefault(name.rsplit("_", 1)[0], [x0, y0, x1, y1])
+            box[:] = [min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1)]
             continue
         unit = unit_of(name)
         counts[unit] += 1
@@ -85,6 +92,12 @@ def main():
         cover = min(1.0, sum(near) / len(near) / FULL)
         mixed = [sum(layer[at] * colour[channel] for layer, colour in zip(area, colours)) / totals[at] for channel in range(3)]
         canvas.put(x, y, [round(255 + (value - 255) * cover) for value in mixed])
+
+    # SPARE MODULES
+    for x0, y0, x1, y1 in spares.values():
+        middle = (py(y0) + py(y1)) / 2
+        row0 = round(min(py(y1), middle - SPARE_PIXELS / 2))
+        canvas.fill(round(px(x0)), row0, round(px(x1)) - 1, max(round(py(y0)) - 1, row0 + SPARE_PIXELS - 1), SPARE)
 
     # SRAMS, REGIONS AND PINS
     for x0, y0, x1, y1 in srams:
@@ -113,6 +126,7 @@ def main():
           f" written to {args.png}")
     for (prefix, colour), count in zip(UNITS + [("other", OTHER)], counts):
         print(f"  {prefix:22s} {count:7,d} cells  rgb{colour}")
+    print(f"  {'spare modules':22s} {len(spares):7,d}        rgb{SPARE}")
 
 
 if __name__ == "__main__":

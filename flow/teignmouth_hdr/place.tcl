@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/floorplan.odb
+read_db $::env(BUILD_DIR)/spares.odb
 source flow/teignmouth_hdr/setup.tcl
 read_sdc $main_sdc
 apply_tool_settings

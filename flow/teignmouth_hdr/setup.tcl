@@ -8,6 +8,7 @@ file mkdir $reports
 source flow/lib/domains.tcl
 source flow/lib/database.tcl
 source flow/lib/reports.tcl
+source flow/lib/spares.tcl
 
 # LIBRARIES
 if {[[ord::get_db] getTech] eq "NULL"} {
