@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation test-route-check all synth floorplan spares place early-logic clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -204,6 +204,16 @@ early-logic: $(BUILD_DIR)/place.odb
 	mv $(EARLY_LOGIC)/place.def $(EARLY_LOGIC)/final.def
 	signoff run $(SIGNOFF) --only equiv,rtl,gatesim,structure -D build=$(EARLY_LOGIC) --out $(EARLY_LOGIC)/signoff
 
+# The flow's per-stage spare check must stop on a placed layout with
+# faulty spares and name each fault.
+SPARE_STAGE_FAULT_DIR := $(BUILD_DIR)/spare_stage_fault
+
+test-spare-check: $(BUILD_DIR)/place.odb
+	@mkdir -p $(SPARE_STAGE_FAULT_DIR)/reports
+	SPARE_FAULT_SOURCE=$(BUILD_DIR)/place.odb SPARE_FAULT_RECORD=$(BUILD_DIR)/spares.tsv BUILD_DIR=$(SPARE_STAGE_FAULT_DIR) \
+	    $(call pnr,tests/cases/spare_stage_faults.tcl,$(LOGS)/spare_stage_faults.log)
+	@grep -E '^spare (fault|check):' $(LOGS)/spare_stage_faults.log
+
 check-grid: $(BUILD_DIR)/place.odb
 	$(call pnr,flow/lib/check_grid.tcl,$(LOGS)/check_grid.log)
 
@@ -319,6 +329,7 @@ ci:
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) test-grid-check
+	$(MAKE) test-spare-check
 	$(MAKE) test-floorplan-check
 	$(MAKE) test-route-check
 	$(MAKE) test-netlist-checks
