@@ -75,14 +75,6 @@ puts "eco: $read_buffers SRAM read outputs buffered"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $sram_hold_margin {*}$eco_hold_options
 
-# POWER RECOVERY
-# The last round gives setup slack above the floor back as smaller cells,
-# then mends any hold that the smaller cells broke.
-if {$stage eq "eco2"} {
-    repair_timing -recover_power 100 -setup_margin $recovery_setup_floor
-    repair_timing -hold -hold_margin $sram_hold_margin {*}$eco_hold_options
-}
-
 # Sign-off's extraction reads SRAM input slews up to 0.27 ns above the
 # router's on the tensor store's write data, whose nets run 1.3 mm to four
 # SRAMs, and the SRAM's limits at the typical and fast corners are a fifth

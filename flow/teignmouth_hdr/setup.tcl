@@ -69,11 +69,6 @@ set groute_setup_margin 0.2
 set sram_input_slew 0.45
 set sram_routed_slew 0.35
 set eco_setup_margin 0.25
-# Setup slack that the last ECO round keeps when it gives the rest back
-# as smaller cells: the spread of its extraction against sign-off's on the
-# worst endpoints (47 ps, run r30), and 0.1 ns for the resized cells' nets,
-# which are routed again after it.
-set recovery_setup_floor 0.15
 set eco_hold_options {}
 set sram_read_reach 250.0
 
