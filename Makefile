@@ -239,7 +239,14 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|note|check_floorplan):' $(LOGS)/check_floorplan.log | tee $(REPORTS_DIR)/check_floorplan.rpt; exit $$status
 
-# The check must also be seen to fail on a floorplan with known faults.
+# The check must also be seen to fail on a floorplan with known faults,
+# and on the placed layout with faulty spares, each fault by name.
+SPARE_FAULT_DIR := $(BUILD_DIR)/spare_fault
+SPARE_FAULTS := 'chan: [0-9]+ modules' 'chan cells by type' '[0-9]+ spare cells \(' \
+    "every spare has its role's master" 'every input of the spare logic' 'every spare output except' \
+    'no spare flop on a scan chain or clock net' "every spare in its domain's group" \
+    'every spare supply pin on its rail' 'every spare FIXED inside' 'strip modules in the always-on strip'
+
 test-floorplan-check: check-floorplan
 	@if CHECK_DEF=tests/cases/floorplan_faults.def CHECK_SETUP=$(FLOW)/setup.tcl CHECK_SIGNOFF=$(SIGNOFF) \
 	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_faults.log 2>&1; then \
@@ -247,6 +254,18 @@ test-floorplan-check: check-floorplan
 	else \
 	    grep FAIL $(LOGS)/check_floorplan_faults.log; echo "check_floorplan: faults found as expected"; \
 	fi
+	@mkdir -p $(SPARE_FAULT_DIR)
+	SPARE_FAULT_SOURCE=$(BUILD_DIR)/place.def SPARE_FAULT_DEF=$(SPARE_FAULT_DIR)/place.def \
+	    openroad -exit -no_init -no_splash -threads 2 tests/cases/spare_faults.tcl > $(LOGS)/spare_faults.log 2>&1
+	@grep '^spare fault:' $(LOGS)/spare_faults.log
+	@if CHECK_DEF=$(SPARE_FAULT_DIR)/place.def CHECK_SETUP=$(FLOW)/setup.tcl CHECK_SIGNOFF=$(SIGNOFF) \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_spare_faults.log 2>&1; then \
+	    echo "check_floorplan passed spares with known faults"; exit 1; \
+	fi
+	@for fault in $(SPARE_FAULTS); do \
+	    grep '^FAIL:' $(LOGS)/check_floorplan_spare_faults.log | grep -qE "$$fault" || { echo "check_floorplan did not fail on: $$fault"; exit 1; }; \
+	done
+	@grep FAIL $(LOGS)/check_floorplan_spare_faults.log; echo "check_floorplan: spare faults found as expected"
 
 # The routed layout must hold no router violation and no negative slack
 # that signoff/pending does not list.

@@ -277,11 +277,12 @@ set scan_flops 0
 set clock_gates 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match "spare_*" [$inst getName]]} continue
     if {[string match "sg13g2_sdf*" $master]} { incr scan_flops }
     if {[string match "sg13g2_df*" $master]} { incr plain_flops }
     if {$master eq "sg13g2_slgcp_1"} { incr clock_gates }
 }
-verdict [expr {$scan_flops > 0 && $plain_flops == 0}] "every flop is a scan flop ($scan_flops scan, $plain_flops plain)"
+verdict [expr {$scan_flops > 0 && $plain_flops == 0}] "every functional flop is a scan flop ($scan_flops scan, $plain_flops plain)"
 verdict [expr {$clock_gates > 0}] "clock gates of the RTL are in the netlist ($clock_gates)"
 # Chains: from each scan_in through buffers, input gates and scan inputs
 # of flops to the scan_out of the same number, in one domain
@@ -336,6 +337,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
             break
         }
         set flop [lindex $flops 0]
+        if {[string match "spare_*" [$flop getName]]} { lappend chain_faults "chain $chain runs through spare [$flop getName]" }
         if {[$flop getGroup] eq "NULL" || [[$flop getGroup] getName] ne $domain} { lappend chain_faults "chain $chain leaves its domain at [$flop getName]" }
         lappend on_chain [$flop getName]
         set last $flop
@@ -348,7 +350,428 @@ for {set chain 0} {$chain < 10} {incr chain} {
 }
 set lengths [lmap chain [lsort -integer [array names chain_length]] { set chain_length($chain) }]
 verdict [expr {[llength $chain_faults] == 0 && [llength [lsort -unique $on_chain]] == $scan_flops && [llength $on_chain] == $scan_flops}] \
-    "ten scan chains, each in one domain, hold all $scan_flops scan flops (lengths $lengths)[expr {[llength $chain_faults] ? ": [lindex $chain_faults 0]" : ""}]"
+    "ten scan chains, each in one domain, hold all $scan_flops functional scan flops and no spare (lengths $lengths)[expr {[llength $chain_faults] ? ": [lindex $chain_faults 0]" : ""}]"
+
+# SPARE CELLS
+set spare_masters {
+    flop sg13g2_sdfrbp_1 nand sg13g2_nand2_2 nor sg13g2_nor2_2 inv sg13g2_inv_2
+    aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 mux sg13g2_mux2_1 xor sg13g2_xor2_1
+    buf sg13g2_buf_4 dly sg13g2_dlygate4sd3_1 and sg13g2_and2_1
+    tielo sg13g2_tielo tiehi sg13g2_tiehi
+}
+set module_roles {flop0 flop1 nand0 nand1 nor0 nor1 inv0 inv1 aoi oai mux xor buf dly tielo0 tielo1 tielo2 tielo3 tielo4 tiehi}
+set bank_roles {}
+foreach {kind count} {flop 32 mux 16 tielo 28} {
+    for {set i 0} {$i < $count} {incr i} { lappend bank_roles [format %s%02d $kind $i] }
+}
+for {set i 0} {$i < 8} {incr i} { lappend bank_roles and$i }
+lappend bank_roles tiehi
+set spare_plan [dict create \
+    grid [list modules 91 domain hdr position {^r\d\dc\d\d$} roles $module_roles] \
+    chan [list modules 20 domain hdr position {^(lb[0-5]|tn[0-3])t[12]$} roles $module_roles] \
+    strip [list modules 9 domain aon position {^s0[1-9]$} roles [concat $module_roles and0 and1]] \
+    bank [list modules 1 domain aon position {^cfg$} roles $bank_roles]]
+set rail_of {hdr VDD_HDR aon VDD_AON}
+proc such_as {items} { expr {[llength $items] ? ", such as [join [lrange $items 0 2] {; }]" : ""} }
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc at {inst} { format "%s at (%.1f, %.1f)" [$inst getName] {*}[centre $inst] }
+
+# Spares by module, functional cells by domain
+set spares {}
+set unknown_spares {}
+array set module_cells {}
+set functional {}
+set config_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "spare_*" $name]} {
+        if {[regexp {^spare_([a-z]+)_([a-z0-9]+)_([a-z]+[0-9]*)$} $name -> spare_region position role]
+            && [dict exists $spare_plan $spare_region]
+            && [regexp [dict get $spare_plan $spare_region position] $position]
+            && $role in [dict get $spare_plan $spare_region roles]} {
+            lappend module_cells([list $spare_region $position]) $inst
+            lappend spares [list $inst $spare_region $position $role]
+        } else {
+            lappend unknown_spares $name
+        }
+        continue
+    }
+    # Fillers, taps and diodes are not of class CORE, SRAMs are blocks.
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+    set group [$inst getGroup]
+    lappend functional [concat [list $name [expr {$group eq "NULL" ? "" : [$group getName]}]] [centre $inst]]
+    if {[string match "u_aon.u_config.*" $name]} { lappend config_cells [centre $inst] }
+}
+verdict [expr {[llength $spares] > 0 && [llength $unknown_spares] == 0}] \
+    "spare cells named spare_<region>_<position>_<role> of the plan ([llength $spares] known, [llength $unknown_spares] beyond the plan[such_as $unknown_spares])"
+
+# Counts by region: modules, roles and cell types
+set planned_total 0
+dict for {spare_region plan} $spare_plan {
+    set planned [dict get $plan modules]
+    set roles [dict get $plan roles]
+    incr planned_total [expr {$planned * [llength $roles]}]
+    set positions [lsort [lmap key [array names module_cells] { expr {[lindex $key 0] eq $spare_region ? [lindex $key 1] : [continue]} }]]
+    set incomplete {}
+    array unset role_count
+    array unset type_count
+    foreach position $positions {
+        set present {}
+        foreach inst $module_cells([list $spare_region $position]) {
+            regexp {_([a-z]+[0-9]*)$} [$inst getName] -> role
+            lappend present $role
+            incr role_count($role)
+            incr type_count([[$inst getMaster] getName])
+        }
+        if {[lsort $present] ne [lsort $roles]} { lappend incomplete "$position ([llength $present] cells)" }
+    }
+    verdict [expr {[llength $positions] == $planned && [llength $incomplete] == 0}] \
+        "$spare_region: [llength $positions] [expr {[llength $positions] == 1 ? "module" : "modules"}] ($planned planned), [llength $incomplete] without all [llength $roles] roles[such_as $incomplete]"
+    set off {}
+    foreach role $roles {
+        set count [expr {[info exists role_count($role)] ? $role_count($role) : 0}]
+        if {$count != $planned} { lappend off "$role $count" }
+    }
+    verdict [expr {[llength $off] == 0}] \
+        "$spare_region: every one of its [llength $roles] roles counted $planned ([llength $off] off[expr {[llength $off] ? ": [join [lrange $off 0 3] {, }]" : ""}])"
+    set expected [dict create]
+    foreach role $roles {
+        regexp {^[a-z]+} $role kind
+        dict incr expected [dict get $spare_masters $kind] $planned
+    }
+    set types {}
+    set type_faults 0
+    foreach master [lsort -unique [concat [dict keys $expected] [array names type_count]]] {
+        set count [expr {[info exists type_count($master)] ? $type_count($master) : 0}]
+        set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+        if {$count == $want} {
+            lappend types "$count [string map {sg13g2_ {}} $master]"
+        } else {
+            lappend types "$count [string map {sg13g2_ {}} $master] ($want planned)"
+            incr type_faults
+        }
+    }
+    verdict [expr {$type_faults == 0}] "$spare_region cells by type: [join $types {, }]"
+}
+verdict [expr {[llength $spares] == $planned_total}] "[llength $spares] spare cells ($planned_total planned)"
+
+set wrong_masters {}
+foreach spare $spares {
+    lassign $spare inst spare_region position role
+    regexp {^[a-z]+} $role kind
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $spare_masters $kind]} { lappend wrong_masters "[$inst getName] is $master" }
+}
+verdict [expr {[llength $spares] > 0 && [llength $wrong_masters] == 0}] \
+    "every spare has its role's master ([llength $spares] cells, [llength $wrong_masters] wrong[such_as $wrong_masters])"
+
+# Ties and open outputs
+set inputs 0
+set wrong_inputs {}
+set outputs 0
+set driven_outputs {}
+set tie_nets 0
+set most_loads 0
+set wrong_ties {}
+set flops 0
+set flops_held 0
+foreach spare $spares {
+    lassign $spare inst spare_region position role
+    set module spare_${spare_region}_$position
+    set flop_pins 0
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            incr inputs
+            set fault ""
+            if {$net eq "NULL"} {
+                set fault "open"
+            } elseif {![regexp "^${module}_lo(\\d+)\$" [$net getName] -> tie]} {
+                set fault "on [$net getName]"
+            } else {
+                # Tie k may be numbered with two digits (tielo07 on net lo7).
+                set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+                set driver [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL"}]
+                if {$driver eq "NULL" || [llength [$net getBTerms]]
+                    || [[$driver getMaster] getName] ne "sg13g2_tielo"
+                    || ![regexp "^${module}_tielo(\\d+)\$" [$driver getName] -> driver_tie]
+                    || [scan $driver_tie %d] != [scan $tie %d]} {
+                    set fault "[$net getName] driven by [join [lmap other $drivers { [$other getInst] getName }] {, }]"
+                }
+            }
+            if {$fault ne ""} {
+                lappend wrong_inputs "[$inst getName]/$pin $fault"
+            } elseif {$pin in {CLK SCD SCE}} {
+                incr flop_pins
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {[string match tielo* $role]} {
+                if {$net eq "NULL"} continue
+                incr tie_nets
+                set loads 0
+                foreach other [$net getITerms] {
+                    if {$other eq $iterm} continue
+                    incr loads
+                    if {![string match "${module}_*" [[$other getInst] getName]]} { lappend wrong_ties "[$net getName] reaches [[$other getInst] getName]" }
+                }
+                if {[llength [$net getBTerms]]} { lappend wrong_ties "[$net getName] reaches a port" }
+                if {$loads > 8} { lappend wrong_ties "[$net getName] loads $loads pins" }
+                set most_loads [expr {max($most_loads, $loads)}]
+                continue
+            }
+            incr outputs
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend driven_outputs "[$inst getName]/$pin on [$net getName]"
+            }
+        }
+    }
+    if {[string match flop* $role]} {
+        incr flops
+        if {$flop_pins == 3} { incr flops_held }
+    }
+}
+verdict [expr {$inputs > 0 && [llength $wrong_inputs] == 0}] \
+    "every input of the spare logic and flops is on its own module's tie-low net, driven by that module's tielo ($inputs pins, [llength $wrong_inputs] wrong[such_as $wrong_inputs])"
+verdict [expr {$tie_nets > 0 && [llength $wrong_ties] == 0}] \
+    "$tie_nets spare tie-low nets stay inside their module, at most 8 loads each (most $most_loads)[such_as $wrong_ties]"
+verdict [expr {$outputs > 0 && [llength $driven_outputs] == 0}] \
+    "every spare output except the tielo's is open ($outputs pins, [llength $driven_outputs] connected[such_as $driven_outputs])"
+verdict [expr {$flops > 0 && $flops_held == $flops}] \
+    "no spare flop on a scan chain or clock net: CLK, SCD and SCE on tie-low nets ($flops_held of $flops flops)"
+
+# Group, rail and placement
+# The DEF lists each cell's supply pins under NETS, not SPECIALNETS, and
+# read_def joins both to one net, so the pin's net is its rail.
+set region_boxes {}
+foreach domain {hdr aon} {
+    set region_box [$block findRegion $domain]
+    dict set region_boxes $domain [expr {$region_box eq "NULL" ? {} : [lmap box [$region_box getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]}]
+}
+set wrong_groups {}
+set supply_pins 0
+set wrong_supplies {}
+set unfixed {}
+set outside {}
+foreach spare $spares {
+    lassign $spare inst spare_region position role
+    set domain [dict get $spare_plan $spare_region domain]
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$group getName] ne $domain} {
+        lappend wrong_groups "[$inst getName] in [expr {$group eq "NULL" ? "no group" : [$group getName]}]"
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        incr supply_pins
+        set want [expr {$type eq "POWER" ? [dict get $rail_of $domain] : "VSS"}]
+        set net [$iterm getNet]
+        set have [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+        if {$have ne $want} { lappend wrong_supplies "[$inst getName]/[[$iterm getMTerm] getName] on $have" }
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend unfixed "[$inst getName] [$inst getPlacementStatus]" }
+    set bbox [$inst getBBox]
+    set inside 0
+    foreach box [dict get $region_boxes $domain] {
+        lassign $box x0 y0 x1 y1
+        if {[$bbox xMin] >= $x0 && [$bbox yMin] >= $y0 && [$bbox xMax] <= $x1 && [$bbox yMax] <= $y1} { set inside 1 }
+    }
+    if {!$inside} { lappend outside [at $inst] }
+}
+verdict [expr {[llength $spares] > 0 && [llength $wrong_groups] == 0}] \
+    "every spare in its domain's group, hdr for grid and chan, aon for strip and bank ([llength $spares] cells, [llength $wrong_groups] wrong[such_as $wrong_groups])"
+verdict [expr {$supply_pins > 0 && [llength $wrong_supplies] == 0}] \
+    "every spare supply pin on its rail, VDD_HDR or VDD_AON and VSS ($supply_pins pins, [llength $wrong_supplies] wrong[such_as $wrong_supplies])"
+verdict [expr {[llength $spares] > 0 && [llength $unfixed] == 0 && [llength $outside] == 0}] \
+    "every spare FIXED inside its domain's region ([llength $unfixed] not fixed[such_as $unfixed], [llength $outside] outside[such_as $outside])"
+
+# Tiers and channels from the SRAM strips
+set tier_hulls {}
+set channels [dict create]
+foreach {tier strips} [list lb $line_buffers tn $tensors] {
+    if {![llength $strips]} continue
+    set y0 [tcl::mathfunc::min {*}[lmap strip $strips { lindex $strip 1 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap strip $strips { lindex $strip 3 }]]
+    lappend tier_hulls [list [lindex $strips 0 0] $y0 [lindex $strips end 2] $y1]
+    for {set pair 0} {2 * $pair + 1 < [llength $strips]} {incr pair} {
+        dict set channels $tier$pair [list [lindex $strips [expr {2 * $pair}] 2] $y0 [lindex $strips [expr {2 * $pair + 1}] 0] $y1]
+    }
+}
+proc in_box {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+proc box_inside {inst box} {
+    set bbox [$inst getBBox]
+    lassign $box x0 y0 x1 y1
+    expr {[um [$bbox xMin]] >= $x0 - 0.001 && [um [$bbox yMin]] >= $y0 - 0.001 && [um [$bbox xMax]] <= $x1 + 0.001 && [um [$bbox yMax]] <= $y1 + 0.001}
+}
+proc box_overlaps {inst box} {
+    set bbox [$inst getBBox]
+    lassign $box x0 y0 x1 y1
+    expr {[um [$bbox xMin]] < $x1 && [um [$bbox xMax]] > $x0 && [um [$bbox yMin]] < $y1 && [um [$bbox yMax]] > $y0}
+}
+
+array set module_centre {}
+foreach key [array names module_cells] {
+    set x 0.0
+    set y 0.0
+    foreach inst $module_cells($key) {
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+    }
+    set count [llength $module_cells($key)]
+    set module_centre($key) [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+set on_tier {}
+set off_channel {}
+set off_strip {}
+set counted [dict create]
+foreach spare $spares {
+    lassign $spare inst spare_region position role
+    dict incr counted $spare_region
+    switch $spare_region {
+        grid {
+            if {![llength $tier_hulls]} { lappend on_tier "no SRAM tier found" }
+            foreach hull $tier_hulls {
+                if {[box_overlaps $inst $hull]} { lappend on_tier [at $inst] }
+            }
+        }
+        chan {
+            regexp {^([a-z]+\d)t} $position -> channel
+            if {![dict exists $channels $channel] || ![box_inside $inst [dict get $channels $channel]]} {
+                lappend off_channel [at $inst]
+            }
+        }
+        strip {
+            if {![box_inside $inst [list [um [$core xMin]] $strip_bottom [um [$core xMax]] $strip_top]]} {
+                lappend off_strip [at $inst]
+            }
+        }
+    }
+}
+foreach spare_region {grid chan strip} {
+    if {![dict exists $counted $spare_region]} { dict set counted $spare_region 0 }
+}
+verdict [expr {[dict get $counted grid] > 0 && [llength $on_tier] == 0}] \
+    "grid modules outside the SRAM tiers ([dict get $counted grid] cells, [llength $on_tier] on a tier[such_as $on_tier])"
+verdict [expr {[dict get $counted chan] > 0 && [llength $off_channel] == 0}] \
+    "chan modules inside their own pin channel, between the two SRAMs of the pair ([dict get $counted chan] cells, [llength $off_channel] outside[such_as $off_channel])"
+verdict [expr {[dict get $counted strip] > 0 && [llength $off_strip] == 0}] \
+    "strip modules in the always-on strip ([dict get $counted strip] cells, [llength $off_strip] outside[such_as $off_strip])"
+
+# The bank must stand in the middle of u_config, which spans about 900 um
+# of the strip. 150 um from its centroid keeps the bank in the middle third,
+# so no configuration register is more than about 600 um from it.
+set bank_bound 150.0
+if {[info exists module_centre([list bank cfg])] && [llength $config_cells]} {
+    set x 0.0
+    set y 0.0
+    foreach cell $config_cells {
+        set x [expr {$x + [lindex $cell 0]}]
+        set y [expr {$y + [lindex $cell 1]}]
+    }
+    set x [expr {$x / [llength $config_cells]}]
+    set y [expr {$y / [llength $config_cells]}]
+    lassign $module_centre([list bank cfg]) bank_x bank_y
+    set distance [expr {hypot($bank_x - $x, $bank_y - $y)}]
+    verdict [expr {$distance <= $bank_bound}] \
+        [format "spare bank centre (%.1f, %.1f) is %.1f um from the centroid of %d u_aon.u_config cells (%.1f, %.1f), bound %.0f um" \
+            $bank_x $bank_y $distance [llength $config_cells] $x $y $bank_bound]
+} else {
+    verdict 0 "spare bank and placed u_aon.u_config cells found ([llength $config_cells] u_aon.u_config cells)"
+}
+
+# Distance to the nearest module of the own domain
+# Straight line from each functional cell's centre to the module centres,
+# which are looked up in buckets of 150 um rather than all pairs.
+set bucket_size 150.0
+array set buckets {}
+foreach key [array names module_centre] {
+    lassign $module_centre($key) x y
+    set domain [dict get $spare_plan [lindex $key 0] domain]
+    lappend buckets($domain,[expr {int($x / $bucket_size)}],[expr {int($y / $bucket_size)}]) [list spare_[join $key _] $x $y]
+    incr domain_modules($domain)
+}
+set bucket_span [expr {int(max($die_width, $die_height) / $bucket_size) + 1}]
+proc nearest_module {domain x y} {
+    upvar #0 buckets buckets bucket_size size bucket_span span
+    set column [expr {int($x / $size)}]
+    set row [expr {int($y / $size)}]
+    set best 1e30
+    set nearest ""
+    if {![info exists ::domain_modules($domain)]} { return [list $best $nearest] }
+    for {set ring 0} {$ring <= $span} {incr ring} {
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            set step [expr {abs($i) == $ring ? 1 : max(1, 2 * $ring)}]
+            for {set j -$ring} {$j <= $ring} {incr j $step} {
+                if {![info exists buckets($domain,[expr {$column + $i}],[expr {$row + $j}])]} continue
+                foreach module $buckets($domain,[expr {$column + $i}],[expr {$row + $j}]) {
+                    lassign $module name module_x module_y
+                    set distance [expr {hypot($x - $module_x, $y - $module_y)}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set nearest $name
+                    }
+                }
+            }
+        }
+        if {$best <= $ring * $size} break
+    }
+    return [list $best $nearest]
+}
+# The plan's 200 um holds everywhere but at the channel ends, which lie a
+# third of the 596 um channel height (199 um) from the nearer module's
+# centre, so a cell there off the channel's centre line is just past it.
+set spare_bound 200.0
+set labels {
+    outside "switched cells outside the SRAM tiers" 200.0
+    channels "switched cells in the SRAM pin channels" 210.0
+    strip "always-on cells in the strip" 200.0
+}
+array set worst {}
+array set measured {outside 0 channels 0 strip 0}
+array set beyond {outside 0 channels 0 strip 0}
+set no_domain 0
+foreach cell $functional {
+    lassign $cell name domain x y
+    if {$domain eq "aon"} {
+        set place strip
+    } elseif {$domain eq "hdr"} {
+        set place outside
+        foreach hull $tier_hulls {
+            if {[in_box $x $y $hull]} { set place channels }
+        }
+    } else {
+        incr no_domain
+        continue
+    }
+    incr measured($place)
+    lassign [nearest_module $domain $x $y] distance module
+    if {$distance > $spare_bound} { incr beyond($place) }
+    if {![info exists worst($place)] || $distance > [lindex $worst($place) 0]} {
+        set worst($place) [list $distance $name $x $y $module]
+    }
+}
+if {$no_domain} { puts "note: $no_domain functional cells in no domain are left out of the distances" }
+foreach {place label bound} $labels {
+    if {$measured($place) == 0} {
+        verdict 0 "$label: distance to a module of their domain measured (no placed cells)"
+        continue
+    }
+    if {[lindex $worst($place) 4] eq ""} {
+        verdict 0 "$label: distance to a module of their domain measured ($measured($place) cells, no module of their domain)"
+        continue
+    }
+    lassign $worst($place) distance name x y module
+    verdict [expr {$distance <= $bound}] \
+        [format "%s: worst distance to a module of their domain %.1f um, %s at (%.1f, %.1f) to %s (%d cells, %d beyond %.0f um, bound %.0f um)" \
+            $label $distance $name $x $y $module $measured($place) $beyond($place) $spare_bound $bound]
+}
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]
