@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary check-boundary-final test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -282,18 +282,38 @@ test-route-check: check-route
 	fi
 
 # Every net into the switched domain passes an input gate or the domain
-# clock gate, and every net out of it loads only output clamps.
+# clock gate, and every net out of it loads only output clamps. The final
+# netlist also holds the buffers that the layout added and the spare
+# cells, so there each cell's domain comes from the layout's groups.
 BOUNDARY_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
 
 check-boundary: $(BUILD_DIR)/synth.v
 	python3 scripts/check_domain_boundary.py $(NETLIST) $(BOUNDARY_LIBS) > $(REPORTS_DIR)/check_boundary.rpt; \
 	    status=$$?; cat $(REPORTS_DIR)/check_boundary.rpt; exit $$status
 
-test-boundary-check: check-boundary
+check-boundary-final: $(BUILD_DIR)/final.v
+	python3 scripts/check_domain_boundary.py $(BUILD_DIR)/final.v $(BOUNDARY_LIBS) --def $(BUILD_DIR)/final.def \
+	    > $(REPORTS_DIR)/check_boundary_final.rpt; status=$$?; cat $(REPORTS_DIR)/check_boundary_final.rpt; exit $$status
+
+# The check must also fail on known faults and on gates built wrongly
+# from spare cells, and pass a crossing built rightly from them.
+test-boundary-check: check-boundary check-boundary-final
 	@if python3 scripts/check_domain_boundary.py tests/cases/domain_boundary_faults.v $(BOUNDARY_LIBS); then \
 	    echo "check_domain_boundary passed a netlist with known faults"; exit 1; \
 	else \
 	    echo "check_domain_boundary: faults found as expected"; \
+	fi
+	@mkdir -p $(LOGS)
+	@if python3 scripts/check_domain_boundary.py tests/cases/domain_boundary_spare_faults.v $(BOUNDARY_LIBS) \
+	        > $(LOGS)/check_boundary_spare_faults.log; then \
+	    cat $(LOGS)/check_boundary_spare_faults.log; echo "check_domain_boundary passed gates built wrongly from spares"; exit 1; \
+	elif [ $$(grep -cE '^FAIL .*spare_strip_s0(1_inv0|2_and0|2_and1)' $(LOGS)/check_boundary_spare_faults.log) -ne 3 ]; then \
+	    cat $(LOGS)/check_boundary_spare_faults.log; echo "check_domain_boundary failed without naming the three wrong gates"; exit 1; \
+	else \
+	    cat $(LOGS)/check_boundary_spare_faults.log; echo "check_domain_boundary: wrong spare gates found as expected"; \
+	fi
+	@if ! python3 scripts/check_domain_boundary.py tests/cases/domain_boundary_spare_crossing.v $(BOUNDARY_LIBS); then \
+	    echo "check_domain_boundary failed a crossing built from spare cells"; exit 1; \
 	fi
 
 # Static drop and current density of the grid, from the sign-off run's
@@ -435,8 +455,8 @@ check-domain-netlist: $(UPF_NETLIST)
 # The UPF is read with the domain netlist by the router's UPF reader,
 # which resolves names only when it makes a floorplan. Any name that
 # does not resolve fails, and so does any error or UPF warning of the
-# reader. $(1): UPF file, $(2): log
-check_upf = UPF_FILE=$(1) UPF_NETLIST=$(UPF_NETLIST) UPF_ABSTRACT=$(HANDOFF)/$(DESIGN).lef UPF_PENDING=signoff/pending \
+# reader. $(1): UPF file, $(2): log, $(3): netlist if not the domain netlist
+check_upf = UPF_FILE=$(1) UPF_NETLIST=$(or $(3),$(UPF_NETLIST)) UPF_ABSTRACT=$(HANDOFF)/$(DESIGN).lef UPF_PENDING=signoff/pending \
     $(call pnr,scripts/check_upf.tcl,$(2)); status=$$?; \
     grep -hE '^check_upf:|^\[(ERROR|WARNING UPF)' $(2); \
     if grep -qE '^\[(ERROR|WARNING UPF)' $(2); then echo "check_upf: FAIL the reader reported the lines above"; status=1; fi; \
@@ -447,7 +467,9 @@ check-upf: $(UPF_NETLIST)
 	@($(call check_upf,upf/$(DESIGN).upf,$(LOGS)/check_upf.log)) > $(REPORTS_DIR)/check_upf.rpt; \
 	    status=$$?; cat $(REPORTS_DIR)/check_upf.rpt; exit $$status
 
-# The check must also be seen to fail on a UPF with a wrong element.
+# The check must also be seen to fail on a UPF with a wrong element and
+# on gates built wrongly from spare cells, and pass a crossing built
+# rightly from them.
 test-upf-check: check-upf
 	@if ($(call check_upf,tests/cases/upf_wrong_element.upf,$(LOGS)/check_upf_wrong_element.log)); then \
 	    echo "check_upf passed a UPF with a wrong element"; exit 1; \
@@ -455,6 +477,16 @@ test-upf-check: check-upf
 	    echo "check_upf failed without naming the wrong element"; exit 1; \
 	else \
 	    echo "check_upf: wrong element found as expected"; \
+	fi
+	@if ($(call check_upf,upf/$(DESIGN).upf,$(LOGS)/check_upf_spare_faults.log,tests/cases/upf_spare_faults.v)); then \
+	    echo "check_upf passed gates built wrongly from spares"; exit 1; \
+	elif [ $$(grep -cE '^check_upf: FAIL .*u_aon/spare_strip_s0(1_nand0|2_and0|2_and1)' $(LOGS)/check_upf_spare_faults.log) -ne 3 ]; then \
+	    echo "check_upf failed without naming the three wrong gates"; exit 1; \
+	else \
+	    echo "check_upf: wrong spare gates found as expected"; \
+	fi
+	@if ! ($(call check_upf,upf/$(DESIGN).upf,$(LOGS)/check_upf_spare_crossing.log,tests/cases/upf_spare_crossing.v)); then \
+	    echo "check_upf failed a crossing built from spare cells"; exit 1; \
 	fi
 
 # READING THE VIEWS

@@ -1,17 +1,32 @@
 #!/usr/bin/env python3
+import argparse
+import collections
+import mmap
 import re
 import sys
 
-SWITCHED = "u_core."
-ALWAYS_ON = "u_aon."
+SWITCHED = "switched"
+ALWAYS_ON = "always-on"
 
-# Drivers allowed to feed the switched domain: the input gates and the
-# domain clock gate. Both give 0 while the switched rail may be off.
-ALLOWED_INTO_SWITCHED = [
-    re.compile(r"^u_aon\.u_in_gate\."),
-    re.compile(r"^u_aon\.u_core_clock_gate\."),
+# Isolation cell of the clamps and input gates, and the names of the
+# gates that the RTL instantiates. The names serve only to find the two
+# enables: a gate is recognised by its structure.
+GATE_CELL = "sg13g2_and2_1"
+NAMED_INPUT_GATE = re.compile(r"^u_aon\.u_in_gate\.")
+NAMED_OUTPUT_CLAMP = re.compile(r"^u_aon\.u_out_clamp\.")
+CLOCK_GATE = re.compile(r"^u_aon\.u_core_clock_gate\.")
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+
+# Domain of a cell by its name, where no layout is given
+NAME_DOMAINS = [
+    (re.compile(r"^u_core\."), SWITCHED),
+    (re.compile(r"^u_aon\."), ALWAYS_ON),
+    (re.compile(r"^spare_(grid|chan)_"), SWITCHED),
+    (re.compile(r"^spare_(strip|bank)_"), ALWAYS_ON),
 ]
-ALLOWED_FROM_SWITCHED = re.compile(r"^u_aon\.u_out_clamp\.")
+GROUP_DOMAINS = {"hdr": SWITCHED, "aon": ALWAYS_ON}
+SUPPLY_DOMAINS = {"VDD_HDR": SWITCHED, "VDD_AON": ALWAYS_ON}
+SPARE = re.compile(r"^spare_(grid|chan|strip|bank)_")
 
 
 def output_pins(liberty_files):
@@ -50,12 +65,71 @@ def split_bits(expr):
     return [expr]
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\((.*?)\)\s*(?:,|$)", re.S)
+
+
+# LAYOUT DOMAINS
+# The DEF's groups are the domains that the flow joins each cell's supply
+# pins to; a netlist with supply pins gives the connection itself.
+def domains_from_def(path):
+    domains = {}
+    with open(path, "rb") as handle:
+        text = mmap.mmap(handle.fileno(), 0, access=mmap.ACCESS_READ)
+        start = re.search(rb"^GROUPS\s", text, re.M)
+        end = re.search(rb"^END GROUPS", text, re.M)
+        if not start or not end:
+            raise ValueError(f"no GROUPS section in {path}")
+        section = text[start.start():end.start()].decode()
+    for group in section.split(";")[1:]:
+        words = group.split()
+        if not words or words[0] != "-":
+            continue
+        name = words[1]
+        if name not in GROUP_DOMAINS:
+            raise ValueError(f"group {name} in {path} is no domain")
+        for word in words[2:]:
+            if word == "+":
+                break
+            domains[re.sub(r"\\(.)", r"\1", word)] = GROUP_DOMAINS[name]
+    if not domains:
+        raise ValueError(f"no cell in the groups of {path}")
+    return domains
+
+
+def domains_from_supplies(path):
+    domains = {}
+    for master, instance, pins in INSTANCE.findall(open(path).read()):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        supplies = set(re.findall(r"\(\s*(VDD_AON|VDD_HDR)\s*\)", pins))
+        if len(supplies) != 1:
+            raise ValueError(f"{clean(instance)} in {path} has supplies {sorted(supplies)}")
+        domains[clean(instance)] = SUPPLY_DOMAINS[supplies.pop()]
+    if not domains:
+        raise ValueError(f"no cell with supply pins in {path}")
+    return domains
+
+
+def name_domain(instance):
+    for pattern, domain in NAME_DOMAINS:
+        if pattern.match(instance):
+            return domain
+    return None
+
+
 def main():
-    if len(sys.argv) < 3:
-        print("usage: check_domain_boundary.py NETLIST.v LIBERTY.lib ...")
-        return 2
-    netlist = open(sys.argv[1]).read()
-    outputs = output_pins(sys.argv[2:])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("liberty", nargs="+")
+    layout = parser.add_mutually_exclusive_group()
+    layout.add_argument("--def", dest="def_file", help="layout whose groups give each cell's domain")
+    layout.add_argument("--supply", help="netlist with supply pins that gives each cell's domain")
+    args = parser.parse_args()
+
+    netlist = open(args.netlist).read()
+    netlist = re.sub(r"/\*.*?\*/|//[^\n]*", "", netlist, flags=re.S)
+    outputs = output_pins(args.liberty)
     if not outputs:
         print("FAIL no cell read from the Liberty files")
         return 1
@@ -66,6 +140,7 @@ def main():
         return 1
     body = module.group(3)
 
+    # PORTS AND ALIASES
     ports = {}
     for kind, rng, names in re.findall(r"\b(input|output)\s*(\[[^\]]+\])?\s*([^;]+);", body):
         for name in names.split(","):
@@ -92,13 +167,12 @@ def main():
             continue
         parent[find(left)] = find(right)
 
+    # CELLS
     drivers = {}
     loads = {}
     masters = {}
-    inputs_of = {}
-    instance_count = 0
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
-    for master, instance, pins in pattern.findall(body):
+    input_pins = {}
+    for master, instance, pins in INSTANCE.findall(body):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
         if master not in outputs:
@@ -106,18 +180,17 @@ def main():
             return 1
         instance = clean(instance)
         masters[instance] = master
-        instance_count += 1
-        for pin, expr in re.findall(r"\.(\w+)\s*\((.*?)\)\s*(?:,|$)", pins, re.S):
+        input_pins[instance] = {}
+        for pin, expr in CONNECTION.findall(pins):
             if not expr.strip() or re.match(r"^\d+'[bhd]", expr.strip()):
                 continue
             for bit in split_bits(expr):
                 net = find(clean(bit))
-                base = pin
-                if pin in outputs[master] or base in outputs[master]:
+                if pin in outputs[master]:
                     drivers.setdefault(net, []).append(instance)
                 else:
                     loads.setdefault(net, []).append(instance)
-                    inputs_of.setdefault(instance, []).append(net)
+                    input_pins[instance][pin] = net
 
     for name, kind in ports.items():
         net = find(name)
@@ -126,9 +199,45 @@ def main():
         else:
             loads.setdefault(net, []).append("port " + name)
 
-    if instance_count == 0:
+    if not masters:
         print("FAIL no instance read from the netlist")
         return 1
+
+    # DOMAIN OF EACH CELL
+    faults = []
+    if args.def_file or args.supply:
+        try:
+            layout_domains = domains_from_def(args.def_file) if args.def_file else domains_from_supplies(args.supply)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            return 1
+        missing = [name for name in masters if name not in layout_domains]
+        if missing:
+            print(f"FAIL {len(missing)} cells of the netlist are in no domain of the layout, such as {missing[0]}")
+            return 1
+        domain_of = {name: layout_domains[name] for name in masters}
+        # Where the name gives a domain too (u_core, u_aon and each spare's
+        # region), the layout must agree, so that a spare left on the wrong
+        # rail fails even where it crosses nothing.
+        for name, domain in domain_of.items():
+            expected = name_domain(name)
+            if expected and expected != domain:
+                faults.append(f"{name} is {domain} in the layout, its name makes it {expected}")
+        source_text = f"the layout's {'groups' if args.def_file else 'supply pins'}"
+    else:
+        domain_of = {name: name_domain(name) for name in masters}
+        unknown = [name for name, domain in domain_of.items() if domain is None]
+        if unknown:
+            print(f"FAIL {len(unknown)} cells have no domain by name, such as {unknown[0]}: give the layout")
+            return 1
+        source_text = "cell names"
+    counts = collections.Counter(domain_of.values())
+    spares = sum(1 for name in masters if SPARE.match(name))
+    print(f"instances {len(masters)} ({counts[SWITCHED]} switched, {counts[ALWAYS_ON]} always-on, "
+          f"{spares} spare), domains from {source_text}")
+
+    def switched(name):
+        return domain_of.get(name) == SWITCHED
 
     # Buffers and inverter pairs that synthesis or repair put on a crossing
     # keep its value, so the rule looks through them to the real source.
@@ -136,45 +245,94 @@ def main():
         inversions = 0
         for _ in range(64):
             master = masters.get(driver, "")
-            if not re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            if not BUFFER.match(master):
                 break
             if master.startswith("sg13g2_inv"):
                 inversions += 1
-            nets = inputs_of.get(driver, [])
+            nets = list(input_pins.get(driver, {}).values())
             upstream = drivers.get(nets[0], []) if len(nets) == 1 else []
             if len(upstream) != 1:
                 break
             driver = upstream[0]
         return driver, inversions % 2
 
+    def net_source(net):
+        net_drivers = drivers.get(net, [])
+        if len(net_drivers) != 1:
+            return None
+        return source(net_drivers[0])
+
+    # ISOLATION ENABLES
+    # Each enable is the source, with its polarity, that most of the
+    # RTL's gates of one direction take on their B pin. A gate on another
+    # source fails at its crossing, and a gate whose pins the router
+    # swapped still counts.
+    enables = {}
+    for kind, pattern in (("input gate", NAMED_INPUT_GATE), ("output clamp", NAMED_OUTPUT_CLAMP)):
+        taken = collections.Counter(net_source(input_pins[name]["B"]) for name, master in masters.items()
+                                    if pattern.match(name) and master == GATE_CELL and "B" in input_pins[name])
+        taken.pop(None, None)
+        if not taken:
+            print(f"FAIL no {kind} enable: no {kind} of the RTL with a driven B pin")
+            return 1
+        (origin, inverted), count = taken.most_common(1)[0]
+        print(f"{kind} enable: {origin}{' inverted' if inverted else ''}, on {count} of {sum(taken.values())} B pins")
+        enables[kind] = (origin, inverted)
+    input_enable = enables["input gate"]
+    clamp_enable = enables["output clamp"]
+
+    # An isolation gate is an AND cell in the always-on domain with the
+    # enable on one input and a driven signal on the other. A tie in place
+    # of the enable, or the enable on both inputs, is no gate.
+    def isolation_gate(name, enable):
+        if masters.get(name) != GATE_CELL or domain_of.get(name) != ALWAYS_ON:
+            return False
+        nets = [input_pins[name].get(pin) for pin in ("A", "B")]
+        if None in nets:
+            return False
+        sources = [net_source(net) for net in nets]
+        if sources.count(enable) != 1:
+            return False
+        return sources[1 - sources.index(enable)] is not None
+
     def allowed_into_switched(driver):
         origin, inverted = source(driver)
-        return not inverted and any(rule.match(origin) for rule in ALLOWED_INTO_SWITCHED)
+        if inverted or domain_of.get(origin) != ALWAYS_ON:
+            return False
+        return bool(CLOCK_GATE.match(origin)) or isolation_gate(origin, input_enable)
 
-    faults = []
+    # CROSSINGS
     crossings_in = 0
     crossings_out = 0
+    unnamed = set()
     for net in set(drivers) | set(loads):
         net_drivers = drivers.get(net, [])
         net_loads = loads.get(net, [])
-        switched_loads = [l for l in net_loads if l.startswith(SWITCHED)]
-        outside_drivers = [d for d in net_drivers if not d.startswith(SWITCHED)]
+        switched_loads = [l for l in net_loads if switched(l)]
+        outside_drivers = [d for d in net_drivers if not switched(d)]
         if switched_loads and outside_drivers:
             crossings_in += 1
             for driver in outside_drivers:
+                origin = source(driver)[0]
                 if not allowed_into_switched(driver):
                     faults.append(f"into switched domain: net {net} driven by {driver} loads {switched_loads[0]}")
-        switched_drivers = [d for d in net_drivers if d.startswith(SWITCHED)]
-        outside_loads = [l for l in net_loads if not l.startswith(SWITCHED)]
+                elif not CLOCK_GATE.match(origin) and not NAMED_INPUT_GATE.match(origin):
+                    unnamed.add(origin)
+        switched_drivers = [d for d in net_drivers if switched(d)]
+        outside_loads = list(dict.fromkeys(l for l in net_loads if not switched(l)))
         if switched_drivers and outside_loads:
             crossings_out += 1
             for load in outside_loads:
-                if not ALLOWED_FROM_SWITCHED.match(load):
+                if not isolation_gate(load, clamp_enable):
                     faults.append(f"out of switched domain: net {net} driven by {switched_drivers[0]} loads {load}")
+                elif not NAMED_OUTPUT_CLAMP.match(load):
+                    unnamed.add(load)
 
-    print(f"instances {instance_count}, nets into the switched domain {crossings_in}, nets out of it {crossings_out}")
+    print(f"nets into the switched domain {crossings_in}, nets out of it {crossings_out}")
+    for name in sorted(unnamed):
+        print(f"gate by structure: {name}")
     if crossings_in == 0 or crossings_out == 0:
-        print("FAIL no crossing found: the netlist has no u_core or u_aon instances")
+        print("FAIL no crossing found between the switched and always-on domains")
         return 1
     for fault in sorted(faults)[:50]:
         print("FAIL " + fault)

@@ -205,7 +205,10 @@ foreach domain [$block getPowerDomains] {
 # The strategies insert nothing, so each crossing must meet a cell that
 # the netlist already has: an output clamp out of the switched domain,
 # and an input gate or the domain clock gate, through buffers and
-# inverter pairs, into it.
+# inverter pairs, into it. A clamp or input gate is known by its
+# structure, so that one built later from spare cells counts too: an
+# AND cell of the always-on domain with its direction's enable on one
+# input and a driven signal on the other.
 set switched_group {}
 foreach domain [$block getPowerDomains] {
     if {[$domain getGroup] ne "NULL"} { lappend switched_group [[$domain getGroup] getName] }
@@ -230,6 +233,50 @@ proc source_cell {iterm} {
     }
     list [[$iterm getInst] getName] [expr {$inversions % 2}]
 }
+# Source of a net, or the input port that drives it
+proc net_source {net} {
+    if {$net eq "NULL"} { return {} }
+    set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+    if {[llength $drivers] == 1} { return [source_cell [lindex $drivers 0]] }
+    set ports [lmap term [$net getBTerms] { expr {[$term getIoType] eq "INPUT" ? $term : [continue]} }]
+    if {[llength $drivers] == 0 && [llength $ports] == 1} { return [list "port [[lindex $ports 0] getName]" 0] }
+    return {}
+}
+
+# Each enable is the source that most of the RTL's gates of one
+# direction take on their B pins. A gate on another source fails at its
+# crossing, and one whose pins the router swapped still counts.
+proc enable_of {pattern kind} {
+    set taken [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $pattern [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_and2_1"} continue
+        set source [net_source [[$inst findITerm B] getNet]]
+        if {[llength $source]} { dict incr taken $source }
+    }
+    if {![dict size $taken]} {
+        fault "no $kind enable: no gate matches $pattern"
+        return {}
+    }
+    lassign [lsort -stride 2 -index 1 -integer -decreasing $taken] enable count
+    set total [tcl::mathop::+ {*}[dict values $taken]]
+    puts "check_upf: $kind enable from [lindex $enable 0][expr {[lindex $enable 1] ? { inverted} : {}}], on $count of $total B pins"
+    return $enable
+}
+set input_enable [enable_of {^u_aon/u_in_gate\.} "input gate"]
+set clamp_enable [enable_of {^u_aon/u_out_clamp\.} "output clamp"]
+proc isolation_gate {inst enable} {
+    if {$enable eq "" || [[$inst getMaster] getName] ne "sg13g2_and2_1" || [switched $inst]} { return 0 }
+    set sources {}
+    foreach pin {A B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { return 0 }
+        lappend sources [net_source [$iterm getNet]]
+    }
+    set on_enable [lsearch -all -exact $sources $enable]
+    if {[llength $on_enable] != 1} { return 0 }
+    expr {[llength [lindex $sources [expr {1 - [lindex $on_enable 0]}]]] > 0}
+}
+set by_structure {}
 # A crossing that signoff/pending names by its net under upf_crossings
 # is reported, but does not fail.
 set pending_text ""
@@ -262,14 +309,21 @@ foreach net [$block getNets] {
             if {[switched [$load getInst]] == $from_switched} continue
             if {$from_switched} {
                 incr crossings_out
-                if {![string match u_aon/u_out_clamp.* [[$load getInst] getName]]} {
-                    crossing_fault [$net getName] "net [$net getName] leaves the switched domain into [[$load getInst] getName], no clamp"
+                set name [[$load getInst] getName]
+                if {![isolation_gate [$load getInst] $clamp_enable]} {
+                    crossing_fault [$net getName] "net [$net getName] leaves the switched domain into $name, no clamp"
+                } elseif {![regexp {^u_aon/u_out_clamp\.} $name]} {
+                    dict set by_structure $name 1
                 }
             } else {
                 incr crossings_in
                 lassign [source_cell $driver] origin inverted
-                if {$inverted || ![regexp {^u_aon/(u_in_gate|u_core_clock_gate)\.} $origin]} {
+                set origin_inst [$block findInst $origin]
+                if {$inverted || [switched $origin_inst] || !([regexp {^u_aon/u_core_clock_gate\.} $origin]
+                        || [isolation_gate $origin_inst $input_enable])} {
                     crossing_fault [$net getName] "net [$net getName] enters the switched domain from $origin, no input gate"
+                } elseif {![regexp {^u_aon/(u_in_gate|u_core_clock_gate)\.} $origin]} {
+                    dict set by_structure $origin 1
                 }
                 break
             }
@@ -277,6 +331,7 @@ foreach net [$block getNets] {
     }
 }
 puts "check_upf: $crossings_out loads out of the switched domain, $crossings_in nets into it"
+foreach name [lsort [dict keys $by_structure]] { puts "check_upf: gate by structure $name" }
 if {$crossings_out == 0 || $crossings_in == 0} { fault "no crossing between the domains" }
 
 # The reader must count every crossing as isolated or let pass.
