@@ -63,6 +63,29 @@ def scan_gate(netlist, chain):
     raise sim.CheckError(f"scan_in[{chain}] reaches no input gate")
 
 
+# Cells of one domain: the switched one is u_core and the grid and channel
+# spares, the always-on one u_aon and the strip and bank spares.
+def by_domain(netlist, cell_pattern):
+    domains = {"switched": [], "always-on": []}
+    strays = []
+    for cell in netlist.cells(cell_pattern=cell_pattern):
+        if cell.name.startswith("u_core."):
+            domains["switched"].append(cell)
+        elif cell.name.startswith("u_aon."):
+            domains["always-on"].append(cell)
+        elif parts := sim.spare_parts(cell.name):
+            domains[sim.SPARE_DOMAINS[parts[0]]].append(cell)
+        else:
+            strays.append(cell.name)
+    if strays:
+        raise sim.CheckError(f"{len(strays)} cells of {cell_pattern} in neither domain, such as {strays[0]}")
+    return domains
+
+
+def spares(cells):
+    return [cell for cell in cells if cell.name.startswith("spare_")]
+
+
 # A rail that is off: every switched flop and SRAM holds X. Forcing or
 # writing into each of thousands of cell models slows the simulator a
 # hundredfold, so X is shifted in through the switched chains instead, with
@@ -70,8 +93,16 @@ def scan_gate(netlist, chain):
 # clock gate. The always-on side never sees those nets. The reset then
 # stays at X until wake, when its release leaves it low, so the flops with
 # a reset clear and the others stay X until they load data.
+# The spare flops are on no chain and take every input from tie cells, so
+# the switched domain's tie outputs, synthesized and spare, are forced to X
+# as well while the rail is off. Ties are constant nets, and their forces
+# cost seconds in a run.
 def rail_include(netlist):
-    flops = netlist.cells(prefix="u_core.", cell_pattern=FLOPS)
+    flops = by_domain(netlist, FLOPS)
+    ties = by_domain(netlist, sim.TIES)["switched"]
+    switched_spares = spares(flops["switched"])
+    always_on_spares = spares(flops["always-on"])
+    flops = flops["switched"]
     memories = netlist.cells(prefix="u_core.", cell_pattern=r"RM_IHPSG13_1P_\w+")
     clamps = netlist.match(CLAMPS)
     clock_gates = [gate for gate in netlist.match(CLOCK_GATE) if "GCLK" in gate.pins]
@@ -83,9 +114,12 @@ def rail_include(netlist):
     scan_inputs = [scan_gate(netlist, chain) for chain in range(SWITCHED_CHAINS)]
     longest = max(len(netlist.chain(chain)) for chain in range(SWITCHED_CHAINS))
     reference = lambda cell, pin: f"dut.{sim.sv_name(cell.name)}.{pin}"
+    tie_outputs = [reference(tie, "L_HI" if tie.cell == "sg13g2_tiehi" else "L_LO") for tie in ties]
 
     lines = [f"localparam int RAIL_FLOPS = {len(flops)};", f"localparam int MEMORIES = {len(memories)};",
-             f"localparam int FLUSH_CLOCKS = {longest + 16};", ""]
+             f"localparam int FLUSH_CLOCKS = {longest + 16};", f"localparam int RAIL_TIES = {len(ties)};",
+             f"localparam int SWITCHED_SPARES = {len(switched_spares)};",
+             f"localparam int ALWAYS_ON_SPARES = {len(always_on_spares)};", ""]
     bits = [reference(clamp, "X") for clamp in reversed(clamps)]
     lines += [f"wire [{len(bits) - 1}:0] boundary = {{", ",\n".join(f"  {bit}" for bit in bits), "};", ""]
 
@@ -93,6 +127,7 @@ def rail_include(netlist):
               f"  force {reference(reset, 'X')} = 1'b1;",
               f"  force {reference(enable, 'X')} = 1'b1;"]
     lines += [f"  force {reference(gate, 'X')} = 1'bx;" for gate in scan_inputs]
+    lines += [f"  force {output} = 1'bx;" for output in tie_outputs]
     lines.append(f"  force {reference(clock_gates[0], 'GCLK')} = pix_clk;")
     for memory in memories:
         path = f"dut.{sim.sv_name(memory.name)}.i_SRAM_1P_behavioral_bm_bist"
@@ -104,14 +139,24 @@ def rail_include(netlist):
               f"  release {reference(enable, 'X')};"]
     lines += [f"  release {reference(gate, 'X')};" for gate in scan_inputs]
     lines += [f"  force {reference(reset, 'X')} = 1'bx;", "endtask", "",
-              "task automatic rail_on();", f"  release {reference(reset, 'X')};", "endtask", "",
-              "function automatic int rail_unknown();", "  int count = 0;"]
-    lines += [f"  count += $isunknown({reference(flop, 'Q')});" for flop in flops]
+              "task automatic rail_on();", f"  release {reference(reset, 'X')};"]
+    lines += [f"  release {output};" for output in tie_outputs]
+    lines += ["endtask", "", "function automatic int rail_ties_unknown();", "  int count = 0;"]
+    lines += [f"  count += $isunknown({output});" for output in tie_outputs]
     lines += ["  return count;", "endfunction", ""]
-    summary = (f"rail off shifts X through {SWITCHED_CHAINS} chains into {len(flops)} flops ({longest + 16} clocks) "
-               f"and clears {len(memories)} SRAMs; reset from {reset.name} ({resets} flops), scan enable from "
-               f"{enable.name} ({enables} pins); {len(clamps)} clamp outputs watched")
-    return "\n".join(lines), summary
+    for function, cells, test in (("rail_unknown", flops, "$isunknown({q})"),
+                                  ("switched_spares_unknown", switched_spares, "$isunknown({q})"),
+                                  ("switched_spares_low", switched_spares, "({q} === 1'b0)"),
+                                  ("always_on_spares_low", always_on_spares, "({q} === 1'b0)")):
+        lines += [f"function automatic int {function}();", "  int count = 0;"]
+        lines += [f"  count += {test.format(q=reference(flop, 'Q'))};" for flop in cells]
+        lines += ["  return count;", "endfunction", ""]
+    summary = (f"rail off shifts X through {SWITCHED_CHAINS} chains into {len(flops)} flops ({longest + 16} clocks), "
+               f"forces {len(ties)} switched tie outputs ({len(spares(ties))} spare) to X and clears "
+               f"{len(memories)} SRAMs; reset from {reset.name} ({resets} flops), scan enable from "
+               f"{enable.name} ({enables} pins); {len(clamps)} clamp outputs watched; spare flops "
+               f"{len(switched_spares)} switched (counted among the {len(flops)}), {len(always_on_spares)} always-on")
+    return "\n".join(lines), summary, len(switched_spares), len(always_on_spares)
 
 
 def main():
@@ -127,7 +172,7 @@ def main():
         netlist_path, stage = sim.latest_netlist(options.build_dir, options.work_dir)
         print(f"{NAME}: netlist {netlist_path} ({stage})")
         netlist = sim.Netlist(netlist_path)
-        text, summary = rail_include(netlist)
+        text, summary, switched_spares, always_on_spares = rail_include(netlist)
         (options.work_dir / "rail.svh").write_text(text)
         print(f"{NAME}: {summary}")
         if options.fault:
@@ -141,11 +186,15 @@ def main():
         sim.ran_at(NAME, log, sim.clock_periods())
         passed, verdict, failures = sim.bench_result(log, status)
         for line in log.read_text(errors="replace").splitlines():
-            if line.startswith(("wake:", "power-down:", "rail off:")):
+            if line.startswith(("wake:", "power-down:", "rail off:", "spares:")):
                 print(f"{NAME}: {line}")
         print(f"{NAME}: simulation took {seconds:.0f} s")
     except sim.CheckError as error:
         sim.could_not_run(NAME, error)
+    if not switched_spares or not always_on_spares:
+        verdict = (f"{switched_spares} switched and {always_on_spares} always-on spare flops in the netlist, "
+                   f"so the spares' power-down was not checked; the rest: {verdict}")
+        passed = False
     sim.finish(NAME, passed, verdict, failures)
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+from collections import Counter
 from pathlib import Path
 
 import netlist_sim as sim
@@ -9,6 +10,10 @@ NAME = "check_scan"
 CHAINS = 10
 SWITCHED_CHAINS = 8
 BENCH = Path("tests/netlist/scan_shift_tb.sv")
+SPARE_FLOP = "sg13g2_sdfrbp_1"
+SPARE_FLOP_ROLES = {"grid": r"flop[01]", "chan": r"flop[01]", "strip": r"flop[01]", "bank": r"flop([0-2]\d|3[01])"}
+PLANNED_SPARE_FLOPS = {"grid": 2 * 91, "chan": 2 * 20, "strip": 2 * 9, "bank": 32}  # two a module
+NAMES_SHOWN = 4
 
 
 # Lengths as the stitching step reported them; the last report in the log
@@ -26,6 +31,73 @@ def stitched_lengths(log):
     return [lengths[chain] for chain in range(CHAINS)]
 
 
+def some(names):
+    names = sorted(names)
+    return ", ".join(names[:NAMES_SHOWN]) + (f" and {len(names) - NAMES_SHOWN} more" if len(names) > NAMES_SHOWN else "")
+
+
+# Every functional scan flop must be on a traced chain and the chains must
+# be as long as stitched; the spare flops, found by name, are the only scan
+# flops off the chains.
+def netlist_faults(netlist, lengths):
+    faults = []
+    traced = [netlist.chain(chain) for chain in range(CHAINS)]
+    chain_of = {flop.name: chain for chain, flops in enumerate(traced) for flop in flops}
+    print(f"{NAME}: chain lengths stitched {' '.join(map(str, lengths))}; "
+          f"traced in the netlist {' '.join(str(len(flops)) for flops in traced)}")
+    for chain, flops in enumerate(traced):
+        if len(flops) != lengths[chain]:
+            faults.append(f"chain {chain} traces to {len(flops)} flops in the netlist, {lengths[chain]} were stitched")
+
+    flops = netlist.scan_flops()
+    spares = [flop for flop in flops if flop.name.startswith("spare_")]
+    functional = [flop for flop in flops if not flop.name.startswith("spare_")]
+
+    # Functional flops by domain
+    switched = sum(1 for flop in functional if flop.name.startswith("u_core."))
+    always_on = sum(1 for flop in functional if flop.name.startswith("u_aon."))
+    print(f"{NAME}: {switched} switched and {always_on} always-on functional scan flops in the netlist")
+    if switched + always_on != len(functional):
+        raise sim.CheckError(f"{len(functional) - switched - always_on} functional scan flops in neither domain")
+    if sum(lengths[:SWITCHED_CHAINS]) != switched or sum(lengths[SWITCHED_CHAINS:]) != always_on:
+        faults.append("the stitching report does not count the netlist's functional scan flops")
+    off_chain = [flop.name for flop in functional if flop.name not in chain_of]
+    if off_chain:
+        faults.append(f"functional scan flops on no chain: {len(off_chain)}, {some(off_chain)}")
+
+    # Spare flops by region
+    counts = Counter()
+    modules = {region: set() for region in PLANNED_SPARE_FLOPS}
+    misnamed = []
+    on_chain = []
+    for flop in spares:
+        parts = sim.spare_parts(flop.name)
+        if not parts or not re.fullmatch(SPARE_FLOP_ROLES[parts[0]], parts[1]) or flop.cell != SPARE_FLOP:
+            misnamed.append(f"{flop.name} ({flop.cell})")
+            continue
+        counts[parts[0]] += 1
+        modules[parts[0]].add(flop.name.rpartition("_")[0])
+        if flop.name in chain_of:
+            on_chain.append(f"{flop.name} (chain {chain_of[flop.name]})")
+    domains = Counter()
+    for region, count in counts.items():
+        domains[sim.SPARE_DOMAINS[region]] += count
+    regions = [f"{region} {counts[region]} in {len(modules[region])} module{'' if len(modules[region]) == 1 else 's'}"
+               for region in PLANNED_SPARE_FLOPS]
+    print(f"{NAME}: spare flops by region: {', '.join(regions)}; {sum(counts.values())} in all "
+          f"({domains['switched']} switched, {domains['always-on']} always-on, {len(on_chain)} on a chain), "
+          f"{sum(PLANNED_SPARE_FLOPS.values())} planned")
+    if misnamed:
+        faults.append(f"scan flops named as spares that are no {SPARE_FLOP} flop of the spare set: {len(misnamed)}, "
+                      f"{some(misnamed)}")
+    if on_chain:
+        faults.append(f"spare flops on a chain: {len(on_chain)}, {some(on_chain)}")
+    for region, planned in PLANNED_SPARE_FLOPS.items():
+        if counts[region] != planned:
+            faults.append(f"{counts[region]} spare flops in region {region}, {planned} planned")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build_dir", type=Path)
@@ -41,21 +113,15 @@ def main():
         netlist = sim.Netlist(netlist_path)
         lengths = stitched_lengths(options.build_dir / "logs" / "place.log")
 
-        # Every scan flop of the netlist must be on a reported chain.
-        flops = netlist.scan_flops()
-        switched = sum(1 for flop in flops if flop.name.startswith("u_core."))
-        always_on = sum(1 for flop in flops if flop.name.startswith("u_aon."))
-        print(f"{NAME}: chain lengths {' '.join(map(str, lengths))}; "
-              f"{switched} switched and {always_on} always-on scan flops in the netlist")
-        if switched + always_on != len(flops):
-            raise sim.CheckError(f"{len(flops) - switched - always_on} scan flops in neither domain")
-        if sum(lengths[:SWITCHED_CHAINS]) != switched or sum(lengths[SWITCHED_CHAINS:]) != always_on:
-            sim.finish(NAME, False, "the stitching report does not count the netlist's scan flops")
-
         if options.fault:
             change = sim.apply_fault(netlist, sim.read_fault(options.fault), options.work_dir / "faulty.v")
             print(f"{NAME}: fault {options.fault}: {change}")
             netlist_path = options.work_dir / "faulty.v"
+            netlist = sim.Netlist(netlist_path)
+
+        faults = netlist_faults(netlist, lengths)
+        for fault in faults:
+            print(f"{NAME}: FAIL {fault}")
 
         plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)] + [f"+seed={options.seed}"]
         log = options.work_dir / "scan_shift.log"
@@ -68,7 +134,9 @@ def main():
         print(f"{NAME}: simulation took {seconds:.0f} s")
     except sim.CheckError as error:
         sim.could_not_run(NAME, error)
-    sim.finish(NAME, passed, verdict, failures)
+    if faults:
+        verdict = f"{len(faults)} faults in the netlist's scan flops; shift {'passed' if passed else 'failed'}: {verdict}"
+    sim.finish(NAME, passed and not faults, verdict, failures)
 
 
 if __name__ == "__main__":

@@ -102,7 +102,7 @@ class Netlist:
             instance = Instance(cell, name, pins, match.start(), match.end())
             self.instances[name] = instance
             for pin, connection in pins.items():
-                if not connection.startswith("{"):
+                if connection and not connection.startswith("{"):
                     self.loads[clean_name(connection)].append((instance, pin))
         if not self.instances:
             raise CheckError(f"no cell read from {path}")
@@ -145,36 +145,73 @@ class Netlist:
             net = found[0].net("Q")
 
 
+# SPARE CELLS
+# Spares are named spare_<region>_<position>_<role>. Grid and chan modules
+# stand in the switched domain, strip modules and the bank in the always-on
+# one.
+SPARE_DOMAINS = {"grid": "switched", "chan": "switched", "strip": "always-on", "bank": "always-on"}
+SPARE_NAME = re.compile(r"spare_(grid_r\d\dc\d\d|chan_(?:lb[0-5]|tn[0-3])t[12]|strip_s0[1-9]|bank_cfg)_(\w+)")
+TIES = r"sg13g2_tie(lo|hi)"
+
+
+def spare_parts(name):
+    """Region and role of a spare, or None for a name outside the spare set's pattern."""
+    found = SPARE_NAME.fullmatch(name)
+    return (found.group(1).split("_")[0], found.group(2)) if found else None
+
+
 # FAULTS
+def pin_edit(netlist, instance, pin, connection):
+    found = netlist.match(instance) if isinstance(instance, str) else [instance]
+    if len(found) != 1:
+        raise CheckError(f"{instance} matches {len(found)} cells, not one")
+    if pin not in found[0].pins:
+        raise CheckError(f"{found[0].name} has no pin {pin}")
+    return found[0], pin, connection
+
+
 def apply_fault(netlist, fault, out_path):
-    """Write a copy of the netlist with the fault's one edit; return a line that says what changed."""
+    """Write a copy of the netlist with the fault's edits; return a line that says what changed."""
     kind = fault.get("kind")
-    if kind == "scan_hold":
+    if kind in ("scan_hold", "scan_skip"):
         flops = netlist.chain(fault["chain"])
         position = fault["position"]
-        if position >= len(flops):
-            raise CheckError(f"chain {fault['chain']} traces to {len(flops)} flops, not past {position}")
+        last = len(flops) - (2 if kind == "scan_skip" else 1)
+        if position > last:
+            raise CheckError(f"chain {fault['chain']} traces to {len(flops)} flops, not past {last}")
         target = flops[position]
-        pin, connection = "SCD", target.pins["Q"] + " "
-        change = f"scan input of {target.name} (flop {position} of chain {fault['chain']}) taken from its own output"
+        where = f"{target.name} (flop {position} of chain {fault['chain']})"
+    if kind == "scan_hold":
+        edits = [pin_edit(netlist, target, "SCD", target.pins["Q"] + " ")]
+        change = f"scan input of {where} taken from its own output"
+    elif kind == "scan_skip":
+        following = flops[position + 1]
+        edits = [pin_edit(netlist, following, "SCD", target.pins["SCD"] + " "),
+                 pin_edit(netlist, target, "SCD", "1'b0")]
+        change = f"{where} taken off its chain: its scan input tied low, {following.name} shifts from the flop before"
     elif kind == "tie_pin":
-        found = netlist.match(fault["instance"])
-        if len(found) != 1:
-            raise CheckError(f"{fault['instance']} matches {len(found)} cells, not one")
-        target = found[0]
-        pin, connection = fault["pin"], f"1'b{fault['value']}"
-        change = f"{target.name} pin {pin} tied to {fault['value']}"
+        edits = [pin_edit(netlist, fault["instance"], fault["pin"], f"1'b{fault['value']}")]
+        change = f"{edits[0][0].name} pin {fault['pin']} tied to {fault['value']}"
+    elif kind == "connect_pin":
+        if fault["net"] not in netlist.loads:
+            raise CheckError(f"no net {fault['net']} in {netlist.path}")
+        edits = [pin_edit(netlist, fault["instance"], fault["pin"], sv_name(fault["net"]))]
+        change = f"{edits[0][0].name} pin {fault['pin']} moved to net {fault['net']}"
     else:
         raise CheckError(f"fault kind {kind!r} is not a netlist edit")
-    if pin not in target.pins:
-        raise CheckError(f"{target.name} has no pin {pin}")
-    statement = netlist.text[target.start:target.end]
-    edited, count = re.subn(r"\." + pin + r"\s*\(((?:[^()]|\([^()]*\))*)\)", lambda _: f".{pin}({connection})",
-                            statement)
-    if count != 1:
-        raise CheckError(f"could not edit pin {pin} of {target.name}")
+
+    # Later statements first, so that earlier offsets hold
+    text = netlist.text
+    for target in sorted({edit[0] for edit in edits}, key=lambda instance: instance.start, reverse=True):
+        statement = text[target.start:target.end]
+        for _, pin, connection in (edit for edit in edits if edit[0] is target):
+            statement, count = re.subn(r"\." + pin + r"\s*\(((?:[^()]|\([^()]*\))*)\)",
+                                       lambda _: f".{pin}({connection})", statement)
+            if count != 1:
+                raise CheckError(f"could not edit pin {pin} of {target.name}")
+        text = text[:target.start] + statement + text[target.end:]
     out_path.parent.mkdir(parents=True, exist_ok=True)
-    out_path.write_text(netlist.text[:target.start] + edited + netlist.text[target.end:])
+    out_path.write_text(text)
     return change
 
 

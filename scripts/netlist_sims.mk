@@ -34,6 +34,8 @@ endef
 
 test-netlist-checks: netlist-checks
 	$(call expect_fault,check_scan.py,scan_fault,tests/cases/netlist_scan_break.json)
+	$(call expect_fault,check_scan.py,scan_skip_fault,tests/cases/netlist_scan_skip.json)
 	$(call expect_fault,check_reset_x.py,reset_x_fault,tests/cases/netlist_reset_cut.json)
 	$(call expect_fault,check_power_down.py,power_down_fault,tests/cases/netlist_clamp_bypass.json)
+	$(call expect_fault,check_power_down.py,spare_reset_fault,tests/cases/netlist_spare_reset_always_on.json)
 	$(call expect_fault,check_bist_netlist.py,bist_fault,tests/cases/sram_stuck_bit.json)

@@ -61,10 +61,11 @@ module power_down_tb;
 
   // RAIL
   // Made from the netlist: rail_flush() starts shifting X into the switched
-  // flops and clears the SRAMs, rail_hold() stops the shift after
-  // FLUSH_CLOCKS and holds the reset at X, rail_on() releases it, and
-  // rail_unknown() counts the switched flops at X. boundary is the clamp
-  // outputs.
+  // flops, forces the switched tie outputs to X and clears the SRAMs,
+  // rail_hold() stops the shift after FLUSH_CLOCKS and holds the reset at
+  // X, rail_on() releases the reset and the ties, and rail_unknown() counts
+  // the switched flops at X, spares included. The spare flops are counted
+  // at X or at 0 by their own functions. boundary is the clamp outputs.
   `include "rail.svh"
 
   initial $display("clocks: pix_clk %0.3f ns, pm_clk %0.3f ns", PIX_PERIOD_NS, PM_PERIOD_NS);
@@ -86,9 +87,13 @@ module power_down_tb;
   longint cycle = 0;
   bit checks_on = 1'b0;
   bit rail_is_off = 1'b0;
+  longint off_start = 0;
+  longint on_start = 0;
   int errors = 0;
   int unknown_looks = 0;
   int boundary_looks = 0;
+  int spare_looks_off = 0;
+  int spare_looks_on = 0;
   int pairs_checked = 0;
   pair_t expected [longint];                // po_* expected at the look after that clock
   int unsigned random_state = 32'h2545_F491;
@@ -128,6 +133,24 @@ module power_down_tb;
         boundary_looks++;
         if ($isunknown(boundary))
           fail($sformatf("clamp outputs unknown with the rail off: %b", boundary));
+      end
+
+      // Spare flops. The clock in which the rail goes off or comes back is
+      // left out, since its forces and this look fall on one edge.
+      if (always_on_spares_low() != ALWAYS_ON_SPARES)
+        fail($sformatf("%0d of %0d always-on spare flops not at 0", ALWAYS_ON_SPARES - always_on_spares_low(),
+                       ALWAYS_ON_SPARES));
+      if (rail_is_off && cycle > off_start) begin
+        spare_looks_off++;
+        if (switched_spares_unknown() != SWITCHED_SPARES)
+          fail($sformatf("%0d of %0d switched spare flops known with the rail off",
+                         SWITCHED_SPARES - switched_spares_unknown(), SWITCHED_SPARES));
+      end
+      else if (!rail_is_off && cycle > on_start) begin
+        spare_looks_on++;
+        if (switched_spares_low() != SWITCHED_SPARES)
+          fail($sformatf("%0d of %0d switched spare flops not at 0 with the rail on",
+                         SWITCHED_SPARES - switched_spares_low(), SWITCHED_SPARES));
       end
       if (expected.exists(cycle)) begin
         pair_t want;
@@ -252,7 +275,6 @@ module power_down_tb;
     hdr_raw_frame_t second_raw;
     longint row_start;
     longint last_output;
-    longint off_start;
     longint waited;
     int unknown;
 
@@ -325,10 +347,17 @@ module power_down_tb;
     unknown = rail_unknown();
     $display("rail off: %0d clocks (%0d lines), %0d of %0d switched flops unknown at the end, %0d SRAMs cleared",
              cycle - off_start, OFF_LINES, unknown, RAIL_FLOPS, MEMORIES);
+    $display("rail off: %0d of %0d switched spare flops and %0d of %0d switched tie outputs unknown, %0d of %0d always-on spare flops at 0 at the end",
+             switched_spares_unknown(), SWITCHED_SPARES, rail_ties_unknown(), RAIL_TIES, always_on_spares_low(),
+             ALWAYS_ON_SPARES);
+    if (rail_ties_unknown() != RAIL_TIES)
+      fail($sformatf("only %0d of %0d switched tie outputs were unknown with the rail off", rail_ties_unknown(),
+                     RAIL_TIES));
     if (unknown != RAIL_FLOPS)
       fail($sformatf("only %0d of %0d switched flops were unknown with the rail off", unknown, RAIL_FLOPS));
     rail_on();
     rail_is_off = 1'b0;
+    on_start = cycle;
 
     // WAKE AND SECOND HDR FRAME, without packets
     pm_hdr_req = 1'b1;
@@ -347,6 +376,10 @@ module power_down_tb;
       fail($sformatf("%0d pairs checked, %0d expected", pairs_checked, 3 * ROWS * HDR_PAIRS));
     if (boundary_looks == 0)
       fail("bench: the clamp outputs were never looked at");
+    if (spare_looks_off == 0 || spare_looks_on == 0)
+      fail("bench: the spare flops were not looked at both with the rail off and on");
+    $display("spares: %0d switched spare flops checked at %0d clocks with the rail off (unknown expected) and %0d with it on (0 expected), %0d always-on spare flops checked for 0 at every clock; %0d switched spare flops at 0 at the end",
+             SWITCHED_SPARES, spare_looks_off, spare_looks_on, ALWAYS_ON_SPARES, switched_spares_low());
     if (errors == 0)
       $display("RESULT PASS two HDR frames match the model around %0d lines with the rail off, bypass right and always-on outputs known at every clock (%0d pairs)",
                OFF_LINES, pairs_checked);
