@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-boundary check-boundary-final test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -239,6 +239,13 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|note|check_floorplan):' $(LOGS)/check_floorplan.log | tee $(REPORTS_DIR)/check_floorplan.rpt; exit $$status
 
+# The same check on the final layout, whose spares and distances must
+# hold as at placement
+check-floorplan-final: $(BUILD_DIR)/final.gds
+	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SETUP=$(FLOW)/setup.tcl CHECK_SIGNOFF=$(SIGNOFF) \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|note|check_floorplan):' $(LOGS)/check_floorplan_final.log | tee $(REPORTS_DIR)/check_floorplan_final.rpt; exit $$status
+
 # The check must also be seen to fail on a floorplan with known faults,
 # and on the placed layout with faulty spares, each fault by name.
 SPARE_FAULT_DIR := $(BUILD_DIR)/spare_fault
@@ -370,6 +377,7 @@ ci:
 	$(MAKE) test-grid-check
 	$(MAKE) test-spare-check
 	$(MAKE) test-floorplan-check
+	$(MAKE) check-floorplan-final
 	$(MAKE) test-route-check
 	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
@@ -384,6 +392,7 @@ signoff: $(BUILD_DIR)/final.gds
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || echo "sign-off run" >> $(SIGNOFF_FAILED)
 	$(MAKE) test-boundary-check || echo test-boundary-check >> $(SIGNOFF_FAILED)
+	$(MAKE) check-floorplan-final || echo check-floorplan-final >> $(SIGNOFF_FAILED)
 	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo check-supply >> $(SIGNOFF_FAILED)
 	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo worst-paths >> $(SIGNOFF_FAILED)
 	$(MAKE) test-netlist-checks || echo test-netlist-checks >> $(SIGNOFF_FAILED)
