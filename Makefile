@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths sram-read ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -361,6 +361,12 @@ correlation: $(BUILD_DIR)/final.gds
 	python3 scripts/correlation.py compare $(SIGNOFF_OUT) --flow router=$(CORRELATION)/slack.flow \
 	    router_vias=$(CORRELATION)/slack.vias open=$(CORRELATION)/slack.open signoff=$(CORRELATION)/slack.signoff \
 	    | tee $(REPORTS_DIR)/correlation.rpt
+
+# Worst slack of each SRAM tier's read paths, timed with the sign-off
+# run's slow-corner parasitics
+sram-read: $(BUILD_DIR)/final.gds
+	SRAM_READ_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(call pnr,scripts/sram_read_slack.tcl,$(LOGS)/sram_read.log)
+	grep '^sram read' $(LOGS)/sram_read.log | tee $(REPORTS_DIR)/sram_read.rpt
 
 # Worst endpoints of each mode and corner, and the worst slack on the
 # pixel ports, from the same run's endpoint tables.
