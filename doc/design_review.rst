@@ -6,9 +6,9 @@ The architecture was reviewed against the requirements before design work
 began, and the specification was reviewed again once it was written. Both
 reviews worked concrete cases through the plan and kept only faults that a
 case could show. Findings DR-1 to DR-15 come from the first review and SR-1
-to SR-4 from the second. Functional ECO 1, the 165 MHz grade and the power
-recovery had reviews of their own, whose findings are ER-1 to ER-4, GR-1 to
-GR-4 and PR-1 to PR-5 below.
+to SR-4 from the second. Functional ECO 1, the 165 MHz grade, the power
+recovery and the spare cells had reviews of their own, whose findings are
+ER-1 to ER-4, GR-1 to GR-4, PR-1 to PR-5 and SP-1 to SP-5 below.
 
 Every finding is fixed in the specification, except DR-7, where the reason
 for having no fix is given. A finding stays open until the test or run that
@@ -538,4 +538,110 @@ wake, and sign-off's structure and slack checks (PR-5).
      - Scan shift through all ten chains, the power-down simulation with
        eight lines and wake, and sign-off's structure and slack checks on
        the final netlist (run r48).
+     - closed
+
+Spare cells (release 2.3)
+=========================
+
+Release 2.3 adds spare cells to release 2.2 for a metal-only ECO, and the
+specification's section Spare cells: release 2.3 had the same review as
+the plan. Findings SP-1 to SP-5 come from it, and the specification
+carries each fix. Run r49 is the first placed layout with spares, run r50
+the first sign-off of a routed one, and run r51 release 2.3's layout.
+
+.. list-table:: Findings of the spare-cell review
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+     - state
+   * - SP-1
+     - A module of 85 um fits in no SRAM pin channel, which has 60 to 65 um
+       free inside its halos. With modules only outside the tiers, a
+       register at an SRAM pin near the top of a line-buffer channel is
+       about 600 um from the nearest module, and a metal-only hold fix
+       there needs over a millimetre of wire. Moving the tier's grid points
+       to its edges instead piles about 50 modules into the edge rows of
+       the middle band.
+     - serious
+     - Grid points on a tier are dropped, except the lowest row's points on
+       the tensor tier, which move into the band of the input stage below
+       it. Each of the ten channels gets two modules, at one third and two
+       thirds of its height, each split into halves of 41.76 and 43.20 um
+       on two adjacent rows. The distance bound is stated by region: 200 um,
+       and 210 um in the channels, whose ends lie 198.8 um from the nearer
+       module's centre.
+     - The floorplan check's worst distance per region (``make
+       check-floorplan``). On the placed layout of run r49: 127.5 um
+       outside the tiers, 201.8 um in the channels and 163.1 um in the
+       strip, all within their bounds. On the final layout of run r51
+       (``make check-floorplan-final``, in ``make ci`` and ``make
+       signoff``) the same three figures.
+     - closed
+   * - SP-2
+     - The power-down simulation makes the switched flops unknown through
+       the chains and counts every switched flop. The spare flops are on
+       no chain and their ties keep them at 0, so they read 0 with the
+       rail off and the check would fail on its first run with spares.
+     - serious
+     - The simulation makes the switched tie outputs unknown while the rail
+       is off and counts the spare flops among the switched flops. They
+       must read unknown with the rail off and 0 after wake.
+     - The final-netlist power-down simulation (``check-power-down`` in
+       ``make test-netlist-checks``): power-down, eight lines and wake. On
+       run r51's final netlist 222 of 222 switched spare flops and 3,905
+       switched tie outputs read unknown with the rail off, the spare flops
+       0 after wake and the 50 always-on ones 0 throughout; the bad case
+       with a switched spare flop reset from an always-on tie fails.
+     - closed
+   * - SP-3
+     - Every always-on signal into the switched domain passes an AND input
+       gate (specification, section Isolation and input gating), which the
+       spare plan left out. The modules had no AND cell, and a NAND with an
+       inverter after it fails the power-intent check's rules on parity and
+       names.
+     - serious
+     - Each strip module holds two sg13g2_and2_1. The domain boundary and
+       power-intent checks recognize a clamp or input gate by its
+       structure, an AND gate in the strip with the clamps' or input gates'
+       enable on its other input, and each is seen to fail on a wrong one.
+     - ``make test-boundary-check`` and ``make test-upf-check``, each with
+       bad cases built from spare cells (a NAND with an inverter, an AND
+       on a tie, a clamp on the wrong enable), which fail, and a crossing
+       built rightly from a strip module's AND gates, which passes. Both
+       pass on run r51's final netlist with its 2,503 spares.
+     - closed
+   * - SP-4
+     - The strip's spares cannot build one configuration register. A 12-bit
+       field needs 24 always-on flops (programmed register and working
+       copy) and the strip holds 18. Switched spare flops lose their state
+       at power-down, and the block must wake without reprogramming.
+     - medium
+     - A spare bank beside u_config (32 sg13g2_sdfrbp_1, 16 sg13g2_mux2_1,
+       8 sg13g2_and2_1 and their ties), and a tiehi in every module.
+     - The floorplan check's counts by type and region: a bank of 85
+       cells with 32 flops. Its centre is 96.3 um from the centroid of
+       u_config's cells, within the check's 150 um (run r49).
+     - closed
+   * - SP-5
+     - Names alone leave switched spares in the always-on domain. The flow
+       puts cells into groups by path only at the floorplan, and later puts
+       the cells outside both groups into the domain of the nets they
+       serve. A spare, with tied inputs and open outputs, serves none, so
+       it would land on VDD_AON inside the switched region and stop the
+       place stage.
+     - medium
+     - The spare stage puts each cell into its group and onto its rail
+       when it creates it, and every later stage's spare check holds group
+       and rail.
+     - The spare check in every stage's save, which ``make
+       test-spare-check`` shows stopping on nine faults put into the
+       placed layout; the domain placement check after placement, clock
+       tree, routing and each ECO round. Both stop the flow, and run r50
+       ran through to its final layout. Sign-off's grid and lvs checks
+       passed on run r50.
      - closed

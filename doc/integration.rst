@@ -14,14 +14,17 @@ The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
 as wide as it is tall, fixed at the RTL freeze (see the specification,
 section Floorplan and clocking).
 
-These notes describe the 165 MHz grade, release 2.2, which replaces
-release 2.1 at the chip. Release 2.2 has release 2.1's pins, supply taps,
-UPF, timing modes and latency, and draws 13% less power in the workload
+These notes describe the 165 MHz grade, release 2.3, which replaces
+release 2.2 at the chip. Release 2.3 is release 2.2 with 2,503 spare
+cells in both domains for a metal-only ECO (section Spare cells below),
+and has release 2.2's pins, supply taps, UPF, timing modes and latency.
+Release 2.2 has release 2.1's and draws 13% less power in the workload
 frame's steady state (195.95 mW against 225.48 mW), because its window's
 sample delay and its configuration registers are clocked only when they
-load. pix_clk runs at 165 MHz, where release 1.x ran at 150 MHz. The
-chip must give each tap eleven TopVia2 cuts, size the load switch for
-200 mA and keep its mesh's drop within the shares given under Supplies.
+load; release 2.3 draws 194.36 mW there (run r51). pix_clk runs at 165
+MHz, where release 1.x ran at 150 MHz. The chip must give each tap eleven
+TopVia2 cuts, size the load switch for 200 mA and keep its mesh's drop
+within the shares given under Supplies.
 
 From release 2.2 on, the supply figures are taken at the power of the
 workload frame's steady state, from its first output pair to the end of
@@ -33,7 +36,8 @@ whole run and 225.48 mW in the steady state (runs r40 and r42), 12% less,
 and its tap and load-switch currents are low by the same share. Every
 measured figure below names its run: runs r11 to r26 measured release
 1.0's or release 1.1's layout at 150 MHz (release 1.x), runs r35, r40
-and r42 the layouts of releases 2.0 and 2.1, and run r48 release 2.2's.
+and r42 the layouts of releases 2.0 and 2.1, run r48 release 2.2's and
+run r51 release 2.3's.
 
 Pins
 ====
@@ -76,50 +80,53 @@ Supplies
    ========= ================================= ================================== =====================================
 
 Each tap is a 16 x 10 um TopMetal1 pin. The nominal supply is 1.2 V on both
-rails. The currents below are release 2.2's, from the static drop analysis
-of sign-off run r48 at the power of the workload frame's steady state
-(195.95 mW, every sample valid, typical corner), and at 1.25 times it, the
+rails. The currents below are release 2.3's, from the static drop analysis
+of sign-off run r51 at the power of the workload frame's steady state
+(194.36 mW, every sample valid, typical corner), and at 1.25 times it, the
 scale of the specification's IR limit. The IR summary (doc/ir_drop.rst)
 gives the drop maps and how the figures were read.
 
-.. table:: Supply taps and their currents, release 2.2 at 165 MHz in the steady state (run r48)
+.. table:: Supply taps and their currents, release 2.3 at 165 MHz in the steady state (run r51)
 
    ========= ================= ============= ============
    net       centre (um)       current (mA)  x 1.25 (mA)
    ========= ================= ============= ============
-   VDD_AON   341.72, 45.36     1.27          1.58
-   VDD_AON   991.72, 45.36     0.90          1.13
-   VDD_AON   1691.72, 45.36    0.71          0.89
-   VDD_AON   2391.72, 45.36    0.76          0.95
-   VDD_HDR   691.72, 423.36    23.06         28.82
-   VDD_HDR   2041.72, 423.36   55.15         68.93
-   VDD_HDR   691.72, 1270.08   30.64         38.30
-   VDD_HDR   2041.72, 1270.08  50.80         63.51
-   VSS       666.72, 423.36    25.46         31.82
-   VSS       2016.72, 423.36   57.01         71.27
-   VSS       666.72, 1270.08   30.60         38.25
-   VSS       2016.72, 1270.08  50.23         62.78
+   VDD_AON   341.72, 45.36     1.29          1.61
+   VDD_AON   991.72, 45.36     0.97          1.21
+   VDD_AON   1691.72, 45.36    0.58          0.73
+   VDD_AON   2391.72, 45.36    0.69          0.86
+   VDD_HDR   691.72, 423.36    24.15         30.19
+   VDD_HDR   2041.72, 423.36   53.13         66.41
+   VDD_HDR   691.72, 1270.08   30.95         38.69
+   VDD_HDR   2041.72, 1270.08  50.22         62.78
+   VSS       666.72, 423.36    24.58         30.73
+   VSS       2016.72, 423.36   55.14         68.92
+   VSS       666.72, 1270.08   32.85         41.06
+   VSS       2016.72, 1270.08  49.40         61.75
    ========= ================= ============= ============
 
-In the steady state the rails carry 3.64 mA (VDD_AON), 160 mA (VDD_HDR)
-and 163 mA (VSS) in all. Release 2.1 carried 6.89, 158 and 165 mA over
+In the steady state the rails of release 2.3 carry 3.53 mA (VDD_AON), 158
+mA (VDD_HDR) and 162 mA (VSS) in all; release 2.2 carried 3.64, 160 and
+163 mA (run r48). Release 2.1 carried 6.89, 158 and 165 mA over
 the whole run (run r40), which is about 7.8, 180 and 188 mA in the
 steady state at its ratio of 1.137. Release 2.2's configuration registers
 no longer clock on every edge, which takes about 3 mA off VDD_AON.
 
 TopMetal2 over the block belongs to the chip, and the chip connects to the
-block only at the twelve tap pins. The busiest tap, on VSS at (2016.72,
-423.36), carries 71.3 mA at 1.25 times the steady state. At the kit's
-TopVia2 limit of 10 mA a cut and with 30% of it left for the spread of
-the chip's own mesh, as in release 2.1's notes, a tap needs 71.3 / 7 =
-10.2 cuts, so eleven TopVia2 cuts a tap (64.8% of their limit); ten would
-run at 71.3%. Release 2.1's busiest tap, scaled to its steady state
-(55.89 mA over the whole run, about 79.4 mA at 1.25 times), would have
-needed twelve. The off-chip load switch must carry 200 mA on VDD_HDR at
-1.25 times the steady state. Release 2.1's notes gave 198 mA at its
-whole-run power, about 225 mA in its steady state; release 1.x needed
-180 mA at its whole-run power. The inrush current when the switch closes
-was not analysed.
+block only at the twelve tap pins. In release 2.2 the busiest tap, on VSS
+at (2016.72, 423.36), carried 71.3 mA at 1.25 times the steady state (run
+r48). At the kit's TopVia2 limit of 10 mA a cut and with 30% of it left
+for the spread of the chip's own mesh, as in release 2.1's notes, a tap
+needs 71.3 / 7 = 10.2 cuts, so eleven TopVia2 cuts a tap (64.8% of their
+limit); ten would run at 71.3%. Release 2.3's busiest tap is the same one
+at 68.9 mA, which eleven cuts carry at 62.7% of their limit; the chip
+keeps eleven, so that it serves either release. Release 2.1's busiest
+tap, scaled to its steady state (55.89 mA over the whole run, about 79.4
+mA at 1.25 times), would have needed twelve. The off-chip load switch
+must carry 200 mA on VDD_HDR at 1.25 times the steady state (release 2.3:
+198 mA). Release 2.1's notes gave 198 mA at its whole-run power, about
+225 mA in its steady state; release 1.x needed 180 mA at its whole-run
+power. The inrush current when the switch closes was not analysed.
 
 The specification's static IR-drop limit (2% at 1.25 times the workload)
 applies at the cells, and the chip's own drop to the taps adds to the
@@ -131,7 +138,8 @@ about 0.505% on VSS and 0.606% on VDD_HDR. The grade therefore holds the
 block's own drop at 1.25 times its power to 1.49% on VSS and 1.39% on
 VDD_HDR, and the project's IR summary checks the block against these
 shares beside sign-off's limit, now at the steady state's power. Release
-2.2 meets both, at 1.268% on VSS and 1.122% on VDD_HDR (run r48). In the
+2.2 meets both, at 1.268% on VSS and 1.122% on VDD_HDR (run r48), and
+release 2.3 at 1.132% and 0.961% (run r51). In the
 steady state release 2.1 reads 1.476% on VSS and 1.274% on VDD_HDR (run
 r42), within the shares by 0.014% on VSS; at its whole-run power it read
 1.344% and 1.163% (run r40).
@@ -147,7 +155,7 @@ r42), within the shares by 0.014% on VSS; at its whole-run power it read
    ========= ================== =====================
 
 Release 2.2's VDD_AON drop is 0.358% at 1.25 times the steady state (run
-r48), which leaves the chip 1.642%.
+r48), which leaves the chip 1.642%; release 2.3's is 0.331% (run r51).
 
 The grade's grid covers 66.8% of the block's area in TopMetal1 (17 um
 straps, 3,065,686 um2 in the routed DEF of run r34; release 1.x's 16 um
@@ -592,6 +600,123 @@ tree. The tree builder now keeps always-on loads of the switched-side
 trees on the root net, driven by the input gate itself, and the check
 passes on the new layout with no crossing outside the clamps and gates.
 
+Spare cells
+===========
+
+Release 2.3 is release 2.2 with 2,503 spare cells, so that a later logic
+fix can be made at the chip by a metal-only ECO. Its pins, supply taps,
+UPF, timing modes, scan chains and latency are those of release 2.2. The
+spares stand in 120 modules and one configuration bank, all placed and
+fixed before global placement. They are not in the synthesized
+netlist, but they are in the hand-off netlists, the DEF and the GDS, and
+they draw leakage only.
+
+.. table:: Spare modules by region
+
+   ====== ================== ======= ====== ==============================================
+   region domain and rail    modules cells  positions
+   ====== ================== ======= ====== ==============================================
+   grid   switched, VDD_HDR  91      1,820  a 15 x 9 grid at 179.74 x 178.08 um over the
+                                            switched region (x 6.72 to 2702.88 um, y 83.16
+                                            to 1685.88 um), without the points on the
+                                            SRAM tiers; the lowest row's points on the
+                                            tensor tier stand in the band below it
+                                            (y 83.16 to 95.06 um)
+   chan   switched, VDD_HDR  20      400    two in each of the ten SRAM pin channels, at
+                                            one third and two thirds of its height, each
+                                            over two rows (lower rows at y 1285.20 and
+                                            1481.76 um in the line-buffer channels,
+                                            291.06 and 491.40 um in the tensor ones)
+   strip  always-on, VDD_AON 9       198    one every 299.57 um in the strip's second row
+                                            from its top (y 75.60 um)
+   bank   always-on, VDD_AON 1       85     four rows from x 1245.12 um, over y 37.80 to
+                                            52.92 um, beside u_config
+   ====== ================== ======= ====== ==============================================
+
+The spare flops are 222 switched and 50 always-on (18 in the strip, 32 in
+the bank). In the placed layout of run r49 every functional standard cell
+has a module of its own domain within 127.5 um outside the SRAM tiers,
+201.8 um in the SRAM pin channels and 163.1 um in the strip.
+
+.. table:: Cells of a module
+
+   ======================== ==================== =============================
+   role                     cell                 in
+   ======================== ==================== =============================
+   flop0, flop1             sg13g2_sdfrbp_1      every module
+   nand0, nand1             sg13g2_nand2_2       every module
+   nor0, nor1               sg13g2_nor2_2        every module
+   inv0, inv1               sg13g2_inv_2         every module
+   aoi                      sg13g2_a21oi_1       every module
+   oai                      sg13g2_o21ai_1       every module
+   mux                      sg13g2_mux2_1        every module
+   xor                      sg13g2_xor2_1        every module
+   buf                      sg13g2_buf_4         every module
+   dly                      sg13g2_dlygate4sd3_1 every module
+   tielo0 to tielo4         sg13g2_tielo         every module
+   tiehi                    sg13g2_tiehi         every module
+   and0, and1               sg13g2_and2_1        strip modules only
+   flop00 to flop31         sg13g2_sdfrbp_1      bank
+   mux00 to mux15           sg13g2_mux2_1        bank
+   and0 to and7             sg13g2_and2_1        bank
+   tielo00 to tielo27       sg13g2_tielo         bank
+   tiehi                    sg13g2_tiehi         bank
+   ======================== ==================== =============================
+
+Each spare is named ``spare_<region>_<position>_<role>``. The position is
+``r<RR>c<CC>`` in the grid, the two-digit grid row and column
+(``spare_grid_r03c11_nand0``). In a channel it is ``<tier><pair>t<third>``,
+with tier ``lb`` for the line buffer (pairs 0 to 5) or ``tn`` for the
+tensor store (pairs 0 to 3) and third 1 or 2 (``spare_chan_lb3t2_flop1``).
+It is ``s01`` to ``s09`` in the strip (``spare_strip_s04_and1``) and
+``cfg`` for the bank (``spare_bank_cfg_flop17``). An ECO finds the spares
+by a query of the database or the DEF on this prefix, and takes their
+places from their FIXED placement there rather than from the table above.
+
+Every input of a spare is on a tie-low net of its own module,
+``spare_<region>_<position>_lo<k>``, driven by that module's ``tielo<k>``
+with at most eight loads (in the bank, ``tielo07`` drives
+``spare_bank_cfg_lo7``). Every output is open, the tiehi's included. A
+spare flop has D, SCD, SCE, CLK and RESET_B tied low, so it is held in
+reset, reads 0 while its rail is up, and is on no scan chain and no clock
+net. Grid and channel spares are on VDD_HDR and VSS, strip and bank
+spares on VDD_AON and VSS. In the block's database the logic spares and
+ties are dont_touch and the spare flops are not.
+
+Metal-only ECO
+--------------
+
+A chip-level ECO on the block changes only Metal1 to Metal5 and Via1 to
+Via4. TopMetal1, which holds the block's grid and taps, TopMetal2 and the
+base layers stay as they are.
+
+- A spare is used by taking each input that the fix needs off its tie net
+  and onto the fix's net, and by connecting its output. Inputs that the
+  fix does not need stay tied.
+- A new crossing between the domains, in either direction, takes an
+  sg13g2_and2_1 of a strip module, as the specification requires
+  (section Isolation and input gating). Its other input takes the enable
+  of the output clamps (``output_clamp_enable``) for a switched signal
+  into the always-on domain, or that of the input gates
+  (``input_gate_enable``) for an always-on signal into the switched
+  domain. The strip modules stand next to the existing clamps and input
+  gates.
+- A spare flop that the fix uses is stitched into a scan chain of its own
+  domain and clock by the same ECO, which lengthens that chain by one.
+  Its CLK goes to a clock leaf of its own domain. The leaves already
+  carry up to eight sinks, the library's fanout limit, so a full leaf is
+  split with a spare sg13g2_buf_4. Its RESET_B goes to a reset, or to the
+  module's tiehi if it needs none.
+- A metal-only ECO cannot add antenna diodes. A long ECO net is therefore
+  broken by a jump to a higher metal layer near the gate that it drives.
+- A new always-on register, such as a configuration field, goes in the
+  bank, which holds one 12-bit field with its programmed register and
+  working copy, or two 8-bit fields. Switched spare flops lose their
+  state when VDD_HDR is off, and the block must wake without being
+  programmed again.
+- A switched spare is unknown while VDD_HDR is off, like every switched
+  cell, and its output reaches the always-on domain only through a clamp.
+
 What the chip must check or add
 ===============================
 
@@ -602,7 +727,8 @@ What the chip must check or add
   (sign-off leaves them out at block level).
 - The chip mesh's own static drop to the taps, within the shares given
   under Supplies, so that the two levels together stay within 2% at 1.25
-  times the workload. Release 2.2 leaves the chip its full shares.
+  times the workload. Releases 2.2 and 2.3 leave the chip its full
+  shares.
 - Its clock tree to pix_clk and pm_clk, balanced to the block's mean
   arrival at the registers, and hold at the block's ports with the
   hand-off timing models at the fast corner.

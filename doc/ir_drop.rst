@@ -1,6 +1,6 @@
 ..
    Written by scripts/ir_maps.py (make ir-maps) from the static IR files of
-   sign-off run run r48. Rerun it rather than edit this file.
+   sign-off run r51. Rerun it rather than edit this file.
 
 ==============
 Static IR drop
@@ -9,10 +9,10 @@ Static IR drop
 teignmouth_hdr takes two supplies and a ground. VDD_HDR feeds the switched
 region and VDD_AON the always-on strip along the south edge, and VSS returns
 the current of both. Each net enters at four taps on TopMetal1. The figures
-and maps below are read from the static IR files of sign-off run run r48, on
-the layout DEF whose checksum begins cd828c0f. The run was made with pix_clk
-at 6.06 ns, as design.json sets it. The analysis loads every cell with its
-power in the workload run (196 mW on the run test=workload, mode hdr_on,
+and maps below are read from the static IR files of sign-off run r51, on the
+layout DEF whose checksum begins 5e5243b4. The run was made with pix_clk at
+6.06 ns, as design.json sets it. The analysis loads every cell with its
+power in the workload run (194.4 mW on the run test=workload, mode hdr_on,
 corner typ_1p20V_25C) and holds each tap at its ideal voltage. Sign-off's IR
 check passed in that run.
 
@@ -22,9 +22,9 @@ Drop and current
 =======  ============  ===========  ===============  ==============  ==============  =======
 rail     current (mA)  x 1.25 (mA)  worst drop (mV)  x 1.25 (mV)     mean drop (mV)  pins
 =======  ============  ===========  ===============  ==============  ==============  =======
-VDD_AON  3.64          4.55         3.43 (0.286%)    4.29 (0.358%)   0.70            14,318
-VDD_HDR  160           200          10.77 (0.898%)   13.47 (1.122%)  5.92            241,500
-VSS      163           204          12.17 (1.014%)   15.21 (1.268%)  7.20            255,798
+VDD_AON  3.53          4.41         3.17 (0.265%)    3.97 (0.331%)   0.63            14,178
+VDD_HDR  158           198          9.23 (0.769%)    11.53 (0.961%)  5.65            241,912
+VSS      162           202          10.87 (0.906%)   13.59 (1.132%)  6.87            256,070
 =======  ============  ===========  ===============  ==============  ==============  =======
 
 The specification limits the static drop of each rail to 2% of 1.2 V at 1.25
@@ -41,8 +41,8 @@ Block shares
 =======  ==================  ===============  =================  ======
 rail     drop at x 1.25 (%)  chip's mesh (%)  block's share (%)  result
 =======  ==================  ===============  =================  ======
-VDD_HDR  1.122               0.606            1.39               pass
-VSS      1.268               0.505            1.49               pass
+VDD_HDR  0.961               0.606            1.39               pass
+VSS      1.132               0.505            1.49               pass
 =======  ==================  ===============  =================  ======
 
 The chip's mesh adds its own drop to the block's, and the two together must
@@ -57,18 +57,18 @@ Current per tap
 =======  =========  ================  ============  ===========  ==============  ========================
 rail     layer      centre x, y (um)  current (mA)  x 1.25 (mA)  pin width (um)  x 1.25 (mA/um, of limit)
 =======  =========  ================  ============  ===========  ==============  ========================
-VDD_AON  TopMetal1  341.72, 45.36     1.27          1.58         17.00           0.09 (0.6%)
-VDD_AON  TopMetal1  991.72, 45.36     0.90          1.13         17.00           0.07 (0.4%)
-VDD_AON  TopMetal1  1691.72, 45.36    0.71          0.89         17.00           0.05 (0.3%)
-VDD_AON  TopMetal1  2391.72, 45.36    0.76          0.95         17.00           0.06 (0.4%)
-VDD_HDR  TopMetal1  691.72, 423.36    23.06         28.82        17.00           1.70 (11.3%)
-VDD_HDR  TopMetal1  2041.72, 423.36   55.15         68.93        17.00           4.05 (27.0%)
-VDD_HDR  TopMetal1  691.72, 1270.08   30.64         38.30        17.00           2.25 (15.0%)
-VDD_HDR  TopMetal1  2041.72, 1270.08  50.80         63.51        17.00           3.74 (24.9%)
-VSS      TopMetal1  666.72, 423.36    25.46         31.82        17.00           1.87 (12.5%)
-VSS      TopMetal1  2016.72, 423.36   57.01         71.27        17.00           4.19 (27.9%)
-VSS      TopMetal1  666.72, 1270.08   30.60         38.25        17.00           2.25 (15.0%)
-VSS      TopMetal1  2016.72, 1270.08  50.23         62.78        17.00           3.69 (24.6%)
+VDD_AON  TopMetal1  341.72, 45.36     1.29          1.61         17.00           0.09 (0.6%)
+VDD_AON  TopMetal1  991.72, 45.36     0.97          1.21         17.00           0.07 (0.5%)
+VDD_AON  TopMetal1  1691.72, 45.36    0.58          0.73         17.00           0.04 (0.3%)
+VDD_AON  TopMetal1  2391.72, 45.36    0.69          0.86         17.00           0.05 (0.3%)
+VDD_HDR  TopMetal1  691.72, 423.36    24.15         30.19        17.00           1.78 (11.8%)
+VDD_HDR  TopMetal1  2041.72, 423.36   53.13         66.41        17.00           3.91 (26.0%)
+VDD_HDR  TopMetal1  691.72, 1270.08   30.95         38.69        17.00           2.28 (15.2%)
+VDD_HDR  TopMetal1  2041.72, 1270.08  50.22         62.78        17.00           3.69 (24.6%)
+VSS      TopMetal1  666.72, 423.36    24.58         30.73        17.00           1.81 (12.1%)
+VSS      TopMetal1  2016.72, 423.36   55.14         68.92        17.00           4.05 (27.0%)
+VSS      TopMetal1  666.72, 1270.08   32.85         41.06        17.00           2.42 (16.1%)
+VSS      TopMetal1  2016.72, 1270.08  49.40         61.75        17.00           3.63 (24.2%)
 =======  =========  ================  ============  ===========  ==============  ========================
 
 A tap's current is the sum of the currents in the current file's segments
@@ -83,13 +83,13 @@ it gives no density of its own at a tap.
 Worst drop
 ==========
 
-=======  =================================================================  ================  ======  =====================================================================================================
-rail     supply pin of                                                      x, y (um)         layer   where
-=======  =================================================================  ================  ======  =====================================================================================================
-VDD_AON  ``u_aon.u_pkt_decoder._133_``                                      9.67, 49.42       Metal1  always-on strip
-VDD_HDR  ``u_core.u_line_buffer.g_slot[4].g_half[0].u_sram.u_macro_75766``  1388.99, 1221.06  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
-VSS      ``u_core.u_input_stage.packed_word[5]$_DFF_P_``                    1435.62, 1270.38  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
-=======  =================================================================  ================  ======  =====================================================================================================
+=======  ==================================  ================  ======  ==========================================================================================================
+rail     supply pin of                       x, y (um)         layer   where
+=======  ==================================  ================  ======  ==========================================================================================================
+VDD_AON  ``u_aon.u_frame_ctrl._34_``         9.38, 41.91       Metal1  always-on strip
+VDD_HDR  ``u_core.u_tensor.u_store._1304_``  242.84, 441.82    Metal1  switched region, in the channel between SRAMs ``u_tensor.u_store.g_column[0].g_slot[0]`` and ``g_slot[1]``
+VSS      ``sram_pin_buffer72066``            1451.22, 1262.83  Metal1  switched region, in the channel between SRAMs ``u_line_buffer.g_slot[4].g_half[0]`` and ``g_half[1]``
+=======  ==================================  ================  ======  ==========================================================================================================
 
 The layer is the one that the voltage file gives for the pin's node.
 
@@ -105,18 +105,18 @@ hold no pin of the rail, and the SRAMs are a darker grey.
 .. figure:: ir_drop_VDD_AON.png
    :alt: static drop map of VDD_AON
 
-   VDD_AON: 14,318 pins in bins of 7.56 um, worst 3.43 mV. Its height is
+   VDD_AON: 14,178 pins in bins of 7.56 um, worst 3.17 mV. Its height is
    drawn at 4 times the scale of its width, so that the strip can be read.
 
 .. figure:: ir_drop_VDD_HDR.png
    :alt: static drop map of VDD_HDR
 
-   VDD_HDR: 241,500 pins in bins of 7.56 um, worst 10.77 mV.
+   VDD_HDR: 241,912 pins in bins of 7.56 um, worst 9.23 mV.
 
 .. figure:: ir_drop_VSS.png
    :alt: static drop map of VSS
 
-   VSS: 255,798 pins in bins of 7.56 um, worst 12.17 mV.
+   VSS: 256,070 pins in bins of 7.56 um, worst 10.87 mV.
 
 Current density
 ===============

@@ -1032,3 +1032,244 @@ input follows the row registers on every clock. The regression and the
 configuration came out at their estimates. The flow's own power after the
 clock tree read 194.92 mW for this layout (run r47), and is the figure
 that judges a later change before routing (``make flow-power``, run r46).
+
+Spare cells: release 2.3
+========================
+
+Release 2.2 has no spare cells, so a logic change after tape-out would
+need new base layers. Release 2.3 is release 2.2 with spare cells in both
+domains, so that a later fix can be made in Metal1 to Metal5 and Via1 to
+Via4 alone. RTL, testbench, model, function, ports, pins, latency (3408
+clocks), outline, supply taps, UPF, modes, the ten scan chains, the power
+grid, the power budget and every timing limit stay as release 2.2 has
+them. The spares are not in the synthesized netlist. The flow adds them
+after the floorplan and fixes them before global placement, so the placer
+works around them.
+
+Spare module
+------------
+
+A module holds 14 logic cells and six ties, 20 cells in 84.96 um of row
+(321 um2). Its 33 inputs sit on five tie-low cells with 8, 8, 8, 8 and 1
+loads, because the library's fanout limit allows a tie eight loads. A
+module in the always-on strip also holds two sg13g2_and2_1, which makes
+22 cells in 89.76 um and 37 inputs, the fifth tie taking 5.
+
+.. table:: Cells of a spare module
+
+   ==================== ===== ================= ==============================================
+   cell                 count role              used for
+   ==================== ===== ================= ==============================================
+   sg13g2_sdfrbp_1      2     flop0, flop1      a new register, the design's own scan flop,
+                                                so that it can join a chain
+   sg13g2_nand2_2       2     nand0, nand1      general logic
+   sg13g2_nor2_2        2     nor0, nor1        general logic
+   sg13g2_inv_2         2     inv0, inv1        inversion, and a register whose reset value
+                                                is 1, held inverted
+   sg13g2_a21oi_1       1     aoi               and-or terms
+   sg13g2_o21ai_1       1     oai               or-and terms
+   sg13g2_mux2_1        1     mux               a select, or a register's load
+   sg13g2_xor2_1        1     xor               a compare bit or parity
+   sg13g2_buf_4         1     buf               drive, repeaters, and the split of a full
+                                                clock leaf
+   sg13g2_dlygate4sd3_1 1     dly               hold repair
+   sg13g2_tielo         5     tielo0 to tielo4  the module's inputs
+   sg13g2_tiehi         1     tiehi             a constant 1, and the reset pin of a flop
+                                                that needs no reset
+   sg13g2_and2_1        2     and0, and1        strip modules only: a new clamp or input
+                                                gate
+   ==================== ===== ================= ==============================================
+
+Every input is tied low and every output is left open. A spare flop with
+D, SCD, SCE, CLK and RESET_B low is held in reset, so it reads 0 while its
+rail is up and never toggles. It is on no scan chain and no clock tree
+until an ECO uses it. Each tie stands among its own loads, so the tie nets
+stay inside the module.
+
+The and2 cells are the cell of the design's clamps and input gates
+(section Isolation and input gating). A crossing that a later fix adds,
+in either direction, must pass such a gate in the strip, and the strip
+modules supply it.
+
+Where the modules stand
+-----------------------
+
+.. table:: Spare modules by region
+
+   ====== ======================== ========= ====== ===== ==========================================
+   region domain (group, rail)     modules   cells  flops placement
+   ====== ======================== ========= ====== ===== ==========================================
+   grid   switched (hdr, VDD_HDR)  91        1,820  182   15 x 9 grid over the switched region
+   chan   switched (hdr, VDD_HDR)  20        400    40    two in each of the ten SRAM pin channels
+   strip  always-on (aon, VDD_AON) 9         198    18    one every 299.57 um along the strip
+   bank   always-on (aon, VDD_AON) 1 bank    85     32    beside u_config
+   total                           120 and   2,503  272
+                                   the bank
+   ====== ======================== ========= ====== ===== ==========================================
+
+Names are ``spare_<region>_<position>_<role>``. The position is
+``r<RR>c<CC>`` for a grid module (two-digit grid row and column, as in
+``spare_grid_r03c11_nand0``), ``<tier><pair>t<third>`` for a channel
+module, with tier ``lb`` (pairs 0 to 5) or ``tn`` (pairs 0 to 3) and
+third 1 or 2 (``spare_chan_lb3t2_flop1``), ``s01`` to ``s09`` in the strip
+and ``cfg`` for the bank. A module's tie nets are
+``spare_<region>_<position>_lo<k>``, driven by its ``tielo<k>``.
+
+The switched region spans x 6.72 to 2702.88 um and y 83.16 to 1685.88 um.
+We divide it into 15 columns and 9 rows, a pitch of 2696.16 / 15 = 179.74
+um by 1602.72 / 9 = 178.08 um, and centre a module on the middle of each
+cell of this grid. No point of the region is then further than half a
+cell's diagonal, 126.5 um, from a grid point.
+
+Of the 135 points, 51 fall on an SRAM tier (the box round a tier's
+SRAMs), whose cells stand in the pin channels and have modules of their
+own. 44 of them are dropped. The other 7 are the lowest row's points on
+the tensor tier, which move down into the band of three rows between the
+tensor tier and the always-on strip (y 83.16 to 95.06 um). That band holds
+the input stage, and with those points dropped as well, a trial placement
+of 84 grid modules left input-stage cells there up to 260 um from any
+module. A point on a halo or a blockage moves to the nearest free rows.
+Three points of column 10 (x 1894 um) fall in the halo east of the
+line-buffer tier and move about 37 um east. That leaves 91 grid modules.
+
+A module does not fit in a pin channel, where the free width inside the
+2.5 um halos is 65 um (line buffer) or 60 um (tensor). Each of the ten
+channels, six in the line-buffer tier and four in the tensor tier, holds
+two modules, at one third and two thirds of its height. Each module is
+split into halves of 41.76 and 43.20 um on two adjacent rows, centred
+across the channel. The ends of a channel then lie a third of its
+596.48 um height, 198.8 um, from the nearer module's centre.
+
+.. table:: Rows of the channel modules (lower edges)
+
+   ============ ====================== ======================
+   tier         one third (t1)         two thirds (t2)
+   ============ ====================== ======================
+   line buffer  y 1285.20, 1288.98 um  y 1481.76, 1485.54 um
+   tensor       y 291.06, 294.84 um    y 491.40, 495.18 um
+   ============ ====================== ======================
+
+The strip holds nine modules, one every 2696.16 / 9 = 299.57 um, each
+centred on its ninth of the core's width, in the second row from the
+strip's top (y 75.60 um). The clamps and input gates stand in the strip's
+top rows, so a new crossing is built next to the existing ones.
+
+The bank holds always-on flops for one new 12-bit configuration field
+with its programmed register and working copy, or for two 8-bit fields.
+The strip's 18 spare flops are too few for that, and the switched spare
+flops lose their state at power-down, while the block must wake without
+reprogramming (design review, finding SP-4). The bank has four rows, each
+of eight sg13g2_sdfrbp_1, four sg13g2_mux2_1, two sg13g2_and2_1 and seven
+sg13g2_tielo (183.36 um), with the tiehi at the end of the last row, 85
+cells in all. It is placed from x 1245.12 um, over y 37.80 to 52.92 um,
+centred on u_config's cells in release 2.2's placed layout (1338, 45.5
+um). In the placed layout of run r49 its centre (1339.6, 45.4) is 96.3 um
+from the centroid of u_config's cells (1243.2, 45.4).
+
+The spares come to 41,481 um2, 3.0% of release 2.2's 1,386,760 um2 of
+synthesized cells. On the same outline the utilization at start goes from
+62.0% to 62.9%.
+
+Every functional standard cell must have a module of its own domain
+within 200 um. The pin channels are held to 210 um, because a cell at a
+channel's end that stands off the channel's centre line is just past
+200 um from the nearer module. In run r49, 24 cells in the top row of the
+line-buffer channels are 200.1 to 201.8 um from it.
+
+.. table:: Worst distance from a functional standard cell to the nearest module of its domain (placed layout, run r49)
+
+   ================================= ========== ==========
+   cells                             worst (um) bound (um)
+   ================================= ========== ==========
+   switched, outside the SRAM tiers  127.5      200
+   switched, in the SRAM pin         201.8      210
+   channels
+   always-on strip                   163.1      200
+   ================================= ========== ==========
+
+Flow
+----
+
+The spare stage (``make spares``, ``flow/teignmouth_hdr/spares.tcl``)
+runs after the floorplan and before placement. It writes ``spares.odb``,
+which the place stage reads, and a record of every spare cell
+(``spares.tsv``: name, master, place, orientation, group and rail).
+
+- The script computes the grid points, the channel thirds, the strip
+  positions and the bank's place. For each module it queries the rows,
+  the placement blockages, the SRAM halos and tiers and the spares
+  already made, and takes the free rows nearest to the target point. It
+  stops when none lie within reach (150 um of a grid point, 60 um for the
+  bank, 40 um elsewhere).
+- Each cell gets its name, its domain's group and its rail when it is
+  created: VDD_HDR and VSS in the grid and the channels, VDD_AON and VSS
+  in the strip and the bank. The flow's later domain steps put a cell
+  outside both groups into the domain of the nets that it serves, and a
+  spare serves none (design review, finding SP-5).
+- Logic spares and ties are dont_touch, so repair, resizing and buffer
+  removal leave them alone. Spare flops are not, because a dont_touch flop
+  stops the clock tree builder, and their tied clock keeps them out of the
+  tree.
+- Every spare is fixed (FIRM).
+- From the spare stage on, every stage's save (spares, place, clock,
+  global route, route, each ECO round and final) checks every spare
+  against the record: master, place and orientation, fixed, group, rail,
+  every input on its module's tie nets, every output open, and no spare
+  beyond the record. It stops the stage on any difference and writes the
+  counts by region and type to ``reports/<stage>_spares.rpt``.
+- ``make early-logic`` runs sign-off's equivalence, rtl, gate-level and
+  structure checks on the first placed layout with spares, before any
+  closure work.
+
+Checks
+------
+
+The floorplan and scan target check (``make check-floorplan``, in CI)
+holds the placed layout's spares to this section:
+
+- every spare named as above, and none beyond the plan;
+- per region, the module count, every role in every module, the cell
+  types, and each role's master;
+- every input on its own module's tie-low net, driven by that module's
+  tielo, and every tie net inside its module with at most eight loads;
+- every output open, the tielo's aside;
+- CLK, SCD and SCE of every spare flop tied, so that it is on no chain and
+  no clock net;
+- every spare in its domain's group, on its rail and fixed inside its
+  domain's region;
+- grid modules clear of the SRAM tiers, channel modules inside their own
+  channel and strip modules inside the strip;
+- the bank's centre within 150 um of the centroid of u_config's cells,
+  which keeps it in the middle third of u_config's span;
+- the worst distance per region against the bounds above.
+
+``make test-floorplan-check`` also runs it on the placed layout with eight
+spare faults put in (``tests/cases/spare_faults.tcl``): a strip spare
+moved out of the strip, a channel spare in the always-on group, a bank
+flop not fixed, a switched spare on VDD_AON, a spare flop on a functional
+clock, a spare output driving a spare input, a wrong master and a whole
+channel module removed. It passes only if the check fails on each of
+them.
+
+``make test-spare-check`` (in CI) puts nine faults into the placed layout
+(``tests/cases/spare_stage_faults.tcl``): a spare moved, one resized, one
+removed, one out of its group, one on the wrong rail, an input off its
+tie, an output driving a net, a flop not fixed and a spare that the spare
+stage did not make. It passes only if the per-stage check stops and names
+each of them.
+
+The netlist and power-intent checks must also allow for the spares:
+
+- The scan check (``check-scan`` in ``make test-netlist-checks``) accepts
+  the spare flops, by their prefix, as the only flops off the chains, and
+  still fails on any functional flop off a chain.
+- The power-down simulation (``check-power-down`` in ``make
+  test-netlist-checks``) makes the switched tie outputs unknown while
+  VDD_HDR is off and counts the switched spare flops among the switched
+  flops. They must read unknown with the rail off and 0 again after wake.
+- The domain boundary and power-intent checks (``make
+  test-boundary-check``, ``make test-upf-check``) recognize a clamp or
+  input gate by its structure, an AND gate in the strip with the clamps'
+  or input gates' enable on its other input, so that one built later from
+  spares passes and a wrong one fails. Each has bad cases built from
+  spare cells.

@@ -54,3 +54,6 @@ r46,r46_flow_power_correlation.rst,the flow's own power on release 2.1's layout 
 r45,r45_record_attempt.rst,whole sign-off with --record on run r44's layout (SIGNOFF FAIL: rtl check read the sample buffer's unpacked array as a memory; 194.96 mW),0.245,0.00,1.884,0.265,0.080,3102,0,100357,3117116,8ce2c43
 r47,r47_release_2_2_layout.rst,make final and whole sign-off with --record (SIGNOFF OPEN on mutants; 195.95 mW in the window),0.340,0.00,1.958,0.193,0.079,3169,0,100357,3129225,4e2d99e
 r48,r48_release_2_2.rst,make signoff from a clean clone (release 2.2; SIGNOFF OPEN on mutants; 195.95 mW in the window; make fails in check-supply on its tool: row),0.340,0.00,1.958,0.193,0.079,3169,0,100357,3129225,d48f08b
+r49,r49_spares_placed.rst,placement with the spare stage (2503 spares) and early checks: sign-off's structure equiv gatesim and rtl and the project's netlist and floorplan checks pass,-0.146,-4.56,1.946,-0.597,-0.247,,,100357,3111789,7fa485f
+r50,r50_spares_trial.rst,make final and whole sign-off of the first routed layout with spares (SIGNOFF FAIL on record alone: setup +0.206 ns against release 2.2's +0.340; 194.37 mW; recovery taken back),0.206,0.00,1.932,0.178,0.068,3055,0,100357,3162057,7fa485f
+r51,r51_release_2_3_layout.rst,make final without the power recovery and whole sign-off with --record (SIGNOFF OPEN on mutants; 194.36 mW in the window; setup +0.220 ns),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,6234320
