@@ -146,7 +146,10 @@ if {$kind eq "timing"} {
         set loaded {}
         foreach name [split [string trim $names] "\n"] {
             set pin [get_pins [string trim $name]]
-            set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+            # A spare cell's output is open: no net, no load
+            set net [$pin net]
+            if {$net eq "NULL"} continue
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
             if {[llength $loads]} { lappend loaded [string trim $name] }
         }
         puts "read_views: $count drivers without parasitics, [llength $loaded] of them loaded, $partial partly annotated"
