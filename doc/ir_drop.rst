@@ -1,6 +1,6 @@
 ..
    Written by scripts/ir_maps.py (make ir-maps) from the static IR files of
-   sign-off run r51. Rerun it rather than edit this file.
+   sign-off run r53. Rerun it rather than edit this file.
 
 ==============
 Static IR drop
@@ -9,7 +9,7 @@ Static IR drop
 teignmouth_hdr takes two supplies and a ground. VDD_HDR feeds the switched
 region and VDD_AON the always-on strip along the south edge, and VSS returns
 the current of both. Each net enters at four taps on TopMetal1. The figures
-and maps below are read from the static IR files of sign-off run r51, on the
+and maps below are read from the static IR files of sign-off run r53, on the
 layout DEF whose checksum begins 5e5243b4. The run was made with pix_clk at
 6.06 ns, as design.json sets it. The analysis loads every cell with its
 power in the workload run (194.4 mW on the run test=workload, mode hdr_on,

@@ -57,3 +57,5 @@ r48,r48_release_2_2.rst,make signoff from a clean clone (release 2.2; SIGNOFF OP
 r49,r49_spares_placed.rst,placement with the spare stage (2503 spares) and early checks: sign-off's structure equiv gatesim and rtl and the project's netlist and floorplan checks pass,-0.146,-4.56,1.946,-0.597,-0.247,,,100357,3111789,7fa485f
 r50,r50_spares_trial.rst,make final and whole sign-off of the first routed layout with spares (SIGNOFF FAIL on record alone: setup +0.206 ns against release 2.2's +0.340; 194.37 mW; recovery taken back),0.206,0.00,1.932,0.178,0.068,3055,0,100357,3162057,7fa485f
 r51,r51_release_2_3_layout.rst,make final without the power recovery and whole sign-off with --record (SIGNOFF OPEN on mutants; 194.36 mW in the window; setup +0.220 ns),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,6234320
+r52,r52_release_attempt.rst,make signoff from a clean clone of 1123c48 (SIGNOFF OPEN on mutants; make fails in check-supply and in handoff: the views reader warned on the spares' open outputs),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,1123c48
+r53,r53_release_2_3.rst,make signoff from a clean clone (release 2.3; SIGNOFF OPEN on mutants; 194.36 mW in the window; make fails in check-supply on its tool: row),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,7cc0546
