@@ -51,6 +51,9 @@ synth: $(BUILD_DIR)/synth.v
 
 COMMIT = $(shell git rev-parse --short HEAD)
 
+# The layout stages are rules of release 2.3's build only: a run of this
+# file for the ECO's build folder (ECO_LEVEL) finds their results as files.
+ifndef ECO_LEVEL
 # FLOORPLAN, SCAN FLOPS AND GRID
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -164,6 +167,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
 
 final: $(BUILD_DIR)/final.gds
+endif
 
 # The README's picture: placed cells by unit, SRAMs, regions and pins,
 # without wires. LAYOUT_RUN names the run in the picture's text.
@@ -585,3 +589,9 @@ fill-bound: $(BUILD_DIR)/final.gds
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# METAL-ONLY ECO 2, on release 2.3's routed database. Its own synthesis
+# and checks run this file again with ECO_LEVEL set.
+ifndef ECO_LEVEL
+include eco/eco2.mk
+endif
