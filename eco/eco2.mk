@@ -15,7 +15,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 
-.PHONY: eco2-src eco2-synth eco2-function
+.PHONY: eco2-src eco2-synth eco2-function eco2-insertion eco2-patch eco2-route eco2-final eco2-rerouted
 
 # PATCHED COPY of release 2.3's RTL, model and bench
 $(ECO_DIR)/src.inputs: $(ECO_FROZEN_FILES) $(ECO_PATCHES) eco/eco2.mk FORCE
@@ -42,3 +42,73 @@ eco2-synth: $(ECO_DIR)/synth.v
 eco2-function: $(ECO_SRC)/applied
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff_function
 
+# INSERTION STUDY on release 2.3's final layout and sign-off parasitics
+ECO_FLOW := flow/$(DESIGN)_$(ECO)
+RELEASE_SPEF := $(BUILD_DIR)/signoff/parasitics/slow_1p08V_125C.spef
+
+eco2-insertion: $(BUILD_DIR)/final.gds
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	RELEASE_DIR=$(BUILD_DIR) INSERTION_SPEF=$(RELEASE_SPEF) BUILD_DIR=$(ECO_DIR) \
+	    $(call pnr,$(ECO_FLOW)/insertion.tcl,$(ECO_LOGS)/insertion.log)
+	grep '^insertion:' $(ECO_LOGS)/insertion.log | tee $(ECO_REPORTS)/insertion.rpt
+
+# LAYOUT
+# Each stage reads the database of the stage before and saves its own;
+# the first reads release 2.3's routed database, which it never writes.
+ECO_START := $(BUILD_DIR)/final.odb
+ECO_GATES := eco/$(ECO)/gates.tsv
+ECO_STAGE_INPUTS := $(ECO_FLOW)/lib.tcl $(ECO_GATES) $(STAGE_INPUTS)
+# $(1): stage script, $(2): log
+eco_pnr = BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_GATES=$(ECO_GATES) ECO_SPARES=$(BUILD_DIR)/spares.tsv \
+    $(call pnr,$(1),$(2))
+
+# GATE CHANGE: fill off, spares connected from the gate table, wires of
+# the changed nets destroyed
+$(ECO_DIR)/patch.inputs: $(BUILD_DIR)/final.gds $(ECO_FLOW)/patch.tcl $(ECO_STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/eco2_patch.odb: $(ECO_DIR)/patch.inputs
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(call eco_pnr,$(ECO_FLOW)/patch.tcl,$(ECO_LOGS)/eco2_patch.log)
+	grep -E '^(eco|spares):' $(ECO_LOGS)/eco2_patch.log
+
+eco2-patch: $(ECO_DIR)/eco2_patch.odb
+
+# ROUTES of the changed nets in a scratch session with every other net
+# held, spliced into the patched layout
+$(ECO_DIR)/route.inputs: $(ECO_DIR)/eco2_patch.odb $(ECO_FLOW)/route.tcl scripts/def_splice.py $(ECO_STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/eco2_route.def: $(ECO_DIR)/route.inputs
+	$(call eco_pnr,$(ECO_FLOW)/route.tcl,$(ECO_LOGS)/eco2_route.log)
+	grep -E '^eco:' $(ECO_LOGS)/eco2_route.log
+	python3 scripts/def_splice.py $(ECO_DIR)/eco2_patch.def $(ECO_DIR)/eco2_scratch.def $(ECO_DIR)/eco2_routed_nets.txt $@
+
+eco2-route: $(ECO_DIR)/eco2_route.def
+
+# FINAL: metal fill again, database, DEF, netlist, GDS and picture
+$(ECO_DIR)/final.inputs: $(ECO_DIR)/eco2_route.def $(ECO_FLOW)/final.tcl scripts/merge_gds.py $(PICTURE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.inputs
+	ECO_FILL_RULES=$(BUILD_DIR)/fill_rules.json $(call eco_pnr,$(ECO_FLOW)/final.tcl,$(ECO_LOGS)/final.log)
+	grep -E '^(eco|fill|spares):' $(ECO_LOGS)/final.log
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_DIR)/final.def $@ $(PLATFORM_DIR) $(MACRO_NAME) > $(ECO_LOGS)/merge_gds.log 2>&1
+	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_IMAGE=$(ECO_REPORTS)/layout.png
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.gds
+
+eco2-final: $(ECO_DIR)/final.gds
+
+# CHECKS
+# The project's checks run on the ECO's build folder in a run of the
+# Makefile of its own, where release 2.3's layout rules are left out and
+# the gate table names the used spares.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=2 BUILD_DIR=$(ECO_DIR) SYNTH_STAGES=$(ECO_DIR)/synth_stages \
+    RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF=$(ECO_SIGNOFF) ECO_GATES=$(abspath $(ECO_GATES)) \
+    DESIGN_JSON=eco/$(ECO_DESIGN).json
+
+# NETS REROUTED beyond the change's own, against release 2.3's layout
+eco2-rerouted: $(ECO_DIR)/final.gds
+	python3 scripts/def_rerouted.py $(BUILD_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/eco2_nets.txt \
+	    | tee $(ECO_REPORTS)/eco2_rerouted.rpt
