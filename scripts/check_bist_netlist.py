@@ -54,10 +54,12 @@ def main():
     parser.add_argument("build_dir", type=Path)
     parser.add_argument("work_dir", type=Path)
     parser.add_argument("--fault", help="fault case for a single run that expects bist_fail low")
+    sim.add_design_options(parser, gates=False)
     options = parser.parse_args()
     options.work_dir.mkdir(parents=True, exist_ok=True)
 
     try:
+        sim.use_design(options.design)
         netlist_path, stage = sim.latest_netlist(options.build_dir, options.work_dir)
         print(f"{NAME}: netlist {netlist_path} ({stage})")
         netlist = sim.Netlist(netlist_path)

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import re
 from pathlib import Path
 
 import netlist_sim as sim
 
 NAME = "check_power_down"
 BENCH = Path("tests/netlist/power_down_tb.sv")
-MODEL = Path("model/hdr_model_pkg.sv")
 FLOPS = r"sg13g2_s?dfrbpq?_\d+"
 TREE_CELLS = {"sg13g2_buf": "X", "sg13g2_inv": "Y"}
 SRAM_WORDS = 256
@@ -15,6 +15,7 @@ SWITCHED_CHAINS = 8
 CLAMPS = "u_aon.u_out_clamp.*"
 INPUT_GATES = "u_aon.u_in_gate.*"
 CLOCK_GATE = "u_aon.u_core_clock_gate.*"
+CLIP_REGISTER = re.compile(r"\bHDR_ADDR_RAW_CLIP_OFF\b")
 
 
 def tree_output(instance, pin):
@@ -86,6 +87,40 @@ def spares(cells):
     return [cell for cell in cells if cell.name.startswith("spare_")]
 
 
+# An ECO's cells, from its gate table. The used switched spares are logic
+# of the switched domain, so each output must be unknown with the rail off.
+# The new always-on flops hold RAW_CLIP_OFF, which the bench programs when
+# the model has the register, and must keep it through power-down.
+def eco_lines(netlist, gates, model):
+    used_switched = [netlist.instances[gate.cell] for gate in gates
+                     if gate.is_spare() and gate.domain() == "switched"]
+    outputs = [f"dut.{sim.sv_name(cell.name)}.{pin}" for cell in used_switched
+               for pin, connection in sorted(cell.pins.items()) if pin in sim.OUTPUT_PINS and connection]
+    new_flops = [netlist.instances[gate.cell] for gate in sim.used_spare_flops(gates) if gate.domain() == "always-on"]
+    kept = [f"dut.{sim.sv_name(flop.name)}.Q" for flop in new_flops]
+    clip_register = bool(CLIP_REGISTER.search(model.read_text()))
+    if kept and not clip_register:
+        raise sim.CheckError(f"{len(kept)} new always-on flops, but {model} has no RAW_CLIP_OFF for the bench to keep")
+    if clip_register and not kept:
+        raise sim.CheckError(f"{model} has RAW_CLIP_OFF, but no gate table names the flops that keep it")
+
+    lines = ["`define HDR_RAW_CLIP_OFF", ""] if clip_register else []
+    lines += [f"localparam int USED_SWITCHED_OUTPUTS = {len(outputs)};",
+              f"localparam int NEW_ALWAYS_ON_FLOPS = {len(kept)};", ""]
+    for function, bits, test in (("used_switched_unknown", outputs, "$isunknown({bit})"),
+                                 ("new_always_on_unknown", kept, "$isunknown({bit})"),
+                                 ("new_always_on_at", kept, "({bit} === value)")):
+        lines.append(f"function automatic int {function}({'bit value' if 'value' in test else ''});")
+        lines += ["  int count = 0;"] + [f"  count += {test.format(bit=bit)};" for bit in bits]
+        lines += ["  return count;", "endfunction", ""]
+    summary = ""
+    if gates:
+        summary = (f"; gate table: {len(used_switched)} used switched spares ({len(outputs)} outputs watched), "
+                   f"{len(kept)} new always-on flops ({', '.join(flop.name for flop in new_flops)})"
+                   f"{', RAW_CLIP_OFF programmed by the bench' if clip_register else ''}")
+    return lines, summary, {gate.cell for gate in gates}
+
+
 # A rail that is off: every switched flop and SRAM holds X. Forcing or
 # writing into each of thousands of cell models slows the simulator a
 # hundredfold, so X is shifted in through the switched chains instead, with
@@ -97,11 +132,12 @@ def spares(cells):
 # the switched domain's tie outputs, synthesized and spare, are forced to X
 # as well while the rail is off. Ties are constant nets, and their forces
 # cost seconds in a run.
-def rail_include(netlist):
+def rail_include(netlist, gates, model):
     flops = by_domain(netlist, FLOPS)
     ties = by_domain(netlist, sim.TIES)["switched"]
-    switched_spares = spares(flops["switched"])
-    always_on_spares = spares(flops["always-on"])
+    eco, eco_summary, gate_cells = eco_lines(netlist, gates, model)
+    switched_spares = [flop for flop in spares(flops["switched"]) if flop.name not in gate_cells]
+    always_on_spares = [flop for flop in spares(flops["always-on"]) if flop.name not in gate_cells]
     flops = flops["switched"]
     memories = netlist.cells(prefix="u_core.", cell_pattern=r"RM_IHPSG13_1P_\w+")
     clamps = netlist.match(CLAMPS)
@@ -116,7 +152,7 @@ def rail_include(netlist):
     reference = lambda cell, pin: f"dut.{sim.sv_name(cell.name)}.{pin}"
     tie_outputs = [reference(tie, "L_HI" if tie.cell == "sg13g2_tiehi" else "L_LO") for tie in ties]
 
-    lines = [f"localparam int RAIL_FLOPS = {len(flops)};", f"localparam int MEMORIES = {len(memories)};",
+    lines = eco + [f"localparam int RAIL_FLOPS = {len(flops)};", f"localparam int MEMORIES = {len(memories)};",
              f"localparam int FLUSH_CLOCKS = {longest + 16};", f"localparam int RAIL_TIES = {len(ties)};",
              f"localparam int SWITCHED_SPARES = {len(switched_spares)};",
              f"localparam int ALWAYS_ON_SPARES = {len(always_on_spares)};", ""]
@@ -155,7 +191,8 @@ def rail_include(netlist):
                f"forces {len(ties)} switched tie outputs ({len(spares(ties))} spare) to X and clears "
                f"{len(memories)} SRAMs; reset from {reset.name} ({resets} flops), scan enable from "
                f"{enable.name} ({enables} pins); {len(clamps)} clamp outputs watched; spare flops "
-               f"{len(switched_spares)} switched (counted among the {len(flops)}), {len(always_on_spares)} always-on")
+               f"{len(switched_spares)} switched (counted among the {len(flops)}), {len(always_on_spares)} always-on"
+               f"{' unused' if gates else ''}{eco_summary}")
     return "\n".join(lines), summary, len(switched_spares), len(always_on_spares)
 
 
@@ -165,14 +202,18 @@ def main():
     parser.add_argument("work_dir", type=Path)
     parser.add_argument("--fault", help="fault case to put into a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
+    sim.add_design_options(parser)
     options = parser.parse_args()
     options.work_dir.mkdir(parents=True, exist_ok=True)
 
     try:
+        sim.use_design(options.design)
+        model = sim.design_model()
         netlist_path, stage = sim.latest_netlist(options.build_dir, options.work_dir)
-        print(f"{NAME}: netlist {netlist_path} ({stage})")
+        print(f"{NAME}: netlist {netlist_path} ({stage}), model {model}")
         netlist = sim.Netlist(netlist_path)
-        text, summary, switched_spares, always_on_spares = rail_include(netlist)
+        gates = sim.read_gates(options.gates, netlist)
+        text, summary, switched_spares, always_on_spares = rail_include(netlist, gates, model)
         (options.work_dir / "rail.svh").write_text(text)
         print(f"{NAME}: {summary}")
         if options.fault:
@@ -181,12 +222,12 @@ def main():
             netlist_path = options.work_dir / "faulty.v"
 
         log = options.work_dir / "power_down.log"
-        status, seconds = sim.simulate(options.work_dir, [MODEL, netlist_path, BENCH], "power_down_tb",
+        status, seconds = sim.simulate(options.work_dir, [model, netlist_path, BENCH], "power_down_tb",
                                        [f"+seed={options.seed}"], log)
         sim.ran_at(NAME, log, sim.clock_periods())
         passed, verdict, failures = sim.bench_result(log, status)
         for line in log.read_text(errors="replace").splitlines():
-            if line.startswith(("wake:", "power-down:", "rail off:", "spares:")):
+            if line.startswith(("wake:", "power-down:", "rail off:", "spares:", "raw clip:")):
                 print(f"{NAME}: {line}")
         print(f"{NAME}: simulation took {seconds:.0f} s")
     except sim.CheckError as error:

@@ -13,7 +13,10 @@ PHYSICAL_CELLS = "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 SIM_TIMEOUT_S = 1800
+CHAINS = 10
 DESIGN_FILE = Path("design.json")
 PERIOD_TOLERANCE_NS = 0.0005
 
@@ -93,6 +96,7 @@ class Netlist:
         self.text = self.path.read_text()
         self.instances = {}
         self.loads = defaultdict(list)
+        self._drivers = None
         for match in self.STATEMENT.finditer(self.text):
             cell = match.group(1)
             if cell in KEYWORDS:
@@ -116,6 +120,31 @@ class Netlist:
         """Instances named by a pattern whose only wildcard is *."""
         expression = re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
         return [instance for name, instance in sorted(self.instances.items()) if expression.match(name)]
+
+    def drivers(self):
+        if self._drivers is None:
+            self._drivers = {}
+            for instance in self.instances.values():
+                for pin, connection in instance.pins.items():
+                    if pin in OUTPUT_PINS and connection and not connection.startswith("{"):
+                        self._drivers[clean_name(connection)] = (instance, pin)
+        return self._drivers
+
+    def clock_root(self, net):
+        """The port or cell output that a clock pin's net comes from, through the tree's buffers and
+        inverters and through clock gates."""
+        drivers = self.drivers()
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            instance, pin = drivers[net]
+            if BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
+                net = instance.net("A")
+            elif CLOCK_GATE.match(instance.cell):
+                net = instance.net("CLK")
+            else:
+                return f"{instance.name}/{pin}"
+        return net
 
     def scan_flops(self):
         return self.cells(cell_pattern=r"sg13g2_sdf\w+")
@@ -170,9 +199,20 @@ def pin_edit(netlist, instance, pin, connection):
     return found[0], pin, connection
 
 
+def chain_position(netlist, name):
+    """Chain and position of a flop named by a fault case that gives no position."""
+    for chain in range(CHAINS):
+        for position, flop in enumerate(netlist.chain(chain)):
+            if flop.name == name:
+                return {"chain": chain, "position": position}
+    raise CheckError(f"{name} is on no traced chain")
+
+
 def apply_fault(netlist, fault, out_path):
     """Write a copy of the netlist with the fault's edits; return a line that says what changed."""
     kind = fault.get("kind")
+    if kind in ("scan_hold", "scan_skip") and "instance" in fault:
+        fault = dict(fault, **chain_position(netlist, fault["instance"]))
     if kind in ("scan_hold", "scan_skip"):
         flops = netlist.chain(fault["chain"])
         position = fault["position"]
@@ -213,6 +253,93 @@ def apply_fault(netlist, fault, out_path):
     out_path.parent.mkdir(parents=True, exist_ok=True)
     out_path.write_text(text)
     return change
+
+
+# ECO GATE TABLE
+# One line a cell whose pins the ECO connects: cell, master, function and
+# its pins as PIN=NET. Spares among them are the used spares.
+GATE_COLUMNS = ["cell", "master", "function", "pins"]
+
+
+class Gate:
+    def __init__(self, cell, master, function, pins):
+        self.cell = cell
+        self.master = master
+        self.function = function
+        self.pins = pins
+
+    def is_spare(self):
+        return spare_parts(self.cell) is not None
+
+    def domain(self):
+        return SPARE_DOMAINS[spare_parts(self.cell)[0]] if self.is_spare() else None
+
+
+def read_gates(path, netlist):
+    """The gate table, every cell found in the netlist as the master that the table names; none without a table."""
+    if path is None:
+        return []
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read the gate table {path}: {error}")
+    if not lines or lines[0].split("\t") != GATE_COLUMNS:
+        raise CheckError(f"{path} does not start with the columns {' '.join(GATE_COLUMNS)}")
+    gates = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(GATE_COLUMNS):
+            raise CheckError(f"{path} line {number}: {len(fields)} columns, {len(GATE_COLUMNS)} expected")
+        cell, master, function, pins = fields
+        connections = {}
+        for pin in pins.split():
+            name, equals, net = pin.partition("=")
+            if not equals or not name or not net:
+                raise CheckError(f"{path} line {number}: {pin!r} is not PIN=NET")
+            connections[name] = net
+        instance = netlist.instances.get(cell)
+        if instance is None:
+            raise CheckError(f"{path} line {number}: no cell {cell} in {netlist.path}")
+        if instance.cell != master:
+            raise CheckError(f"{path} line {number}: {cell} is {instance.cell} in {netlist.path}, not {master}")
+        gates.append(Gate(cell, master, function, connections))
+    if not gates:
+        raise CheckError(f"no cell in the gate table {path}")
+    return gates
+
+
+def used_spare_flops(gates):
+    return [gate for gate in gates if gate.is_spare() and re.fullmatch(r"sg13g2_sdf\w+", gate.master)]
+
+
+# DESIGN AND ECO OPTIONS
+# Release 2.3's checks take design.json and no gate table; an ECO's run
+# names its own description, whose model is the ECO's patched copy, and
+# its gate table.
+def add_design_options(parser, gates=True):
+    parser.add_argument("--design", type=Path, default=DESIGN_FILE, help="design description")
+    if gates:
+        parser.add_argument("--gates", type=Path, help="gate table of an ECO, naming the used spares")
+
+
+def use_design(path):
+    global DESIGN_FILE
+    DESIGN_FILE = Path(path)
+    if not DESIGN_FILE.exists():
+        raise CheckError(f"no design description {DESIGN_FILE}")
+
+
+def design_model():
+    """The reference model that the design description names."""
+    try:
+        model = Path(json.loads(DESIGN_FILE.read_text())["model"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"cannot read the model of {DESIGN_FILE}: {error}")
+    if not model.exists():
+        raise CheckError(f"no model {model}, which {DESIGN_FILE} names")
+    return model
 
 
 def read_fault(path):

@@ -66,6 +66,10 @@ module power_down_tb;
   // X, rail_on() releases the reset and the ties, and rail_unknown() counts
   // the switched flops at X, spares included. The spare flops are counted
   // at X or at 0 by their own functions. boundary is the clamp outputs.
+  // An ECO's gate table adds used_switched_unknown() over the outputs of
+  // the used switched spares and new_always_on_unknown() and
+  // new_always_on_at() over the new always-on flops, and defines
+  // HDR_RAW_CLIP_OFF where the model has that register.
   `include "rail.svh"
 
   initial $display("clocks: pix_clk %0.3f ns, pm_clk %0.3f ns", PIX_PERIOD_NS, PM_PERIOD_NS);
@@ -94,6 +98,7 @@ module power_down_tb;
   int boundary_looks = 0;
   int spare_looks_off = 0;
   int spare_looks_on = 0;
+  int used_spare_looks = 0;
   int pairs_checked = 0;
   pair_t expected [longint];                // po_* expected at the look after that clock
   int unsigned random_state = 32'h2545_F491;
@@ -151,6 +156,19 @@ module power_down_tb;
         if (switched_spares_low() != SWITCHED_SPARES)
           fail($sformatf("%0d of %0d switched spare flops not at 0 with the rail on",
                          SWITCHED_SPARES - switched_spares_low(), SWITCHED_SPARES));
+      end
+
+      // ECO cells. The used switched spares take X from the switched flops
+      // once the flush has reached every flop, and the clock in which the
+      // rail comes back is left out, as for the spare flops.
+      if (new_always_on_unknown() != 0)
+        fail($sformatf("%0d of %0d new always-on flops unknown", new_always_on_unknown(), NEW_ALWAYS_ON_FLOPS));
+      if (rail_is_off && cycle > off_start + FLUSH_CLOCKS && cycle < off_start + OFF_LINES * LINE_PERIOD &&
+          USED_SWITCHED_OUTPUTS > 0) begin
+        used_spare_looks++;
+        if (used_switched_unknown() != USED_SWITCHED_OUTPUTS)
+          fail($sformatf("%0d of %0d outputs of used switched spares known with the rail off",
+                         USED_SWITCHED_OUTPUTS - used_switched_unknown(), USED_SWITCHED_OUTPUTS));
       end
       if (expected.exists(cycle)) begin
         pair_t want;
@@ -258,6 +276,38 @@ module power_down_tb;
     return raw;
   endfunction
 
+`ifdef HDR_RAW_CLIP_OFF
+  // A frame must tell the two values of RAW_CLIP_OFF apart in its output,
+  // or a lost bit would go unseen.
+  task automatic expect_rule_seen(hdr_raw_frame_t raw, string name);
+    hdr_config_t flipped;
+    hdr_out_frame_t taken;
+    hdr_out_frame_t other;
+    int differ;
+    flipped = programmed;
+    flipped.raw_clip_off = !programmed.raw_clip_off;
+    hdr_frame(programmed, raw, taken);
+    hdr_frame(flipped, raw, other);
+    differ = 0;
+    foreach (taken[i])
+      differ += taken[i] != other[i];
+    $display("raw clip: %s frame with RAW_CLIP_OFF %0d, %0d output pixels differ under the other value",
+             name, programmed.raw_clip_off, differ);
+    if (differ == 0)
+      fail($sformatf("bench: the %s frame does not tell RAW_CLIP_OFF's values apart", name));
+  endtask
+
+  task automatic expect_clip_kept(string when);
+    int kept;
+    kept = new_always_on_at(programmed.raw_clip_off);
+    $display("raw clip: %s, %0d of %0d new always-on flops at RAW_CLIP_OFF's programmed %0d", when, kept,
+             NEW_ALWAYS_ON_FLOPS, programmed.raw_clip_off);
+    if (kept != NEW_ALWAYS_ON_FLOPS)
+      fail($sformatf("%0d of %0d new always-on flops lost RAW_CLIP_OFF's programmed %0d %s",
+                     NEW_ALWAYS_ON_FLOPS - kept, NEW_ALWAYS_ON_FLOPS, programmed.raw_clip_off, when));
+  endtask
+`endif
+
   task automatic wait_ack(bit level, string what, output longint waited);
     waited = 0;
     while (pm_hdr_ack !== level && waited < WAKE_LIMIT) begin
@@ -309,6 +359,17 @@ module power_down_tb;
     send_packet(HDR_ADDR_REGULARIZER, 16'd200);
     if (hdr_frame_rows(programmed) != ROWS)
       fail("bench: FRAME_ROWS does not give the frame's rows");
+`ifdef HDR_RAW_CLIP_OFF
+    // Upper segments that take raw 4095 to 3772, below SAT_LEVEL, so that
+    // the full-scale rule alone saturates it
+    send_packet(HDR_ADDR_KNEE2, 16'd2500);
+    send_packet(HDR_ADDR_BASE2, 16'd3605);
+    send_packet(HDR_ADDR_SLOPE2, 16'd2);
+    send_packet(HDR_ADDR_KNEE3, 16'd3600);
+    send_packet(HDR_ADDR_BASE3, 16'd3742);
+    send_packet(HDR_ADDR_SLOPE3, 16'd1);
+    expect_rule_seen(first_raw, "first HDR");
+`endif
 
     // WAKE AND FIRST HDR FRAME
     pm_hdr_req = 1'b1;
@@ -317,6 +378,10 @@ module power_down_tb;
     idle(32);
     drive_frame(first_raw, 1'b1, row_start);
     last_output = row_start + HDR_LATENCY + HDR_PAIRS - 1;
+`ifdef HDR_RAW_CLIP_OFF
+    // The first frame ran with the rule, the second runs without it
+    send_packet(HDR_ADDR_RAW_CLIP_OFF, 16'd1);
+`endif
 
     // POWER-DOWN with the frame's last three rows still to come
     pm_hdr_req = 1'b0;
@@ -355,6 +420,9 @@ module power_down_tb;
                      RAIL_TIES));
     if (unknown != RAIL_FLOPS)
       fail($sformatf("only %0d of %0d switched flops were unknown with the rail off", unknown, RAIL_FLOPS));
+    if (USED_SWITCHED_OUTPUTS > 0)
+      $display("rail off: %0d of %0d outputs of used switched spares unknown at the end, looked at in %0d clocks",
+               used_switched_unknown(), USED_SWITCHED_OUTPUTS, used_spare_looks);
     rail_on();
     rail_is_off = 1'b0;
     on_start = cycle;
@@ -363,6 +431,10 @@ module power_down_tb;
     pm_hdr_req = 1'b1;
     wait_ack(1'b1, "rise", waited);
     $display("wake: pm_hdr_ack rose %0d clocks after pm_hdr_req", waited);
+`ifdef HDR_RAW_CLIP_OFF
+    expect_clip_kept("after wake");
+    expect_rule_seen(second_raw, "second HDR");
+`endif
     idle(32);
     if (cycle < row_start + 4 * LINE_PERIOD)
       idle(int'(row_start + 4 * LINE_PERIOD - cycle));
@@ -378,6 +450,11 @@ module power_down_tb;
       fail("bench: the clamp outputs were never looked at");
     if (spare_looks_off == 0 || spare_looks_on == 0)
       fail("bench: the spare flops were not looked at both with the rail off and on");
+    if (USED_SWITCHED_OUTPUTS > 0 && used_spare_looks == 0)
+      fail("bench: the used switched spares were never looked at with the rail off");
+`ifdef HDR_RAW_CLIP_OFF
+    expect_clip_kept("at the end");
+`endif
     $display("spares: %0d switched spare flops checked at %0d clocks with the rail off (unknown expected) and %0d with it on (0 expected), %0d always-on spare flops checked for 0 at every clock; %0d switched spare flops at 0 at the end",
              SWITCHED_SPARES, spare_looks_off, spare_looks_on, ALWAYS_ON_SPARES, switched_spares_low());
     if (errors == 0)

@@ -3,6 +3,7 @@
 module reset_x_tb;
 
   `include "clocks.svh"  // PIX_PERIOD_NS and PM_PERIOD_NS from design.json
+  `include "new_flops.svh"  // an ECO's new flops, from its gate table
   localparam real PM_PHASE_NS = 11.3;
   localparam int HELD_CLOCKS = 12;       // pix_clk clocks with both resets low
   localparam int AFTER_CLOCKS = 200;     // pix_clk clocks checked after the release
@@ -51,6 +52,7 @@ module reset_x_tb;
   int checks = 0;
   int errors = 0;
   int scan_out_unknown = 0;
+  int new_flop_looks = 0;
 
   initial $display("clocks: pix_clk %0.3f ns, pm_clk %0.3f ns", PIX_PERIOD_NS, PM_PERIOD_NS);
 
@@ -69,14 +71,23 @@ module reset_x_tb;
     end
   end
 
-  // The control outputs must be known and po_data zero at every look.
+  // The control outputs must be known and po_data zero at every look, and
+  // the new flops of an ECO known.
   task automatic look(string when);
+    bit control_fault;
+    bit new_flop_fault;
     checks++;
-    if ($isunknown({po_valid, po_sof, po_eol, pm_hdr_ack, bist_done, bist_fail}) || po_data !== '0) begin
+    control_fault = $isunknown({po_valid, po_sof, po_eol, pm_hdr_ack, bist_done, bist_fail}) || po_data !== '0;
+    new_flop_fault = new_flops_unknown() != 0;
+    if (control_fault || new_flop_fault)
       errors++;
+    if (control_fault && errors <= REPORT_LIMIT)
+      $display("FAIL %s (%0.1f ns): po_valid %b po_sof %b po_eol %b pm_hdr_ack %b bist_done %b bist_fail %b po_data %h",
+               when, $realtime, po_valid, po_sof, po_eol, pm_hdr_ack, bist_done, bist_fail, po_data);
+    if (new_flop_fault) begin
+      new_flop_looks++;
       if (errors <= REPORT_LIMIT)
-        $display("FAIL %s (%0.1f ns): po_valid %b po_sof %b po_eol %b pm_hdr_ack %b bist_done %b bist_fail %b po_data %h",
-                 when, $realtime, po_valid, po_sof, po_eol, pm_hdr_ack, bist_done, bist_fail, po_data);
+        $display("FAIL %s (%0.1f ns): %0d of %0d new flops unknown", when, $realtime, new_flops_unknown(), NEW_FLOPS);
     end
     if ($isunknown(scan_out))
       scan_out_unknown++;
@@ -109,11 +120,14 @@ module reset_x_tb;
     end
 
     $display("scan_out unknown at %0d of %0d looks (not a control output, not judged)", scan_out_unknown, checks);
+    if (NEW_FLOPS > 0)
+      $display("new flops unknown at %0d of %0d looks (%0d new flops)", new_flop_looks, checks, NEW_FLOPS);
     if (errors == 0)
-      $display("RESULT PASS control outputs known and po_data zero at %0d looks, from 2 ns after reset to %0d clocks after release",
-               checks, AFTER_CLOCKS);
+      $display("RESULT PASS control outputs%s known and po_data zero at %0d looks, from 2 ns after reset to %0d clocks after release",
+               NEW_FLOPS > 0 ? $sformatf(" and %0d new flops", NEW_FLOPS) : "", checks, AFTER_CLOCKS);
     else begin
-      $display("RESULT FAIL %0d of %0d looks found an unknown control output or po_data not zero", errors, checks);
+      $display("RESULT FAIL %0d of %0d looks found an unknown control output%s or po_data not zero", errors, checks,
+               NEW_FLOPS > 0 ? " or new flop" : "");
       $error("reset");
     end
     $finish;
