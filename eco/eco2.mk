@@ -15,10 +15,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 
-.PHONY: eco2-src eco2-synth eco2-function eco2-insertion eco2-patch eco2-route eco2-final eco2-rerouted
+.PHONY: eco2-src eco2-synth eco2-function eco2-insertion eco2-patch eco2-route eco2-final eco2-rerouted eco2-paths eco2-equiv
 
 # PATCHED COPY of release 2.3's RTL, model and bench
-$(ECO_DIR)/src.inputs: $(ECO_FROZEN_FILES) $(ECO_PATCHES) eco/eco2.mk FORCE
+$(ECO_DIR)/src.inputs: $(ECO_FROZEN_FILES) $(ECO_PATCHES) FORCE
 	$(stamp)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/src.inputs
@@ -112,3 +112,21 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=2 BUILD_DIR=$(ECO_DIR) SYNTH_S
 eco2-rerouted: $(ECO_DIR)/final.gds
 	python3 scripts/def_rerouted.py $(BUILD_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/eco2_nets.txt \
 	    | tee $(ECO_REPORTS)/eco2_rerouted.rpt
+
+# ECO PATHS: setup and hold through every cell of the gate table, on the
+# parasitics of the ECO's sign-off run
+ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
+
+eco2-paths: $(ECO_DIR)/final.gds
+	status=0; for mode in hdr_on hdr_off scan_shift; do \
+	    PATHS_MODE=$$mode PATHS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	        $(call eco_pnr,$(ECO_FLOW)/paths.tcl,$(ECO_LOGS)/paths_$$mode.log) || status=1; \
+	    grep '^paths:' $(ECO_LOGS)/paths_$$mode.log || status=1; \
+	done; exit $$status
+
+# EQUIVALENCE of the ECO's final netlist with the patched RTL, by way of
+# the patched RTL's synthesis
+eco2-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+eco2-equiv: $(ECO_DIR)/final.gds
+	$(call equivalence,$(ECO_DIR)/final.v,$(shell readlink -f $(ECO_DIR))/equivalence,$(ECO_DIR)/synth_stages,$(ECO_DIR)/synth.v)
+include eco/eco2_netlist.mk

@@ -91,6 +91,38 @@ close $report
 if {$faults} { error "eco: $faults changed nets break the driver or fanout rule" }
 if {[llength [$block getInsts]] != $cells_before} { error "eco: the cell count changed" }
 
+# GATE TABLE WITH DISTANCES
+# For each pin, the net, its loads before and after, and how far the cell
+# stands from the net's driver (an input) or its farthest load (an output).
+proc centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+set report [open $reports/eco2_gates.rpt w]
+puts $report [format "%-46s %-20s %-5s %-50s %6s %6s %8s" cell master pin net before after distance]
+foreach row $rows {
+    lassign $row cell master function pins
+    set inst [$block findInst [db_name $cell]]
+    foreach pair $pins {
+        lassign [split $pair =] pin name
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        lassign [centre $iterm] x y
+        set far 0.0
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            set is_driver [expr {[[$other getMTerm] getIoType] eq "OUTPUT"}]
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && !$is_driver} continue
+            lassign [centre $other] ox oy
+            set far [expr {max($far, abs($ox - $x) + abs($oy - $y))}]
+        }
+        set before [expr {[dict exists $load_before [$net getName]] ? [dict get $load_before [$net getName]] : 0}]
+        puts $report [format "%-46s %-20s %-5s %-50s %6s %6d %8.1f" $cell $master $pin [$net getName] $before \
+            [signal_loads $net] $far]
+    }
+}
+close $report
+
 # WIRES OF THE CHANGED NETS
 set destroyed 0
 foreach name [dict keys $touched] {
