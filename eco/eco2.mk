@@ -15,7 +15,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 
-.PHONY: eco2-src eco2-synth eco2-function eco2-insertion eco2-patch eco2-route eco2-final eco2-rerouted eco2-paths eco2-equiv
+.PHONY: eco2-src eco2-synth eco2-function eco2-insertion eco2-patch eco2-route eco2-final eco2-compare eco2-paths eco2-equiv check-release-def eco2-masks eco2-ci eco2-signoff eco2-test-compare
 
 # PATCHED COPY of release 2.3's RTL, model and bench
 $(ECO_DIR)/src.inputs: $(ECO_FROZEN_FILES) $(ECO_PATCHES) FORCE
@@ -108,10 +108,11 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=2 BUILD_DIR=$(ECO_DIR) SYNTH_S
     RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF=$(ECO_SIGNOFF) ECO_GATES=$(abspath $(ECO_GATES)) \
     DESIGN_JSON=eco/$(ECO_DESIGN).json
 
-# NETS REROUTED beyond the change's own, against release 2.3's layout
-eco2-rerouted: $(ECO_DIR)/final.gds
-	python3 scripts/def_rerouted.py $(BUILD_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/eco2_nets.txt \
-	    | tee $(ECO_REPORTS)/eco2_rerouted.rpt
+# CELLS AND NETS against release 2.3's layout: no cell added, removed,
+# moved or resized, and the nets rerouted beyond the change's own
+eco2-compare: $(ECO_DIR)/final.gds
+	python3 scripts/def_compare.py $(BUILD_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/eco2_nets.txt \
+	    > $(ECO_REPORTS)/eco2_compare.rpt; status=$$?; cat $(ECO_REPORTS)/eco2_compare.rpt; exit $$status
 
 # ECO PATHS: setup and hold through every cell of the gate table, on the
 # parasitics of the ECO's sign-off run
@@ -130,3 +131,46 @@ eco2-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 eco2-equiv: $(ECO_DIR)/final.gds
 	$(call equivalence,$(ECO_DIR)/final.v,$(shell readlink -f $(ECO_DIR))/equivalence,$(ECO_DIR)/synth_stages,$(ECO_DIR)/synth.v)
 include eco/eco2_netlist.mk
+
+# Release 2.3's layout, the ECO's start, must be rebuilt byte for byte.
+check-release-def: $(BUILD_DIR)/final.gds
+	sha256sum -c eco/$(ECO)/release_2_3_def.sha256
+
+# MASKS that differ between release 2.3's GDS and the ECO's, layer by layer
+eco2-masks: $(ECO_DIR)/final.gds
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds | tee $(ECO_REPORTS)/masks.rpt
+
+# CI: the ECO's function, its layout from release 2.3's database, its
+# routing check and its equivalence
+eco2-ci: $(ECO_SRC)/applied
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff_function
+	$(MAKE) check-release-def
+	$(MAKE) eco2-final
+	$(MAKE) eco2-compare eco2-test-compare
+	$(MAKE) eco2-equiv
+
+# SIGN-OFF of the ECO's final layout and the project's checks on it. Every
+# step runs even after one has failed, and a failure leaves a mark.
+ECO_SIGNOFF_FAILED := $(ECO_DIR)/signoff.failed
+
+eco2-signoff: $(ECO_DIR)/final.gds
+	@rm -f $(ECO_SIGNOFF_FAILED)
+	signoff run $(ECO_SIGNOFF) --out $(ECO_DIR)/signoff || echo "ECO sign-off run" >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco2-paths ECO_SIGNOFF_OUT=$(ECO_DIR)/signoff || echo eco2-paths >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco2-compare eco2-test-compare || echo eco2-compare >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco2-equiv || echo eco2-equiv >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco2-masks || echo eco2-masks >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco2-netlist-checks || echo eco2-netlist-checks >> $(ECO_SIGNOFF_FAILED)
+	$(ECO_MAKE) worst-paths SIGNOFF_OUT=$(ECO_DIR)/signoff || echo "ECO worst-paths" >> $(ECO_SIGNOFF_FAILED)
+	$(ECO_MAKE) handoff SIGNOFF_OUT=$(ECO_DIR)/signoff || echo "ECO handoff" >> $(ECO_SIGNOFF_FAILED)
+	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "make eco2-signoff: failed in" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
+
+# The comparison must also fail on the ECO's layout with one cell moved.
+eco2-test-compare: $(ECO_DIR)/final.gds
+	sed -f tests/cases/eco2_cell_moved.sed $(ECO_DIR)/final.def > $(ECO_DIR)/compare_fault.def
+	@if cmp -s $(ECO_DIR)/final.def $(ECO_DIR)/compare_fault.def; then echo "eco2-test-compare: the fault did not apply"; exit 1; fi
+	@if python3 scripts/def_compare.py $(BUILD_DIR)/final.def $(ECO_DIR)/compare_fault.def $(ECO_DIR)/eco2_nets.txt \
+	    > $(ECO_REPORTS)/eco2_compare_fault.rpt; then \
+	    echo "def_compare passed a layout with a moved cell"; exit 1; fi
+	grep -E 'cells added|moved:' $(ECO_REPORTS)/eco2_compare_fault.rpt
+	rm -f $(ECO_DIR)/compare_fault.def
