@@ -61,3 +61,19 @@ define equivalence
 	    eqcheck --config equivalence_netlists.yaml >> equivalence.log 2>&1; }; status=$$?; \
 	    grep -h 'Verdict' equivalence.log; exit $$status
 endef
+
+# A layout's netlist against the RTL in one step, with no synthesis in
+# between: for an ECO's netlist, whose synthesis of the patched RTL is
+# not the one that its layout grew from.
+# $(1): layout netlist, $(2): working folder
+define equivalence_direct
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top $(DESIGN_TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib --remove-port scan_out \
+	    -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
+	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/net.v
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
+	    -e 's|@WALL@|$(EQUIV_DIRECT_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/equivalence_direct.yaml > $(2)/direct.yaml
+	cd $(2) && eqcheck --config direct.yaml > equivalence.log 2>&1; status=$$?; grep -h 'Verdict' $(2)/equivalence.log; exit $$status
+endef
+EQUIV_DIRECT_WALL_S ?= 1800
