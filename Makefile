@@ -391,6 +391,7 @@ ci:
 	$(MAKE) test-route-check
 	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
+	$(MAKE) eco2-ci
 
 # SIGN-OFF of the final layout, outside CI
 # Every step runs even after one has failed, and a failure leaves a mark
@@ -408,6 +409,8 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) test-netlist-checks || echo test-netlist-checks >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo handoff >> $(SIGNOFF_FAILED)
 	grep -q '^ir_maps: FAIL' $(HANDOFF)/ir/ir_maps.rpt && echo "ir-maps (shares of the drop)" >> $(SIGNOFF_FAILED) || true
+	$(MAKE) check-release-def || echo check-release-def >> $(SIGNOFF_FAILED)
+	$(MAKE) eco2-signoff || echo eco2-signoff >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # HAND-OFF VIEWS of the final layout, timed on the sign-off run's

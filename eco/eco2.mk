@@ -125,11 +125,14 @@ eco2-paths: $(ECO_DIR)/final.gds
 	    grep '^paths:' $(ECO_LOGS)/paths_$$mode.log || status=1; \
 	done; exit $$status
 
-# EQUIVALENCE of the ECO's final netlist with the patched RTL, by way of
-# the patched RTL's synthesis
+# EQUIVALENCE of the ECO's final netlist with the patched RTL in one step.
+# The patched RTL's synthesis is not the netlist that the layout grew
+# from, and a proof by way of it found 384 registers without a partner
+# (run r56).
 eco2-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 eco2-equiv: $(ECO_DIR)/final.gds
-	$(call equivalence,$(ECO_DIR)/final.v,$(shell readlink -f $(ECO_DIR))/equivalence,$(ECO_DIR)/synth_stages,$(ECO_DIR)/synth.v)
+	$(call equivalence_direct,$(ECO_DIR)/final.v,$(shell readlink -f $(ECO_DIR))/equivalence)
+
 include eco/eco2_netlist.mk
 
 # Release 2.3's layout, the ECO's start, must be rebuilt byte for byte.
