@@ -31,6 +31,22 @@ teignmouth_hdr_165,setup_slack_ns,0.220012
 teignmouth_hdr_165,synth_cells,100337
 teignmouth_hdr_165,timed_endpoints,86195
 teignmouth_hdr_165,wire_length_um,6.8364e+06
+teignmouth_hdr_165_eco2,bench_cycles,44043
+teignmouth_hdr_165_eco2,bench_latency_cycles,3408
+teignmouth_hdr_165_eco2,bench_pixels_per_clock,2
+teignmouth_hdr_165_eco2,cell_area_um2,1.74506e+06
+teignmouth_hdr_165_eco2,core_area_um2,4.52502e+06
+teignmouth_hdr_165_eco2,die_area_um2,4.58855e+06
+teignmouth_hdr_165_eco2,excepted_endpoints,92
+teignmouth_hdr_165_eco2,exceptions,20
+teignmouth_hdr_165_eco2,hold_slack_ns,0.068051
+teignmouth_hdr_165_eco2,max_delays_ns,12.06
+teignmouth_hdr_165_eco2,period_ns,6.06
+teignmouth_hdr_165_eco2,power_mw,194.443
+teignmouth_hdr_165_eco2,setup_slack_ns,0.213195
+teignmouth_hdr_165_eco2,synth_cells,100537
+teignmouth_hdr_165_eco2,timed_endpoints,86215
+teignmouth_hdr_165_eco2,wire_length_um,6.84206e+06
 teignmouth_hdr_eco1,bench_cycles,44032
 teignmouth_hdr_eco1,bench_latency_cycles,3408
 teignmouth_hdr_eco1,bench_pixels_per_clock,2
