@@ -645,3 +645,97 @@ the first sign-off of a routed one, and run r51 release 2.3's layout.
        ran through to its final layout. Sign-off's grid and lvs checks
        passed on run r50.
      - closed
+
+Metal-only ECO 2 (release 2.4)
+==============================
+
+Release 2.4 makes a full-scale raw sample saturate, with the register
+RAW_CLIP_OFF to turn the rule off, as a metal-only ECO on release 2.3's
+routed database from its spare cells. The specification's section
+Metal-only ECO 2: release 2.4 had the same review as the plan, and
+findings E2-1 to E2-5 come from it. Run r54 is the insertion study and
+gate table, run r56 the dry run, and run r57 the ECO's whole sign-off.
+
+.. list-table:: Findings of the ECO 2 review
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+     - state
+   * - E2-1
+     - The ECO routes into release 2.3's metal fill. The final stage fills
+       Metal1 to Metal5 before it saves, so a 200 um ECO net finds no
+       track or shorts to a fill square.
+     - serious
+     - The patch stage deletes the Metal1 to Metal5 fill before the
+       changed nets are routed, and the final ECO stage puts it back with
+       the final stage's own rules file. Fillers, decap and base-layer
+       fill stay.
+     - Run r56: the changed nets routed with 0 router violations and 0
+       antenna violations; sign-off's frozen base_layers, TopMetal1 and
+       TopVia1 items with 0 changes; the per-layer GDS comparison finds
+       Metal1 and the base layers unchanged. The fill bound is measured
+       again on release 2.4 (run r57).
+     - closed
+   * - E2-2
+     - Incremental routing moves neighbours and clock trunks, and the dry
+       run timed only the ECO's paths, while fast hold in scan_shift has
+       +0.068 ns and a metal-only fix has one delay cell a module.
+     - serious
+     - The changed nets are routed in a scratch session in which every
+       other net is held as special wiring. A net whose Metal1, Via1 or
+       Metal2 wiring covers a used spare's output, which was open in
+       release 2.3, is routed again with them; clock nets stay held.
+     - Run r56: 124 changed nets and 10 others with new wiring (13 routed
+       again, 3 of them as before), no clock net among them; the worst
+       endpoints of every mode and corner as release 2.3's, but for the
+       ECO's own path in hdr_on at the slow corner (+0.213 ns); hold in
+       scan_shift +0.068 ns as before. Sign-off's nets_rerouted is 135,
+       under the goal of 150.
+     - closed
+   * - E2-3
+     - The OR on the saturating select sits on the stage's last-arriving
+       carry, drives twelve bits through a buffered tree, and no
+       metal-only remedy takes back a gate delay.
+     - serious
+     - Both places were timed on release 2.3 first (run r54): register 2
+       has 0.76 to 1.14 ns at the OR's late input, register 3 0.43 ns at
+       linear_pair. The RTL patch is written at register 2.
+     - The ECO's paths keep at least +0.211 ns of setup at the slow corner
+       (``make eco2-paths``) and sign-off's slack passes (run r56).
+       Sign-off's rtl check passes. Its equiv check leaves one register
+       of the regression undecided, outside the ECO's logic, and stands
+       in signoff/pending under a tool: row with the project's own
+       proofs standing in.
+     - timing closed, equiv open
+   * - E2-4
+     - The spares near the input stage cannot supply the logic as
+       counted. A 13-input AND a pixel with the enable's sense, the ORs
+       and buffers for raw_pair nets at their fanout limit need about 26
+       cells, and the band under the tensor tier holds few modules.
+     - serious
+     - The gate table takes 51 spares from five switched modules, two
+       strip modules and the bank. The ties turn a21oi, o21ai, mux2 and
+       xor2 cells into two-input gates, so the two 13-input ANDs and four
+       ORs fit. The enable is the working copy's inverted output.
+     - The gate report (run r54): every tapped net at 8 loads or fewer,
+       so no buffer is needed. Sign-off's electrical check passes
+       (fanout, slew, capacitance).
+     - closed
+   * - E2-5
+     - A split of a full clock leaf moves an existing sink behind the new
+       buffer, which fails the frozen clock-tree check and delays that
+       flop. A new switched flop wired to the switched reset fails
+       equivalence, since offset has no reset.
+     - serious
+     - The two new flops take leaves of the programmed and working clocks
+       that had a free slot, so no sink moves and no buffer is hung.
+       Register 2 needs no new switched flop.
+     - Sign-off's frozen clock_tree passes with the two new sinks under
+       except (run r56). The power-down simulation passes on release
+       2.4's netlist, with RAW_CLIP_OFF kept through wake.
+     - closed

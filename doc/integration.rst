@@ -14,8 +14,12 @@ The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
 as wide as it is tall, fixed at the RTL freeze (see the specification,
 section Floorplan and clocking).
 
-These notes describe the 165 MHz grade, release 2.3, which replaces
-release 2.2 at the chip. Release 2.3 is release 2.2 with 2,503 spare
+These notes describe the 165 MHz grade, release 2.4, which replaces
+release 2.3 at the chip by a metal-only ECO (section Release 2.4 below):
+a full-scale raw sample is saturated, and a new register RAW_CLIP_OFF
+(0x13) turns that off. Release 2.4 changes Metal2 to Metal5 and Via1 to
+Via4, and has release 2.3's cells, pins, supply taps, UPF, timing modes
+and latency. Release 2.3 is release 2.2 with 2,503 spare
 cells in both domains for a metal-only ECO (section Spare cells below),
 and has release 2.2's pins, supply taps, UPF, timing modes and latency.
 Release 2.2 has release 2.1's and draws 13% less power in the workload
@@ -716,6 +720,35 @@ base layers stay as they are.
   programmed again.
 - A switched spare is unknown while VDD_HDR is off, like every switched
   cell, and its output reaches the always-on domain only through a clamp.
+
+Release 2.4
+===========
+
+Release 2.4 is metal-only ECO 2 on release 2.3's routed layout. For the
+chip it changes these things:
+
+- The configuration has a new register RAW_CLIP_OFF at address 0x13, one
+  bit, reset 0 (teignmouth_hdr interface, section Packets and
+  configuration). With it at 0, a raw sample of 4095 linearizes to 4095
+  whatever the programmed curve, and so is saturated. Software that wrote
+  0x13 to release 2.3, where it was ignored, now sets the bit from data
+  bit 0. Software that wants release 2.3's output writes 1 to 0x13.
+- The masks that differ from release 2.3's, from a per-layer comparison
+  of the two GDS files (``make eco2-masks``): Metal2, Metal3, Metal4 and
+  Metal5, each with its fill, and Via1 to Via4. Metal1 and its fill, every
+  base layer, TopVia1 and TopMetal1 are unchanged, so are the pins and
+  the LEF.
+- 53 spares are used, in five switched modules, two strip modules and the
+  bank; 2,450 are left (the gate table, ``eco/eco2/gates.tsv``). Two of the bank's flops
+  now hold RAW_CLIP_OFF and sit on always-on scan chain 8, which grows
+  from 517 to 519 bits; the other chains keep their lengths.
+- The timing views change a little with the new wiring and fill. The
+  ports' budgets are met as before (pi_* setup +0.636 ns, po_* setup
+  +1.778 ns at the slow corner, run r57).
+- Power in the workload frame's steady state is 194.44 mW (194.36 mW),
+  and the static drop at 1.25 times it is VSS 1.133%, VDD_HDR 0.961% and
+  VDD_AON 0.331% (run r57), so the supply figures of release 2.3 below
+  stand.
 
 What the chip must check or add
 ===============================

@@ -135,7 +135,16 @@ a power-down.
    0x10    KERNEL_SCALE  8      16      gamma, four fraction bits
    0x11    REGULARIZER   16     64      lambda added to the tensor diagonal
    0x12    FRAME_ROWS    12     2048    rows per frame, taken with bit 0 cleared, then clamped to 8..2048
+   0x13    RAW_CLIP_OFF  1      0       1: a full-scale raw sample follows its segment (release 2.4)
    ======= ============= ====== ======= =========================================================
+
+RAW_CLIP_OFF and its rule are from release 2.4. With RAW_CLIP_OFF at 0, a raw
+sample of 4095 linearizes to 4095 whatever its segment, and so is saturated
+at window entry (section Linearization of the plan). With RAW_CLIP_OFF at 1,
+and in releases 2.3 and earlier, which ignore a packet to 0x13, it follows
+its segment like any other sample. Like every register, RAW_CLIP_OFF takes
+bit 0 of the data, reaches the working copy at the next pi_sof, and keeps its
+value through a power-down. Packets to 0x14 and above are ignored.
 
 Frame mode
 ==========

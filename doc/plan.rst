@@ -123,6 +123,13 @@ do not, the rule above still holds, so the highest index whose knee the
 sample reaches wins. The reset values (knees and bases
 4095, slopes 16) give ``lin = a``.
 
+From release 2.4, a full-scale sample (``a = 4095``) gives ``lin = 4095``
+whatever its segment, unless RAW_CLIP_OFF is 1. With a companding curve the
+top segment can map full scale below SAT_LEVEL, and a clipped sample would
+then count as valid. The RTL forces offset bit 11 and slope bit 7 of such a
+sample at the knee-compare register, so the product alone passes 4095 and
+the existing saturation gives 4095.
+
 Exposure scale and flags
 ------------------------
 
@@ -1273,3 +1280,122 @@ The netlist and power-intent checks must also allow for the spares:
   or input gates' enable on its other input, so that one built later from
   spares passes and a wrong one fails. Each has bad cases built from
   spare cells.
+
+Metal-only ECO 2: release 2.4
+=============================
+
+Release 2.4 changes one rule of the function, and is made on release
+2.3's routed database from its spare cells in Metal1 to Metal5 and Via1 to
+Via4 alone. Every cell and its place, the base layers and their fill, the
+TopMetal1 grid and taps, ports, pins, outline, UPF, modes, latency (3408
+clocks), the power goal and every timing limit stay as release 2.3 has
+them, and ``make`` still rebuilds release 2.3 byte for byte.
+
+The rule
+--------
+
+A full-scale raw sample (4095) linearizes to 4095 whatever its segment,
+and so is saturated at window entry (section Linearization). With a
+companding curve the top segment can map full scale below SAT_LEVEL, and
+a clipped sample would then be taken as valid next to clipped highlights.
+RAW_CLIP_OFF (address 0x13, one bit, reset 0) brings release 2.3's rule
+back. It is programmed and taken into the working copy like every other
+register, and it is always-on. The default configuration gives
+``lin = a``, so the rule matters only under a programmed curve.
+
+Where it goes
+-------------
+
+The input stage has four registers: raw_pair, then offset, slope and
+base, then linear_pair, then packed_word. We timed both candidate places
+on release 2.3's final layout with its sign-off parasitics (run r54):
+
+.. table:: Insertion study (slow corner, hdr_on)
+
+   ======================================= ============ ============
+   path                                    pixel 0      pixel 1
+   ======================================= ============ ============
+   offset bit 11, D slack (register 2)     +1.138 ns    +1.137 ns
+   slope bit 7, D slack (register 2)       +0.761 ns    +0.861 ns
+   tightest path through a raw_pair bit    +0.691 ns    +0.827 ns
+   linear_pair, worst D slack (register 3) +0.432 ns    +0.566 ns
+   saturating select, arrival              6.834 ns     6.888 ns
+   ======================================= ============ ============
+
+Register 2 has the margin, so a full-scale sample forces offset bit 11
+and slope bit 7 at the knee-compare register. The product is then at
+least 2048 x 128, and the existing saturation gives 4095 whatever the
+base. No switched flop is added. The OR's late input is the segment
+select, and the clip comes from raw_pair, a register earlier.
+
+Gates
+-----
+
+``eco/eco2/gates.tsv`` is the gate table, written by cell type before the
+patch. Each pixel's clip is the AND of its twelve raw bits and the
+enable, built from two-input cells: nand2 on pairs of bits, nor2 of the
+pairs, an a21oi with B1 low as a nand2, an o21ai with B1 high as a nor2,
+a mux2 with one data input low as an AND, and an xor2 with one input
+high as an inverter. Each OR into the flop's D is a nor2 and an inverter.
+
+.. table:: Spares used
+
+   ============ ========================== ===== ==============================================
+   region       module                     cells use
+   ============ ========================== ===== ==============================================
+   grid         r00c07, r00c08             20    raw bits 0 to 7 and 12 to 19
+   grid         r00c06                     7     raw bits 8 to 11 and 20 to 23
+   chan         tn3t1                      6     pixel 0: clip and the two ORs
+   grid         r00c05                     6     pixel 1: clip and the two ORs
+   strip        s04                        1     and2, the input gate of the enable
+   strip        s05                        1     inverter, the new flops' reset
+   bank         cfg                        10    address decode (2 and2, 5 mux2), the load
+                                                 mux, programmed register and working copy
+   grid         r00c07, r00c08 tiehi       2     constant 1 for the o21ai and xor2
+   ============ ========================== ===== ==============================================
+
+The decode of 0x13 takes the packet address from the decoder's data
+register; the programmed clock already carries the write strobe. The
+programmed register is a bank flop on a leaf of the programmed registers'
+gated clock with a free slot, with a bank mux2 as its load; the working
+copy is a bank flop on a leaf of the working copy's gated clock with a
+free slot. Both take the configuration reset from a strip inverter hung
+from the reset tree's level above its full leaves, and both join the
+always-on pix_clk scan chain that passes the bank, between
+``knee_programmed[25]`` and ``knee_programmed[13]`` (chain 8, 517 to 519
+bits). The working copy's inverted output is the enable, and enters the
+switched domain through the strip's and2 with the input gates' enable on
+its other input. An isolated enable reads 0, which turns the rule off
+while the domain is off.
+
+Every tapped net keeps to the library's fanout of 8 (the most loaded,
+``raw_pair[14]``, goes from 7 to 8 loads), so no buffer is needed.
+
+How it is made
+--------------
+
+- ``eco/eco2/*.patch`` change a copy of release 2.3's RTL, model and
+  bench (``make eco2-src``). The RTL patch is written at register 2, so
+  equivalence stays register by register. The patched copy is
+  synthesized with release 2.3's synthesis script (``make eco2-synth``).
+- ``make eco2-patch`` reads release 2.3's final database, takes off the
+  Metal1 to Metal5 fill, connects the gate table's pins and destroys the
+  wires of each changed net (124 nets). Nothing is placed, added, resized
+  or removed.
+- ``make eco2-route`` routes the changed nets in a scratch session from
+  the patched DEF in which every other net is held as special wiring.
+  A spare's output was open in release 2.3, so other nets may run over
+  it. A net with wiring on Metal1, Via1 or Metal2 over a used spare's
+  output is routed again with the changed nets (13 nets), and clock nets
+  stay held. The changed nets' wiring is spliced back into the patched
+  DEF.
+- ``make eco2-final`` puts the fill back with the final stage's own rules
+  and writes the database, DEF, netlist and GDS.
+- Hold needed no repair, and no ECO net broke the antenna rule.
+
+The ECO's own sign-off configuration, ``signoff/teignmouth_hdr_165_eco2.toml``,
+includes the same limits. Its frozen table starts from release 2.3's
+final layout and keeps ports, pins, pin order, outline, placement, base
+layers, the clock tree (the two new sinks excepted) and the TopMetal1 and
+TopVia1 layers. Its goals allow no cell added, removed, moved or resized,
+and at most 150 nets rerouted, 10% above the dry run's 135.
