@@ -2,6 +2,7 @@
 import argparse
 import collections
 import mmap
+import os
 import re
 import sys
 
@@ -111,6 +112,25 @@ def domains_from_supplies(path):
     return domains
 
 
+# GATE TABLE of a metal-only ECO: one row a cell, its pins as PIN=NET,
+# where tiehi is the tie-high net of the cell's own spare module
+def read_gate_table(path):
+    rows = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        pairs = [pair.partition("=") for pair in fields[3].split()] if len(fields) == 4 else []
+        if not pairs or any(not pin or not net for pin, _, net in pairs):
+            raise ValueError(f"{path}:{number}: cannot read {line!r}")
+        rows[fields[0]] = {pin: net for pin, _, net in pairs}
+    if not rows:
+        raise ValueError(f"{path}: no cell")
+    return rows
+
+
 def name_domain(instance):
     for pattern, domain in NAME_DOMAINS:
         if pattern.match(instance):
@@ -125,6 +145,8 @@ def main():
     layout = parser.add_mutually_exclusive_group()
     layout.add_argument("--def", dest="def_file", help="layout whose groups give each cell's domain")
     layout.add_argument("--supply", help="netlist with supply pins that gives each cell's domain")
+    parser.add_argument("--eco-gates", default=os.environ.get("ECO_GATES") or None,
+                        help="gate table of a metal-only ECO, whose cells and crossings are reported (ECO_GATES)")
     args = parser.parse_args()
 
     netlist = open(args.netlist).read()
@@ -172,6 +194,7 @@ def main():
     loads = {}
     masters = {}
     input_pins = {}
+    output_nets = {}
     for master, instance, pins in INSTANCE.findall(body):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
@@ -188,6 +211,7 @@ def main():
                 net = find(clean(bit))
                 if pin in outputs[master]:
                     drivers.setdefault(net, []).append(instance)
+                    output_nets.setdefault(instance, []).append(net)
                 else:
                     loads.setdefault(net, []).append(instance)
                     input_pins[instance][pin] = net
@@ -331,6 +355,70 @@ def main():
     print(f"nets into the switched domain {crossings_in}, nets out of it {crossings_out}")
     for name in sorted(unnamed):
         print(f"gate by structure: {name}")
+
+    # ECO CELLS AND CROSSINGS
+    # A net that the gate table runs from an always-on cell to a switched
+    # one must cross in the netlist through an input gate, and is named
+    # with its source and gate. Every other cell of the table must drive
+    # loads of its own domain only, or a clamp. The table applies to a
+    # netlist that holds its spare cells: the synthesized netlist and the
+    # small bad cases hold none of them.
+    table = {}
+    if args.eco_gates:
+        try:
+            table = read_gate_table(args.eco_gates)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            return 1
+        table_spares = [cell for cell in table if SPARE.match(cell)]
+        if not any(cell in masters for cell in table_spares):
+            print(f"eco gate table not applied: the netlist holds none of its {len(table_spares)} spare cells")
+            table = {}
+    if table:
+        absent = [cell for cell in table if cell not in masters]
+        faults += [f"gate table cell {cell} is not in the netlist" for cell in absent]
+
+        def table_net(cell, net):
+            if net != "tiehi":
+                return find(net)
+            tie = cell.rsplit("_", 1)[0] + "_tiehi"
+            return output_nets.get(tie, [f"no net of {tie}"])[0]
+
+        table_drivers = {}
+        table_loads = {}
+        for cell, pins in table.items():
+            if cell in absent:
+                continue
+            for pin, net in pins.items():
+                side = table_drivers if pin in outputs[masters[cell]] else table_loads
+                side.setdefault(table_net(cell, net), []).append(cell)
+        expected = sorted(net for net in table_drivers
+                          if any(not switched(d) for d in table_drivers[net])
+                          and any(switched(l) for l in table_loads.get(net, [])))
+        gates = set()
+        for net in expected:
+            switched_loads = sorted(l for l in loads.get(net, []) if switched(l))
+            gate = next((d for d in drivers.get(net, []) if not switched(d)), None)
+            if not switched_loads or gate is None:
+                faults.append(f"eco crossing {net}, which the gate table runs into the switched domain, has no"
+                              f" {'switched load' if gate else 'always-on driver'} in the netlist")
+                continue
+            if not allowed_into_switched(gate):
+                continue
+            gate = source(gate)[0]
+            gates.add(gate)
+            origin = [net_source(input_pins[gate][pin]) for pin in ("A", "B") if pin in input_pins.get(gate, {})]
+            data = [found[0] for found in origin if found and found != input_enable]
+            print(f"eco crossing: {net} from {', '.join(data) or 'nothing'} through input gate {gate}"
+                  f" into {', '.join(switched_loads)}")
+        for cell in sorted(cell for cell in table if cell not in absent and cell not in gates):
+            foreign = sorted({l for net in output_nets.get(cell, []) for l in loads.get(net, [])
+                              if switched(l) != switched(cell) and not (switched(cell) and isolation_gate(l, clamp_enable))})
+            if foreign:
+                faults.append(f"eco cell {cell} ({domain_of[cell]}) drives {foreign[0]} of the other domain")
+        counts = collections.Counter(domain_of[cell] for cell in table if cell not in absent)
+        print(f"eco cells {len(table)} ({counts[ALWAYS_ON]} always-on, {counts[SWITCHED]} switched), "
+              f"crossings in the gate table {len(expected)}, through input gates {len(gates)}")
     if crossings_in == 0 or crossings_out == 0:
         print("FAIL no crossing found between the switched and always-on domains")
         return 1

@@ -271,6 +271,49 @@ if {[file exists $signoff_file]} {
     verdict 0 "sign-off configuration $signoff_file is there"
 }
 
+# GATE TABLE OF A METAL-ONLY ECO
+# ECO_GATES names the table of an ECO's layout, one row a cell with its
+# pins as PIN=NET, where tiehi is the tie-high net of the cell's own
+# module. A spare that it names is used: the pins that it lists must be on
+# their nets, and its other pins keep the rules of an unused spare.
+set gate_table [expr {[info exists ::env(ECO_GATES)] ? $::env(ECO_GATES) : ""}]
+set used_pins [dict create]
+set used_masters [dict create]
+set tiehi_loads [dict create]
+if {$gate_table ne ""} {
+    if {[catch {open $gate_table} handle]} {
+        verdict 0 "gate table $gate_table can be read ($handle)"
+    } else {
+        set rows 0
+        set unread {}
+        foreach line [lrange [split [read $handle] "\n"] 1 end] {
+            if {[string trim $line] eq ""} continue
+            lassign [split $line "\t"] cell master function pins
+            if {$cell eq "" || $pins eq ""} {
+                lappend unread $line
+                continue
+            }
+            incr rows
+            if {![string match "spare_*" $cell]} continue
+            dict set used_masters $cell $master
+            set module [string range $cell 0 [expr {[string last _ $cell] - 1}]]
+            foreach pair [split $pins] {
+                if {![regexp {^([A-Z_0-9]+)=(\S+)$} $pair -> pin net]} {
+                    lappend unread "$cell $pair"
+                    continue
+                }
+                dict set used_pins $cell $pin $net
+                if {$net eq "tiehi"} { dict lappend tiehi_loads $module "$cell/$pin" }
+            }
+        }
+        close $handle
+        verdict [expr {$rows > 0 && [llength $unread] == 0}] \
+            "gate table $gate_table: $rows cells, [dict size $used_pins] of them spares, [llength $unread] unread[expr {[llength $unread] ? ": [lindex $unread 0]" : ""}]"
+    }
+}
+# Used spare flops whose scan input the table connects join a chain.
+set chain_spares [lmap cell [dict keys $used_pins] { expr {[dict exists $used_pins $cell SCD] ? $cell : [continue]} }]
+
 # SCAN AND CLOCK GATES
 set plain_flops 0
 set scan_flops 0
@@ -337,7 +380,9 @@ for {set chain 0} {$chain < 10} {incr chain} {
             break
         }
         set flop [lindex $flops 0]
-        if {[string match "spare_*" [$flop getName]]} { lappend chain_faults "chain $chain runs through spare [$flop getName]" }
+        if {[string match "spare_*" [$flop getName]] && [$flop getName] ni $chain_spares} {
+            lappend chain_faults "chain $chain runs through spare [$flop getName]"
+        }
         if {[$flop getGroup] eq "NULL" || [[$flop getGroup] getName] ne $domain} { lappend chain_faults "chain $chain leaves its domain at [$flop getName]" }
         lappend on_chain [$flop getName]
         set last $flop
@@ -349,8 +394,13 @@ for {set chain 0} {$chain < 10} {incr chain} {
     set chain_length($chain) $length
 }
 set lengths [lmap chain [lsort -integer [array names chain_length]] { set chain_length($chain) }]
-verdict [expr {[llength $chain_faults] == 0 && [llength [lsort -unique $on_chain]] == $scan_flops && [llength $on_chain] == $scan_flops}] \
-    "ten scan chains, each in one domain, hold all $scan_flops functional scan flops and no spare (lengths $lengths)[expr {[llength $chain_faults] ? ": [lindex $chain_faults 0]" : ""}]"
+foreach cell $chain_spares {
+    if {$cell ni $on_chain} { lappend chain_faults "$cell, which the gate table puts on a chain, is on none" }
+}
+set chained [expr {$scan_flops + [llength $chain_spares]}]
+set spare_text [expr {[llength $chain_spares] ? "the [llength $chain_spares] spare flops that the gate table puts on a chain, and no other spare" : "no spare"}]
+verdict [expr {[llength $chain_faults] == 0 && [llength [lsort -unique $on_chain]] == $chained && [llength $on_chain] == $chained}] \
+    "ten scan chains, each in one domain, hold all $scan_flops functional scan flops and $spare_text (lengths $lengths)[expr {[llength $chain_faults] ? ": [lindex $chain_faults 0]" : ""}]"
 
 # SPARE CELLS
 set spare_masters {
@@ -478,13 +528,42 @@ set most_loads 0
 set wrong_ties {}
 set flops 0
 set flops_held 0
+set used_flops 0
+set table_pins 0
+set wrong_table {}
+set known_spares {}
 foreach spare $spares {
     lassign $spare inst spare_region position role
     set module spare_${spare_region}_$position
+    set name [$inst getName]
+    lappend known_spares $name
+    if {[dict exists $used_masters $name] && [dict get $used_masters $name] ne [[$inst getMaster] getName]} {
+        lappend wrong_table "$name is [[$inst getMaster] getName], not [dict get $used_masters $name]"
+    }
     set flop_pins 0
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        set have [expr {$net eq "NULL" ? "nothing" : [string map {\\ {}} [$net getName]]}]
+        if {[dict exists $used_pins $name $pin]} {
+            incr table_pins
+            set want [dict get $used_pins $name $pin]
+            if {$want eq "tiehi"} {
+                set tie [$block findInst ${module}_tiehi]
+                set tie_net [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm L_HI] getNet]}]
+                set want [expr {$tie_net eq "NULL" ? "the net of ${module}_tiehi" : [string map {\\ {}} [$tie_net getName]]}]
+            }
+            if {$have ne $want} { lappend wrong_table "$name/$pin on $have, not $want" }
+            continue
+        }
+        if {$role eq "tiehi" && [dict exists $tiehi_loads $module] && [$iterm isOutputSignal]} {
+            incr table_pins
+            set loads [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] { expr {$other eq $iterm ? [continue] : "[[$other getInst] getName]/[[$other getMTerm] getName]"} }]}]
+            if {($net ne "NULL" && [llength [$net getBTerms]]) || [lsort $loads] ne [lsort [dict get $tiehi_loads $module]]} {
+                lappend wrong_table "$name/$pin loads [join [lsort $loads] {, }], the gate table ties [join [lsort [dict get $tiehi_loads $module]] {, }]"
+            }
+            continue
+        }
         if {[$iterm isInputSignal]} {
             incr inputs
             set fault ""
@@ -529,19 +608,27 @@ foreach spare $spares {
             }
         }
     }
-    if {[string match flop* $role]} {
+    if {[string match flop* $role] && [dict exists $used_pins $name]} {
+        incr used_flops
+    } elseif {[string match flop* $role]} {
         incr flops
         if {$flop_pins == 3} { incr flops_held }
     }
 }
+set unlisted [expr {$gate_table eq "" ? "" : " that the gate table does not list"}]
 verdict [expr {$inputs > 0 && [llength $wrong_inputs] == 0}] \
-    "every input of the spare logic and flops is on its own module's tie-low net, driven by that module's tielo ($inputs pins, [llength $wrong_inputs] wrong[such_as $wrong_inputs])"
+    "every input of the spare logic and flops is on its own module's tie-low net, driven by that module's tielo ($inputs pins$unlisted, [llength $wrong_inputs] wrong[such_as $wrong_inputs])"
 verdict [expr {$tie_nets > 0 && [llength $wrong_ties] == 0}] \
     "$tie_nets spare tie-low nets stay inside their module, at most 8 loads each (most $most_loads)[such_as $wrong_ties]"
 verdict [expr {$outputs > 0 && [llength $driven_outputs] == 0}] \
-    "every spare output except the tielo's is open ($outputs pins, [llength $driven_outputs] connected[such_as $driven_outputs])"
+    "every spare output except the tielo's is open ($outputs pins$unlisted, [llength $driven_outputs] connected[such_as $driven_outputs])"
 verdict [expr {$flops > 0 && $flops_held == $flops}] \
-    "no spare flop on a scan chain or clock net: CLK, SCD and SCE on tie-low nets ($flops_held of $flops flops)"
+    "no spare flop on a scan chain or clock net: CLK, SCD and SCE on tie-low nets ($flops_held of $flops flops[expr {$gate_table eq "" ? "" : ", $used_flops more used by the gate table"}])"
+if {$gate_table ne ""} {
+    set missing [lmap cell [dict keys $used_pins] { expr {$cell in $known_spares ? [continue] : $cell} }]
+    verdict [expr {[dict size $used_pins] > 0 && [llength $missing] == 0 && [llength $wrong_table] == 0}] \
+        "every spare that the gate table uses is a spare of the plan with each pin that the table lists on its net ([dict size $used_pins] spares, $table_pins pins, [llength $missing] not found[such_as $missing], [llength $wrong_table] wrong[such_as $wrong_table])"
+}
 
 # Group, rail and placement
 # The DEF lists each cell's supply pins under NETS, not SPECIALNETS, and

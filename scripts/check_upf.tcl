@@ -334,6 +334,66 @@ puts "check_upf: $crossings_out loads out of the switched domain, $crossings_in 
 foreach name [lsort [dict keys $by_structure]] { puts "check_upf: gate by structure $name" }
 if {$crossings_out == 0 || $crossings_in == 0} { fault "no crossing between the domains" }
 
+# ECO GATE TABLE
+# An AND cell of a metal-only ECO's gate table on the always-on side,
+# whose output the table runs to a switched cell, is the ECO's input
+# gate: it must be found above as a gate by structure on a crossing. The
+# table applies to a netlist that holds its spare cells, which the small
+# bad cases do not.
+set gate_table [expr {[info exists ::env(ECO_GATES)] ? $::env(ECO_GATES) : ""}]
+proc table_domain {cell} {
+    expr {[regexp {^(spare_(strip|bank)_|u_aon\.)} $cell] ? "aon" : "hdr"}
+}
+proc table_instance {cell} {
+    set scope [expr {[table_domain $cell] eq "aon" ? "u_aon" : "u_core"}]
+    return $scope/[regsub "^$scope\\." $cell {}]
+}
+if {$gate_table ne ""} {
+    if {[catch {open $gate_table} channel]} {
+        fault "gate table $gate_table cannot be read: $channel"
+        exit 1
+    }
+    set rows [lmap line [lrange [split [read $channel] "\n"] 1 end] { expr {[string trim $line] eq "" ? [continue] : [split $line "\t"]} }]
+    close $channel
+    set table_spares [lmap row $rows { expr {[string match spare_* [lindex $row 0]] ? [lindex $row 0] : [continue]} }]
+    set present [lmap cell $table_spares { expr {[$block findInst [table_instance $cell]] eq "NULL" ? [continue] : $cell} }]
+    if {![llength $present]} {
+        puts "check_upf: gate table not applied, the netlist holds none of its [llength $table_spares] spare cells"
+        set rows {}
+    } elseif {[llength $present] != [llength $table_spares]} {
+        fault "[expr {[llength $table_spares] - [llength $present]}] spare cells of $gate_table are not in the netlist"
+    }
+}
+if {$gate_table ne "" && [llength $rows]} {
+    set switched_nets {}
+    foreach row $rows {
+        lassign $row cell master function pins
+        if {[table_domain $cell] ne "hdr"} continue
+        foreach pair $pins { lappend switched_nets [lindex [split $pair =] 1] }
+    }
+    set gates 0
+    foreach row $rows {
+        lassign $row cell master function pins
+        if {$master ne "sg13g2_and2_1" || [table_domain $cell] ne "aon"} continue
+        set output ""
+        foreach pair $pins {
+            lassign [split $pair =] pin net
+            if {$pin eq "X"} { set output $net }
+        }
+        if {$output eq "" || $output ni $switched_nets} continue
+        incr gates
+        set name [table_instance $cell]
+        if {[$block findInst $name] eq "NULL"} {
+            fault "ECO input gate $name of $gate_table is not in the netlist"
+        } elseif {![dict exists $by_structure $name]} {
+            fault "ECO input gate $name ($output) is no input gate on a crossing into the switched domain"
+        } else {
+            puts "check_upf: ECO crossing $output through input gate $name"
+        }
+    }
+    puts "check_upf: gate table [llength $rows] cells, $gates ECO input gates"
+}
+
 # The reader must count every crossing as isolated or let pass.
 set bare [report_domain_crossings -bare -quiet]
 puts "check_upf: $bare crossings that the reader reports bare"

@@ -12,7 +12,8 @@ ARRIVAL_TOLERANCE_NS = 0.01
 ARRIVAL_TOLERANCE_PCT = 1.0
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 FIXTURE = os.path.join(ROOT, "tests", "cases", "views_faults")
-DESIGN_FILE = os.path.join(ROOT, "design.json")
+# An ECO's run of the checks names its own design description.
+DESIGN_FILE = os.environ.get("DESIGN_JSON") or os.path.join(ROOT, "design.json")
 # Scan shift runs both clocks at a test period of its own.
 SHIFT_PERIOD_NS = 40.0
 PERIOD_TOLERANCE_NS = 0.0005
@@ -178,7 +179,8 @@ def check(folder, design, lef):
     if not expected:
         return [f"{lef}: no signal pins"]
     clocks = design_periods()
-    print(f"check_views: pix_clk {clocks['pix_clk']:g} ns, pm_clk {clocks['pm_clk']:g} ns from design.json;"
+    print(f"check_views: pix_clk {clocks['pix_clk']:g} ns, pm_clk {clocks['pm_clk']:g} ns from"
+          f" {os.path.relpath(DESIGN_FILE, ROOT)};"
           f" both {SHIFT_PERIOD_NS:g} ns in scan_shift")
     for mode in MODES:
         views = {}

@@ -12,13 +12,14 @@ proc fail {text} {
 
 # CLOCK PERIODS
 # Both clocks run at the periods of the design description, except in scan
-# shift, which runs them at 40 ns.
+# shift, which runs them at 40 ns. An ECO's run names its own description.
+set design_file [expr {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne "" ? $::env(DESIGN_JSON) : "design.json"}]
 proc design_period {port} {
-    set handle [open design.json]
+    set handle [open $::design_file]
     set text [read $handle]
     close $handle
     if {![regexp "\"port\": \"$port\",\\s*\"period_ns\": (\[0-9.\]+)" $text -> period]} {
-        error "no period_ns of $port in design.json"
+        error "no period_ns of $port in $::design_file"
     }
     return $period
 }
