@@ -345,7 +345,8 @@ IR_RUN ?= at commit $(COMMIT)
 # drop, and fails beyond them; the self-test shows it failing on the
 # committed bad case first.
 ir-maps: test-ir-maps
-	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)" --config $(SIGNOFF)
+	python3 scripts/ir_maps.py $(SIGNOFF_OUT) $(IR_DEF) $(IR_MAPS_OUT) $(LEF_FILES) --run "$(IR_RUN)" --config $(SIGNOFF) \
+	    --design $(or $(DESIGN_JSON),design.json)
 
 test-ir-maps:
 	python3 scripts/ir_maps.py --self-test

@@ -134,6 +134,7 @@ eco2-equiv: $(ECO_DIR)/final.gds
 	$(call equivalence_direct,$(ECO_DIR)/final.v,$(shell readlink -f $(ECO_DIR))/equivalence)
 
 include eco/eco2_netlist.mk
+include eco/eco2_checks.mk
 
 # Release 2.3's layout, the ECO's start, must be rebuilt byte for byte.
 check-release-def: $(BUILD_DIR)/final.gds
@@ -165,7 +166,11 @@ eco2-signoff: $(ECO_DIR)/final.gds
 	$(MAKE) eco2-masks || echo eco2-masks >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) eco2-netlist-checks || echo eco2-netlist-checks >> $(ECO_SIGNOFF_FAILED)
 	$(ECO_MAKE) worst-paths SIGNOFF_OUT=$(ECO_DIR)/signoff || echo "ECO worst-paths" >> $(ECO_SIGNOFF_FAILED)
+	$(ECO_MAKE) sram-read SIGNOFF_OUT=$(ECO_DIR)/signoff || echo "ECO sram-read" >> $(ECO_SIGNOFF_FAILED)
 	$(ECO_MAKE) handoff SIGNOFF_OUT=$(ECO_DIR)/signoff || echo "ECO handoff" >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco2-layout-checks || echo eco2-layout-checks >> $(ECO_SIGNOFF_FAILED)
+	$(MAKE) eco2-view-checks || echo eco2-view-checks >> $(ECO_SIGNOFF_FAILED)
+	$(ECO_MAKE) fill-bound || echo "ECO fill-bound" >> $(ECO_SIGNOFF_FAILED)
 	@if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "make eco2-signoff: failed in" $$(cat $(ECO_SIGNOFF_FAILED)); exit 1; fi
 
 # The comparison must also fail on the ECO's layout with one cell moved.
