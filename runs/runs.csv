@@ -59,4 +59,7 @@ r50,r50_spares_trial.rst,make final and whole sign-off of the first routed layou
 r51,r51_release_2_3_layout.rst,make final without the power recovery and whole sign-off with --record (SIGNOFF OPEN on mutants; 194.36 mW in the window; setup +0.220 ns),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,6234320
 r52,r52_release_attempt.rst,make signoff from a clean clone of 1123c48 (SIGNOFF OPEN on mutants; make fails in check-supply and in handoff: the views reader warned on the spares' open outputs),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,1123c48
 r53,r53_release_2_3.rst,make signoff from a clean clone (release 2.3; SIGNOFF OPEN on mutants; 194.36 mW in the window; make fails in check-supply on its tool: row),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,7cc0546
+r54,r54_eco2_insertion_and_gates.rst,insertion study of ECO 2 on release 2.3's final layout and sign-off SPEF (register 2 chosen) and the gate table,,,,,,,,100357,,138bc96
 r55,r55_release_2_3_setup_review.rst,setup review of release 2.3 against release 2.2 (release 2.2 rebuilt with sign-off's timing group only; the two layouts' paths timed on sign-off's SPEF; no new layout),,,,,,,,100357,,d48f08b and 7cc0546
+r56,r56_eco2_dry_run.rst,ECO 2 dry run: layout stages on release 2.3's database and sign-off's timing equiv rtl frozen and goals (equiv undecided on one regression register; cells_added 2),0.213,0.00,1.931,0.181,0.068,,0,100537,3162057,60c6476
+r57,r57_eco2_record.rst,release 2.4's layout with whole sign-off and --record (27 passed; equiv and goals failed before their pending rows; 194.44 mW),0.213,0.00,1.931,0.181,0.068,,0,100537,3162057,60c6476
