@@ -157,7 +157,7 @@ eco2-ci: $(ECO_SRC)/applied
 # step runs even after one has failed, and a failure leaves a mark.
 ECO_SIGNOFF_FAILED := $(ECO_DIR)/signoff.failed
 
-eco2-signoff: $(ECO_DIR)/final.gds
+eco2-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 	@rm -f $(ECO_SIGNOFF_FAILED)
 	signoff run $(ECO_SIGNOFF) --out $(ECO_DIR)/signoff || echo "ECO sign-off run" >> $(ECO_SIGNOFF_FAILED)
 	$(MAKE) eco2-paths ECO_SIGNOFF_OUT=$(ECO_DIR)/signoff || echo eco2-paths >> $(ECO_SIGNOFF_FAILED)
