@@ -76,4 +76,6 @@ define equivalence_direct
 	    -e 's|@WALL@|$(EQUIV_DIRECT_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/equivalence_direct.yaml > $(2)/direct.yaml
 	cd $(2) && eqcheck --config direct.yaml > equivalence.log 2>&1; status=$$?; grep -h 'Verdict' $(2)/equivalence.log; exit $$status
 endef
-EQUIV_DIRECT_WALL_S ?= 1800
+# The proof takes about 4 minutes alone; beside a whole sign-off run it
+# used up 1800 s with 56 points open.
+EQUIV_DIRECT_WALL_S ?= 3600
