@@ -654,7 +654,8 @@ RAW_CLIP_OFF to turn the rule off, as a metal-only ECO on release 2.3's
 routed database from its spare cells. The specification's section
 Metal-only ECO 2: release 2.4 had the same review as the plan, and
 findings E2-1 to E2-5 come from it. Run r54 is the insertion study and
-gate table, run r56 the dry run, and run r57 the ECO's whole sign-off.
+gate table, run r56 the dry run, run r57 the ECO's whole sign-off and
+run r59 the release run.
 
 .. list-table:: Findings of the ECO 2 review
    :header-rows: 1
@@ -678,8 +679,9 @@ gate table, run r56 the dry run, and run r57 the ECO's whole sign-off.
      - Run r56: the changed nets routed with 0 router violations and 0
        antenna violations; sign-off's frozen base_layers, TopMetal1 and
        TopVia1 items with 0 changes; the per-layer GDS comparison finds
-       Metal1 and the base layers unchanged. The fill bound is measured
-       again on release 2.4 (run r57).
+       Metal1 and the base layers unchanged. The fill bound, measured
+       again on release 2.4 (run r59), takes 34 ps from the ECO's slope
+       bit 7 and leaves setup at +0.179 ns.
      - closed
    * - E2-2
      - Incremental routing moves neighbours and clock trunks, and the dry

@@ -63,3 +63,5 @@ r54,r54_eco2_insertion_and_gates.rst,insertion study of ECO 2 on release 2.3's f
 r55,r55_release_2_3_setup_review.rst,setup review of release 2.3 against release 2.2 (release 2.2 rebuilt with sign-off's timing group only; the two layouts' paths timed on sign-off's SPEF; no new layout),,,,,,,,100357,,d48f08b and 7cc0546
 r56,r56_eco2_dry_run.rst,ECO 2 dry run: layout stages on release 2.3's database and sign-off's timing equiv rtl frozen and goals (equiv undecided on one regression register; cells_added 2),0.213,0.00,1.931,0.181,0.068,,0,100537,3162057,60c6476
 r57,r57_eco2_record.rst,release 2.4's layout with whole sign-off and --record (27 passed; equiv and goals failed before their pending rows; 194.44 mW),0.213,0.00,1.931,0.181,0.068,,0,100537,3162057,60c6476
+r58,r58_release_attempt.rst,make signoff from a clean clone of b11ae97 (release 2.3 as run r53; the ECO's sign-off without files.synth; stopped),0.220,0.00,1.931,0.179,0.068,3055,0,100357,3162057,b11ae97
+r59,r59_release_2_4.rst,make signoff from a clean clone (release 2.3 rebuilt byte for byte and SIGNOFF OPEN on mutants; release 2.4 SIGNOFF OPEN on mutants equiv and goals; make fails in check-supply and the ECO's view checks on its tool: row),0.213,0.00,1.931,0.181,0.068,,0,100537,3162057,4da9afd
