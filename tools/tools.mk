@@ -14,8 +14,16 @@ SYNTH_STAGES ?= $(BUILD_DIR)/synth_stages
 # Setup time that synthesis keeps in hand beyond the constraints' uncertainty
 SYNTH_SETUP_MARGIN ?= 0.4
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_KEEP_MODULES SYNTH_STAGES SYNTH_SETUP_MARGIN
+# The script: tools/synth.tcl for release 2.3; tools/synth_choices.tcl
+# writes release 2.3's record of choices (SYNTH_CHOICES) as well, and
+# tools/synth_like.tcl builds an ECO's patched RTL as that record
+# (SYNTH_LIKE) tells.
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_LIKE ?=
+SYNTH_CHOICES ?=
+export SYNTH_LIKE SYNTH_CHOICES
 # $(1): run record, then the log
-synthesize = gatesyn --run-record $(1) tools/synth.tcl > $(2) 2>&1
+synthesize = gatesyn --run-record $(1) $(SYNTH_SCRIPT) > $(2) 2>&1
 
 # PLACE AND ROUTE (laypnr, which takes OpenROAD's commands)
 PNR_THREADS ?= 8
@@ -43,13 +51,31 @@ EQUIV_THREADS ?= 8
 # The verdict line of a proof that ended without an answer.
 EQUIV_UNDECIDED := (exit 2)
 EQUIV_WALL_S ?= 600
+# The reference that synthesis writes from the RTL, in $(1)/in
+define equivalence_reference
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN_TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib --remove-port scan_out \
+	    -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+endef
+
+# The first step alone: the synthesized netlist against the RTL.
+# $(1): synthesized netlist, $(2): working folder, $(3): folder of
+# synthesis stages
+define equivalence_synth
+	$(call equivalence_reference,$(2))
+	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/synth.v
+	cp -r $(3) $(2)/in/stages
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/equivalence.yaml > $(2)/equivalence.yaml
+	cd $(2) && eqcheck --config equivalence.yaml > equivalence.log 2>&1; status=$$?; grep -h 'Verdict' $(2)/equivalence.log; exit $$status
+endef
+
+# Both steps.
 # $(1): layout netlist, $(2): working folder, $(3): folder of synthesis
 # stages, $(4): synthesized netlist
 define equivalence
-	rm -rf $(2) && mkdir -p $(2)/in
-	gatesyn ref --top $(DESIGN_TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib --remove-port scan_out \
-	    -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
+	$(call equivalence_reference,$(2))
 	python3 tools/strip_ports.py $(4) scan_out > $(2)/in/synth.v
 	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/net.v
 	cp -r $(3) $(2)/in/stages
@@ -67,15 +93,17 @@ endef
 # not the one that its layout grew from.
 # $(1): layout netlist, $(2): working folder
 define equivalence_direct
-	rm -rf $(2) && mkdir -p $(2)/in
-	gatesyn ref --top $(DESIGN_TOP) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib --remove-port scan_out \
-	    -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
+	$(call equivalence_reference,$(2))
 	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/net.v
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
-	    -e 's|@WALL@|$(EQUIV_DIRECT_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/equivalence_direct.yaml > $(2)/direct.yaml
+	    -e 's|@WALL@|$(EQUIV_DIRECT_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_DIRECT_THREADS)|g' tools/equivalence_direct.yaml > $(2)/direct.yaml
 	cd $(2) && eqcheck --config direct.yaml > equivalence.log 2>&1; status=$$?; grep -h 'Verdict' $(2)/equivalence.log; exit $$status
 endef
-# The proof takes about 4 minutes alone; beside a whole sign-off run it
-# used up 1800 s with 56 points open.
+# On several threads the search races itself, and its time on the same
+# inputs spread from under 3 minutes to over an hour with points left
+# open (3 open after 3600 s in a CI run, 64 after 1800 s alone). On one
+# thread it passed in 631, 977 and 997 s in three runs (run r60), so the
+# proof runs on one thread, and the budget leaves room for a slower
+# machine.
+EQUIV_DIRECT_THREADS ?= 1
 EQUIV_DIRECT_WALL_S ?= 3600
