@@ -39,7 +39,7 @@ define stamp
 endef
 
 # SYNTHESIS
-$(BUILD_DIR)/synth.inputs: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk design.json FORCE
+$(BUILD_DIR)/synth.inputs: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_SCRIPT) $(SYNTH_LIKE) tools/tools.mk design.json FORCE
 	$(stamp)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs

@@ -15,7 +15,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 
-.PHONY: eco2-src eco2-synth eco2-function eco2-insertion eco2-patch eco2-route eco2-final eco2-compare eco2-paths eco2-equiv check-release-def eco2-masks eco2-ci eco2-signoff eco2-test-compare
+.PHONY: eco2-signoff-equiv eco2-synth-equiv eco2-src eco2-synth eco2-function eco2-insertion eco2-patch eco2-route eco2-final eco2-compare eco2-paths eco2-equiv check-release-def eco2-masks eco2-ci eco2-signoff eco2-test-compare
 
 # PATCHED COPY of release 2.3's RTL, model and bench
 $(ECO_DIR)/src.inputs: $(ECO_FROZEN_FILES) $(ECO_PATCHES) FORCE
@@ -32,9 +32,26 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.inputs
 
 eco2-src: $(ECO_SRC)/applied
 
-# SYNTHESIS of the patched RTL with release 2.3's synthesis script
-$(ECO_DIR)/synth.v: $(ECO_SRC)/applied FORCE
-	$(MAKE) --no-print-directory synth ECO_LEVEL=2 BUILD_DIR=$(ECO_DIR) SYNTH_STAGES=$(ECO_DIR)/synth_stages RTL_FILES="$(ECO_RTL_FILES)"
+# SYNTHESIS of the patched RTL with release 2.3's synthesis script, its
+# operators and registers built as release 2.3's synthesis built them.
+# Release 2.3's synthesis is run again to write its record of choices,
+# and its netlist has to be release 2.3's byte for byte.
+ECO_CHOICES_DIR := $(ECO_DIR)/release_choices
+ECO_CHOICES := $(ECO_CHOICES_DIR)/choices.txt
+
+$(ECO_CHOICES): $(BUILD_DIR)/synth.v FORCE
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_CHOICES_DIR) SYNTH_STAGES=$(ECO_CHOICES_DIR)/synth_stages \
+	    SYNTH_SCRIPT=tools/synth_choices.tcl SYNTH_CHOICES=$(abspath $(ECO_CHOICES))
+	test -s $@
+	cmp $(ECO_CHOICES_DIR)/synth.v $(BUILD_DIR)/synth.v && echo "release 2.3's synthesis: the same netlist, byte for byte"
+
+ECO_SYNTH_VARS = SYNTH_SCRIPT=tools/synth_like.tcl SYNTH_LIKE=$(abspath $(ECO_CHOICES)) \
+    SYNTH_CHOICES=$(abspath $(ECO_DIR))/reports/synth_choices.txt
+
+$(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(ECO_CHOICES) FORCE
+	$(MAKE) --no-print-directory synth ECO_LEVEL=2 BUILD_DIR=$(ECO_DIR) SYNTH_STAGES=$(ECO_DIR)/synth_stages RTL_FILES="$(ECO_RTL_FILES)" \
+	    $(ECO_SYNTH_VARS)
+	grep 'FLOW-063' $(ECO_DIR)/logs/synth.log
 
 eco2-synth: $(ECO_DIR)/synth.v
 
@@ -106,7 +123,7 @@ eco2-final: $(ECO_DIR)/final.gds
 # the gate table names the used spares.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=2 BUILD_DIR=$(ECO_DIR) SYNTH_STAGES=$(ECO_DIR)/synth_stages \
     RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF=$(ECO_SIGNOFF) ECO_GATES=$(abspath $(ECO_GATES)) \
-    DESIGN_JSON=eco/$(ECO_DESIGN).json
+    DESIGN_JSON=eco/$(ECO_DESIGN).json $(ECO_SYNTH_VARS)
 
 # CELLS AND NETS against release 2.3's layout: no cell added, removed,
 # moved or resized, and the nets rerouted beyond the change's own
@@ -125,13 +142,26 @@ eco2-paths: $(ECO_DIR)/final.gds
 	    grep '^paths:' $(ECO_LOGS)/paths_$$mode.log || status=1; \
 	done; exit $$status
 
-# EQUIVALENCE of the ECO's final netlist with the patched RTL in one step.
-# The patched RTL's synthesis is not the netlist that the layout grew
-# from, and a proof by way of it found 384 registers without a partner
-# (run r56).
+# EQUIVALENCE of the ECO's final netlist with the patched RTL in one step,
+# the project's own proof. The patched RTL's synthesis is not the netlist
+# that the layout grew from, and the project's two-step proof by way of it
+# found 384 registers without a partner (runs r56 and r60).
 eco2-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 eco2-equiv: $(ECO_DIR)/final.gds
 	$(call equivalence_direct,$(ECO_DIR)/final.v,$(shell readlink -f $(ECO_DIR))/equivalence)
+
+# In CI, two steps: sign-off's equiv proves the final netlist against the
+# patched RTL's synthesis (built like release 2.3's), and the project's
+# first step proves that synthesis against the patched RTL, guided by its
+# stages. Sign-off's rtl check, which pairs the same two, takes about 20
+# minutes and runs in the whole sign-off.
+eco2-synth-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+eco2-synth-equiv: $(ECO_DIR)/synth.v
+	$(call equivalence_synth,$(ECO_DIR)/synth.v,$(shell readlink -f $(ECO_DIR))/equivalence_synth,$(ECO_DIR)/synth_stages)
+
+eco2-signoff-equiv: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
+	signoff run $(ECO_SIGNOFF) --only equiv --out $(ECO_DIR)/signoff_equiv
+	$(MAKE) eco2-synth-equiv
 
 include eco/eco2_netlist.mk
 include eco/eco2_checks.mk
@@ -145,13 +175,14 @@ eco2-masks: $(ECO_DIR)/final.gds
 	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds | tee $(ECO_REPORTS)/masks.rpt
 
 # CI: the ECO's function, its layout from release 2.3's database, its
-# routing check and its equivalence
+# routing check and sign-off's equivalence checks. The project's one-step
+# proof (eco2-equiv) runs in eco2-signoff: it takes 10 to 17 minutes.
 eco2-ci: $(ECO_SRC)/applied
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff_function
 	$(MAKE) check-release-def
 	$(MAKE) eco2-final
 	$(MAKE) eco2-compare eco2-test-compare
-	$(MAKE) eco2-equiv
+	$(MAKE) eco2-signoff-equiv
 
 # SIGN-OFF of the ECO's final layout and the project's checks on it. Every
 # step runs even after one has failed, and a failure leaves a mark.
