@@ -709,11 +709,11 @@ run r59 the release run.
        linear_pair. The RTL patch is written at register 2.
      - The ECO's paths keep at least +0.211 ns of setup at the slow corner
        (``make eco2-paths``) and sign-off's slack passes (run r56).
-       Sign-off's rtl check passes. Its equiv check leaves one register
-       of the regression undecided, outside the ECO's logic, and stands
-       in signoff/pending under a tool: row with the project's own
-       proofs standing in.
-     - timing closed, equiv open
+       Sign-off's equiv left one regression register undecided against
+       the patched RTL's plain synthesis (run r56); with that synthesis
+       built like release 2.3's, sign-off's equiv and rtl pass (runs r60
+       and r61), and the project's one-step proof passes too.
+     - closed
    * - E2-4
      - The spares near the input stage cannot supply the logic as
        counted. A 13-input AND a pixel with the enable's sense, the ORs

@@ -1377,7 +1377,10 @@ How it is made
 - ``eco/eco2/*.patch`` change a copy of release 2.3's RTL, model and
   bench (``make eco2-src``). The RTL patch is written at register 2, so
   equivalence stays register by register. The patched copy is
-  synthesized with release 2.3's synthesis script (``make eco2-synth``).
+  synthesized with release 2.3's synthesis script, its operators and
+  registers built as release 2.3's synthesis built them, so that
+  sign-off's equiv pairs that netlist with the layout's (``make
+  eco2-synth``).
 - ``make eco2-patch`` reads release 2.3's final database, takes off the
   Metal1 to Metal5 fill, connects the gate table's pins and destroys the
   wires of each changed net (124 nets). Nothing is placed, added, resized
