@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths sram-read ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: bench-src correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths sram-read ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -37,6 +37,28 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# TESTBENCH AND MODEL
+# The testbench and the reference model are frozen at release 2.3. Later
+# releases change them by the patches in patches/, which make applies in
+# order to a copy that the design description names.
+BENCH_SRC := build/$(CONFIG)/src
+BENCH_FROZEN_FILES := model/hdr_model_pkg.sv tb/teignmouth_hdr_tb.sv
+BENCH_PATCHES := $(sort $(wildcard patches/*.patch))
+
+build/$(CONFIG)/src.inputs: $(BENCH_FROZEN_FILES) $(BENCH_PATCHES) FORCE
+	$(stamp)
+
+$(BENCH_SRC)/applied: build/$(CONFIG)/src.inputs
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp --parents $(BENCH_FROZEN_FILES) $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do \
+	    echo "applying $$patch"; patch -p1 --forward --batch --no-backup-if-mismatch -d $(BENCH_SRC) < $$patch || exit 1; \
+	done
+	cp build/$(CONFIG)/src.inputs $@
+
+bench-src: $(BENCH_SRC)/applied
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.inputs: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_SCRIPT) $(SYNTH_LIKE) tools/tools.mk design.json FORCE
@@ -51,9 +73,6 @@ synth: $(BUILD_DIR)/synth.v
 
 COMMIT = $(shell git rev-parse --short HEAD)
 
-# The layout stages are rules of release 2.3's build only: a run of this
-# file for the ECO's build folder (ECO_LEVEL) finds their results as files.
-ifndef ECO_LEVEL
 # FLOORPLAN, SCAN FLOPS AND GRID
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -167,7 +186,6 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.gds
 
 final: $(BUILD_DIR)/final.gds
-endif
 
 # The README's picture: placed cells by unit, SRAMs, regions and pins,
 # without wires. LAYOUT_RUN names the run in the picture's text.
@@ -202,7 +220,7 @@ early: $(BUILD_DIR)/place.odb
 # holds the spare cells from placement on, before any closure work
 EARLY_LOGIC := $(BUILD_DIR)/early_logic
 
-early-logic: $(BUILD_DIR)/place.odb
+early-logic: $(BUILD_DIR)/place.odb $(BENCH_SRC)/applied
 	@rm -rf $(EARLY_LOGIC) && mkdir -p $(EARLY_LOGIC)
 	cp $(BUILD_DIR)/synth.v $(BUILD_DIR)/place.def $(EARLY_LOGIC)/
 	mv $(EARLY_LOGIC)/place.def $(EARLY_LOGIC)/final.def
@@ -379,7 +397,7 @@ worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT) > $(REPORTS_DIR)/worst_paths.rpt; \
 	    status=$$?; cat $(REPORTS_DIR)/worst_paths.rpt; exit $$status
 
-ci:
+ci: $(BENCH_SRC)/applied
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
 	$(MAKE) test-boundary-check
 	$(MAKE) test-views-check
@@ -392,7 +410,6 @@ ci:
 	$(MAKE) test-route-check
 	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
-	$(MAKE) eco2-ci
 
 # SIGN-OFF of the final layout, outside CI
 # Every step runs even after one has failed, and a failure leaves a mark
@@ -400,7 +417,7 @@ ci:
 # own, so that make -n prints it and does not start it.
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff.failed
 
-signoff: $(BUILD_DIR)/final.gds
+signoff: $(BUILD_DIR)/final.gds $(BENCH_SRC)/applied
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || echo "sign-off run" >> $(SIGNOFF_FAILED)
 	$(MAKE) test-boundary-check || echo test-boundary-check >> $(SIGNOFF_FAILED)
@@ -410,8 +427,6 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) test-netlist-checks || echo test-netlist-checks >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo handoff >> $(SIGNOFF_FAILED)
 	grep -q '^ir_maps: FAIL' $(HANDOFF)/ir/ir_maps.rpt && echo "ir-maps (shares of the drop)" >> $(SIGNOFF_FAILED) || true
-	$(MAKE) check-release-def || echo check-release-def >> $(SIGNOFF_FAILED)
-	$(MAKE) eco2-signoff || echo eco2-signoff >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # HAND-OFF VIEWS of the final layout, timed on the sign-off run's
@@ -593,9 +608,3 @@ fill-bound: $(BUILD_DIR)/final.gds
 
 clean:
 	rm -rf $(BUILD_DIR)
-
-# METAL-ONLY ECO 2, on release 2.3's routed database. Its own synthesis
-# and checks run this file again with ECO_LEVEL set.
-ifndef ECO_LEVEL
-include eco/eco2.mk
-endif

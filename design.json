@@ -56,15 +56,15 @@
   "bench": {
     "top": "teignmouth_hdr_tb",
     "files": [
-      "model/hdr_model_pkg.sv",
-      "tb/teignmouth_hdr_tb.sv"
+      "build/teignmouth_hdr_165/src/model/hdr_model_pkg.sv",
+      "build/teignmouth_hdr_165/src/tb/teignmouth_hdr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=packets",
+      "+test=packets +then=raw_clip",
       "+test=contrast",
       "+test=saturation",
       "+test=frame_edges",
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/hdr_model_pkg.sv",
+  "model": "build/teignmouth_hdr_165/src/model/hdr_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
