@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: bench-src correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths sram-read ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: bench-src check-reset-order test-reset-order reset-order-fault-runs correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths sram-read ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -399,6 +399,7 @@ worst-paths:
 
 ci: $(BENCH_SRC)/applied
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_function
+	$(MAKE) test-reset-order
 	$(MAKE) test-boundary-check
 	$(MAKE) test-views-check
 	$(MAKE) final
@@ -411,6 +412,50 @@ ci: $(BENCH_SRC)/applied
 	$(MAKE) test-netlist-checks
 	$(MAKE) equiv
 
+# SWITCHED RESET ORDER
+# Sign-off's bench may not look inside the design, so a monitor bound into
+# hdr_aon holds the switched reset to pix_clk, the output clamps and its
+# synchronizer, under the bench's runs that reset the block, power it down
+# and test its memories. Any message of the monitor fails the check.
+RESET_ORDER_DIR := $(BUILD_DIR)/reset_order
+RESET_ORDER_RUNS := resets,then=pm_reset_sof power,then=request_return bist,then=refused_bist \
+    test_mode random,seed=1 random,seed=2
+# $(1): RTL files, $(2): run folder
+define reset_order_runs
+	rm -rf $(2) && mkdir -p $(2)
+	printf '%s\n' $(1) $(BENCH_SRC)/model/hdr_model_pkg.sv $(BENCH_SRC)/tb/teignmouth_hdr_tb.sv \
+	    tests/rtl/reset_order_check.sv tests/rtl/reset_order_bind.sv > $(2)/files.f
+	@status=0; for run in $(RESET_ORDER_RUNS); do \
+	    plusargs=$$(echo "+test=$$run" | sed 's/,/ +/g'); \
+	    $(call rtl_check_sim,$(2)/files.f,teignmouth_hdr_tb,$$plusargs) > $(2)/$$run.log 2>&1; \
+	    errors=$$(grep -c 'reset_order_check' $(2)/$$run.log); \
+	    verdict=$$(grep -h '^BENCH' $(2)/$$run.log | tail -1); \
+	    echo "reset order: $$run, $$errors messages of the monitor, $${verdict:-no verdict}"; \
+	    if [ $$errors -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then status=1; fi; \
+	done; exit $$status
+endef
+
+check-reset-order: $(BENCH_SRC)/applied
+	$(call reset_order_runs,$(RTL_FILES),$(RESET_ORDER_DIR))
+
+# The monitor must also fail on the RTL with the switched reset requested
+# straight from the power control, as before release 2.5.
+RESET_ORDER_FAULT_DIR := $(BUILD_DIR)/reset_order_fault
+
+test-reset-order: check-reset-order
+	rm -rf $(RESET_ORDER_FAULT_DIR) && mkdir -p $(RESET_ORDER_FAULT_DIR)
+	cp --parents $(RTL_FILES) $(RESET_ORDER_FAULT_DIR)/
+	sed -i -f tests/cases/reset_order_request_direct.sed $(RESET_ORDER_FAULT_DIR)/rtl/hdr_aon.sv
+	@if cmp -s rtl/hdr_aon.sv $(RESET_ORDER_FAULT_DIR)/rtl/hdr_aon.sv; then echo "test-reset-order: the fault did not apply"; exit 1; fi
+	@if $(MAKE) --no-print-directory reset-order-fault-runs; then \
+	    echo "the reset order monitor passed the RTL with the direct request"; exit 1; \
+	else \
+	    echo "reset order: direct request found as expected"; \
+	fi
+
+reset-order-fault-runs:
+	$(call reset_order_runs,$(addprefix $(RESET_ORDER_FAULT_DIR)/,$(RTL_FILES)),$(RESET_ORDER_FAULT_DIR)/runs)
+
 # SIGN-OFF of the final layout, outside CI
 # Every step runs even after one has failed, and a failure leaves a mark
 # that fails the target at the end. The sign-off run has a line of its
@@ -420,6 +465,7 @@ SIGNOFF_FAILED := $(BUILD_DIR)/signoff.failed
 signoff: $(BUILD_DIR)/final.gds $(BENCH_SRC)/applied
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF) --out $(BUILD_DIR)/signoff || echo "sign-off run" >> $(SIGNOFF_FAILED)
+	$(MAKE) test-reset-order || echo test-reset-order >> $(SIGNOFF_FAILED)
 	$(MAKE) test-boundary-check || echo test-boundary-check >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan-final || echo check-floorplan-final >> $(SIGNOFF_FAILED)
 	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo check-supply >> $(SIGNOFF_FAILED)

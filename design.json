@@ -68,9 +68,9 @@
       "+test=contrast",
       "+test=saturation",
       "+test=frame_edges",
-      "+test=power",
-      "+test=resets",
-      "+test=bist",
+      "+test=power +then=request_return",
+      "+test=resets +then=pm_reset_sof",
+      "+test=bist +then=refused_bist",
       "+test=extra_rows",
       "+test=random +seed=1",
       "+test=random +seed=2",

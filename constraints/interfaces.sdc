@@ -30,12 +30,6 @@ set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks pix_clk] -to $
 set_false_path -hold -from [get_clocks pix_clk] -to $sync_inputs
 
 # SWITCHED RESET
-set reset_sync_clears [get_pins -of_objects [get_cells -hierarchical *u_core_reset_sync.*_stage*] -filter "name =~ RESET*"]
-
-# The power control (pm_clk) releases the switched reset into a pix_clk
-# reset synchronizer and holds the next step for four pm_clk cycles, so
-# the release only has to reach the synchronizer's clear pins within one
-# pix_clk period.
-set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks pm_clk] -to $reset_sync_clears
-# Removal against an unrelated clock is settled by the synchronizer.
-set_false_path -hold -from [get_clocks pm_clk] -to $reset_sync_clears
+# The power control's steps reach the switched reset's synchronizer only
+# through the pix_clk synchronizers above, so no pm_clk path ends at its
+# clear pins.

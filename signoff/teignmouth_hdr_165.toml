@@ -88,8 +88,13 @@ reason = "memory test request, a level from outside; two-flop synchronizer on pi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_aon.u_power_ctrl.input_enable*", "u_aon.u_power_ctrl.clock_enable*", "u_aon.u_power_ctrl.output_enable*", "u_aon.u_power_ctrl.domain_on*"]
+from = ["u_aon.u_power_ctrl.input_enable*", "u_aon.u_power_ctrl.clock_enable*", "u_aon.u_power_ctrl.reset_release*", "u_aon.u_power_ctrl.output_enable*", "u_aon.u_power_ctrl.domain_on*"]
 reason = "power control levels (pm_clk) into pix_clk, each a register held for four pm_clk cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon.u_power_ctrl.stop_seen*"]
+reason = "power control's record of a power-down (pm_clk) into pix_clk, a register held for at least one pm_clk cycle, six pix_clk cycles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,9 +103,9 @@ reason = "drain level from pix_clk to the power control, held until the power-do
 
 [[crossing]]
 scheme = "reset"
-from = ["pix_rst_n", "pm_rst_n", "u_aon.u_power_ctrl.reset_release*"]
+from = ["pix_rst_n", "pm_rst_n"]
 modes = ["hdr_on", "hdr_off"]
-reason = "resets assert at once and release through a two-flop synchronizer in their domain; the power control releases the switched reset the same way"
+reason = "resets assert at once and release through a two-flop synchronizer in their domain"
 
 [[crossing]]
 scheme = "static"

@@ -1,0 +1,1 @@
+bind hdr_aon reset_order_check u_reset_order_check (.*);
