@@ -75,6 +75,7 @@ report_stage_summary clock
 report_clock_skew >> $reports/clock_summary.rpt
 
 set port_registers [port_register_clock_pins [get_ports pi_*] [get_ports po_*]]
+set port_clock_window [expr {$port_clock_share * [get_property [get_clocks pix_clk] period]}]
 set worst_port_offset [report_clock_arrivals pix_clk $sram_clock_pins $port_registers $port_clock_window $reports/clock_arrivals.rpt]
 puts "clock: port registers within [format %.3f $worst_port_offset] ns of the mean arrival"
 report_clock_fanout 8 $reports/clock_fanout.rpt

@@ -37,7 +37,7 @@ set flow_max_slew 0.6
 # The SRAM clock pins lead the registers by 0.5 to 0.8 ns; registers on
 # port paths keep within 2% of the period of the mean arrival.
 set sram_clock_lead 0.65
-set port_clock_window 0.133
+set port_clock_share 0.02
 
 # Hold repair keeps 0.1 ns in hand, which the SRAM inputs need.
 set sram_hold_margin 0.1
