@@ -229,7 +229,8 @@ the 19th or 20th rising edge of pm_clk after pm_hdr_req rises (about
 and any memory test has finished, which can take up to about one frame time
 (15.2 ms at 66 frames/s) plus a memory test, and then 19 or 20 pm_clk edges
 more. A request that changes during a sequence lets that sequence finish
-first. VDD_AON and VSS stay up throughout, and frames pass through the
+first, and if pm_hdr_req is high again when pm_hdr_ack rises, the block
+stays on. VDD_AON and VSS stay up throughout, and frames pass through the
 bypass while VDD_HDR is off.
 
 .. table:: Outputs while the switched domain is off
@@ -241,7 +242,7 @@ bypass while VDD_HDR is off.
    po_eol, po_data    as {8'b0, raw}; low and zero on clocks without a pair
    pm_hdr_ack         low
    bist_done,         held from the last memory test; a request while the
-   bist_fail          domain is off sets both at once
+   bist_fail          domain is off sets both within three pix_clk cycles
    scan_out[7:0]      0, from the output clamps
    scan_out[8],       the last register of the always-on chains, which changes
    scan_out[9]        with function
@@ -298,8 +299,8 @@ other first.
 - pix_rst_n returns every configuration register to its reset value. The
   source must send the configuration packets again before the next frame
   that needs them. A power-down, in contrast, keeps the configuration.
-- pm_rst_n takes the switched domain down at once, without the handshake,
-  and pm_hdr_ack falls. After its release the power control follows
+- pm_rst_n takes the switched domain down within three pix_clk cycles,
+  without the handshake, and pm_hdr_ack falls at once. After its release the power control follows
   pm_hdr_req again.
 - pix_rst_n in mid-frame, or pm_rst_n during an HDR frame, cuts that frame
   short at the output. These are the only cases in which the downstream
@@ -378,14 +379,16 @@ from pix_rst_n without its synchronizer and the domain clock gate open, so
 VDD_HDR must be up (load switch closed) for as long as test_mode is high.
 
 The memory test is started by a rising edge on bist_start, which is
-synchronized on pix_clk and may come at any time. The request waits until
-no HDR frame is in flight, and the test of all twenty SRAMs then takes 5128
-pix_clk cycles (31.1 us). Frames that start while it is pending or running
-pass through the bypass. bist_done rises at the end, with bist_fail high if
-any word read back wrong. Both are always-on registers, held across a
-power-down and cleared by the next request. A request while the switched
-domain is off, or a pm_rst_n under a pending or running test, sets both at
-once without a test. bist_start held high through a reset is not a
+synchronized on pix_clk and may come at any time. The request waits until no
+HDR frame is in flight, and then tests all twenty SRAMs, in the time that
+the interface gives (teignmouth_hdr interface, section Memory test). Frames
+that start while it is pending or running pass through the bypass. bist_done
+rises at the end, with bist_fail high if any word read back wrong. Both are
+always-on registers, held across a power-down and cleared by the next
+request. A request while the switched domain is off or after a power-down
+has been reported drained, or a pm_rst_n under a pending or running test,
+sets both without a test, within three pix_clk cycles of the request (or of
+the fall of pm_rst_n). bist_start held high through a reset is not a
 request.
 
 The block is timed in three modes, each at the slow corner (1.08 V, 125 C)

@@ -63,11 +63,12 @@ frame takes at its pi_sof. The source must keep to the requirements below.
    row                  1024 valid pairs on consecutive clocks, pi_sof with pair 0
                         of row 0, pi_eol with pair 1023 of every row
    line period P        first pair to first pair, the same on every line of a
-                        frame, at least 1064 clocks
+                        frame, at least 1064 clocks and at most 65,534 clocks
    vertical blanking    at least three idle line periods after the last row, so
                         the next pi_sof comes at least 4P clocks after the first
-                        pair of row R-1; rows after row R-1 may fill them, and
-                        an HDR frame ignores such rows
+                        pair of row R-1; rows after row R-1, at the frame's line
+                        period P, may fill them, and an HDR frame ignores such
+                        rows
    packets              on any clock that carries no pair
    ==================== =========================================================
 
@@ -168,7 +169,8 @@ Power handshake
 ===============
 
 pm_hdr_req and pm_hdr_ack form a four-phase handshake of levels. pm_hdr_req
-must stay low until pm_hdr_ack has fallen. The power manager closes the load
+must stay low until pm_hdr_ack has fallen, and it holds each level for at
+least two pm_clk cycles. The power manager closes the load
 switch of VDD_HDR before it raises pm_hdr_req and opens it only after
 pm_hdr_ack has fallen.
 
@@ -189,10 +191,20 @@ Memory test
 ===========
 
 A rising edge on bist_start requests a March C- test of all twenty SRAMs.
-The request waits until no HDR frame is in flight, and the test then runs
-on pix_clk for 5120 accesses plus set-up. When it ends bist_done rises, with
-bist_fail high if any word read back wrong. Both are held across a
-power-down and are cleared by the next request.
+bist_start holds each level for at least two pix_clk cycles. The request
+waits until no HDR frame is in flight, and the test then runs on pix_clk for
+5120 accesses plus set-up. When it ends bist_done rises, with bist_fail high
+if any word read back wrong. Both are held across a power-down and are
+cleared by the next request.
+
+bist_done is high 5,133 rising edges of pix_clk after the first edge that
+sees bist_start high, or 5,130 after the edge that takes the last output pair
+of the HDR frame that the request waits for.
+
+A rise of bist_start before the third rising edge of pix_clk after pix_rst_n
+rises (the first in test mode) is not a request, like one held through the
+reset. A rise less than three pix_clk cycles before bist_done rises can be
+ignored or start a new test.
 
 Resets
 ======
@@ -208,30 +220,36 @@ other running.
    ============ ==================================================== ==================================================
    pix_rst_n    The always-on pix_clk logic and the switched domain  pi_* is taken from the third rising edge of
                 are reset, and every configuration register returns  pix_clk after pix_rst_n rises and ignored before.
-                to its reset value. The output is idle, and          The output stays idle until the next pi_sof.
-                bist_done and bist_fail are low. The power control
-                keeps its state and pm_hdr_ack.
-   pm_rst_n     The power control goes to OFF at once: isolation on, From the third rising edge of pm_clk after
-                switched reset held, clock stopped, inputs gated,    pm_rst_n rises, the power control follows
-                pm_hdr_ack low. An HDR frame in flight ends at once  pm_hdr_req again and wakes if it is high.
-                (po_valid stays low for its remaining pairs), and
-                the next frame is a bypass frame. pm_hdr_req is
-                ignored.
+                to its reset value. The output is idle, and          The output stays idle until the next pi_sof. A
+                bist_done and bist_fail are low. The power control   power-down that waits for a frame or a memory test
+                keeps its state and pm_hdr_ack.                      completes: pix_clk reports drained on the sixth
+                                                                     rising edge of pix_clk after pix_rst_n rises.
+   pm_rst_n     The power control goes to OFF at once and pm_hdr_ack From the third rising edge of pm_clk after
+                falls. Isolation, the switched reset, the stopped    pm_rst_n rises, the power control follows
+                clock and the closed input gates follow on the       pm_hdr_req again and wakes if it is high. With
+                second rising edge of pix_clk after the fall (the    pm_hdr_req already high, pm_hdr_ack rises on the
+                third if a synchronizer resolves late). An HDR frame 21st rising edge of pm_clk after pm_rst_n rises
+                in flight ends (po_valid stays low for its remaining (the 19th in test mode).
+                pairs), and the next frame is a bypass frame.
+                pm_hdr_req is ignored.
    ============ ==================================================== ==================================================
 
 A pi_sof on either of the first two clocks that take pi_* after pix_rst_n
 rises starts a bypass frame, because the power state and pm_hdr_req reach
 pix_clk through synchronizers that pix_rst_n clears. An HDR frame that
-pm_rst_n ends leaves no pair after the second rising edge of pix_clk that
-follows the fall of pm_rst_n.
+pm_rst_n ends leaves no pair after the third rising edge of pix_clk that
+follows the fall, or the fourth if a synchronizer resolves late. A frame
+whose pi_sof is taken on the first or second rising edge of pix_clk after
+the fall of pm_rst_n is a bypass frame like any later one.
 
 Requests that meet
 ==================
 
 pm_hdr_req and bist_start are asynchronous and reach the pix_clk logic
-through a synchronizer. A change that comes within the synchronizer's delay
-of a pi_sof can fall on either side of it. Both outcomes below are then
-correct, and the testbench must accept either.
+through a synchronizer. A pi_sof on one of the first four rising edges of
+pix_clk after a change of pm_hdr_req or bist_start, or after pm_hdr_ack
+rises, can fall on either side of it. Both outcomes below are then correct,
+and the testbench must accept either.
 
 .. table:: Outcomes where requests meet
 
@@ -241,26 +259,34 @@ correct, and the testbench must accept either.
    packet on the clock before a pi_sof      part of the set that the frame uses
    packet during a frame or in blanking     used from the next pi_sof, never by a frame in flight
    two packets to one address               the later one holds
-   pm_hdr_req falls in mid-frame            the HDR frame completes with all rows at 3P + 36, the
-                                            next frame is a bypass frame, and pm_hdr_ack falls after
-                                            the HDR frame's last output pair
+   pm_hdr_req falls in mid-frame            the HDR frame completes with all rows at 3P + 36, the next
+                                            frame is a bypass frame, and pm_hdr_ack falls after the
+                                            HDR frame's last output pair
    pm_hdr_req falls just before a pi_sof    order free: that frame is either a bypass frame or a whole
                                             HDR frame followed by the power-down; no frame is lost
-   pm_hdr_req rises again before            the power-down completes (pm_hdr_ack falls) and a wake
-   pm_hdr_ack falls                         follows (pm_hdr_ack rises); this breaks the handshake rule
+   pm_hdr_req rises again before pm_hdr_ack the power-down completes (pm_hdr_ack falls) and a wake
+   falls                                    follows (pm_hdr_ack rises); if it falls again less than
+                                            two pm_clk cycles before pm_hdr_ack falls, the wake can
+                                            still follow, and a power-down after it; this breaks the
+                                            handshake rule
    wake ends just before a pi_sof           order free: that frame is a bypass or an HDR frame
    bist_start during an HDR frame           the frame completes unchanged, then the test runs
    pi_sof while a test is pending or        bypass frame
    running
    bist_start just before a pi_sof          order free: either a bypass frame with the test pending,
                                             or an HDR frame that completes before the test
-   pm_hdr_req falls while a test is         the power-down waits until the test has finished
-   pending or running
-   bist_start with the switched domain off  no test runs; bist_done and bist_fail rise together at once
+   pm_hdr_req falls while a test is pending the power-down waits until the test has finished
+   or running
+   bist_start while a power-down is under   order free: the test runs and the power-down waits for it,
+   way                                      or no test runs and bist_done and bist_fail rise together
+                                            before pm_hdr_ack falls
+   bist_start with the switched domain off  no test runs; bist_done and bist_fail rise together within
+                                            three pix_clk cycles of the request, and bist_done stays
+                                            high if it was
    bist_start after a finished test         bist_done and bist_fail are cleared and a new test runs
    pix_rst_n during an HDR frame            the frame ends at the output at once; see Resets
-   pm_rst_n during an HDR frame             the frame ends at the output at once, later frames are
-                                            bypass frames until a wake; see Resets
+   pm_rst_n during an HDR frame             the frame ends at the output within four clocks, later
+                                            frames are bypass frames until a wake; see Resets
    pm_rst_n during a bypass frame           the frame is not affected
    ======================================== ==========================================================
 
@@ -291,8 +317,9 @@ table below.
                           pix_rst_n
    isolation              on while the domain is down              off
    pm_rst_n asserted      resets the switched domain               leaves the switched domain running
-   HDR frame ended by     see Resets                               one more pair can leave, on the third
-   pm_rst_n                                                        rising edge of pix_clk after the fall
+   HDR frame ended by     see Resets                               pairs of the frame can leave up to the
+   pm_rst_n                                                        fourth rising edge of pix_clk after the
+                                                                   fall
    ====================== ======================================== ========================================
 
 Frame mode, the bypass, packets, the power handshake with its timing and the
@@ -305,7 +332,8 @@ off goes on unseen:
 - An HDR frame that pm_rst_n ends at the output is still formed in the
   switched domain. It is finished before the next pi_sof that the input
   requirements allow, so the next HDR frame is not affected.
-- A memory test that pm_rst_n ends (bist_done and bist_fail rise at once, as
-  in function) runs on for its 5120 accesses. No HDR frame may start and no
-  test may be requested until then, because the test holds the SRAMs and an
-  HDR frame under it is not reconstructed.
+- A memory test that pm_rst_n ends (bist_done and bist_fail rise together
+  within three pix_clk cycles of the fall, as in function) runs on for its
+  5120 accesses. No HDR frame may start and no test may be requested until
+  then, because the test holds the SRAMs and an HDR frame under it is not
+  reconstructed.

@@ -50,15 +50,16 @@ The block needs, from its source:
 
 - every line of a frame exactly 1024 consecutive valid pairs, and the same
   line period ``P`` (first pair to first pair) on every line of the frame,
-  with ``P`` at least 1064 clocks;
+  with ``P`` at least 1064 and at most 65,534 clocks;
 - at least three idle line periods between the last row of a frame and the
   next ``pi_sof``.
 
 A source may send more rows than the frame has (embedded-data rows, for
 example). An HDR frame ignores every row after row ``R-1`` until the next
-``pi_sof``. Such rows may take the place of the three idle line periods, so
-the next ``pi_sof`` may still come ``4P`` clocks after the first pair of row
-``R-1``. A bypass frame passes them like any other row.
+``pi_sof``. Such rows, at the frame's line period ``P``, may take the place
+of the three idle line periods, so the next ``pi_sof`` may still come ``4P``
+clocks after the first pair of row ``R-1``. A bypass frame passes them like
+any other row.
 
 Configuration packets (``pi_pkt`` with ``pi_valid``) may arrive on any clock
 without a pixel, including in horizontal blanking inside a frame.
@@ -292,6 +293,13 @@ start of frame. An HDR frame's last output row has left by then (three idle
 lines suffice, since ``P > D + 1024``), and a bypass frame's output ends
 ``B`` clocks after its last input, so the two never overlap at the output.
 
+``pm_rst_n`` puts the power control in OFF at once, but the power state
+reaches pix_clk two clocks later. A frame whose start is taken on one of
+those two clocks is first decided as HDR. The bypass register takes the
+first two pairs of every HDR frame as well, so when the OFF state arrives
+within them, the frame turns into a bypass frame, the output select takes
+those pairs from the bypass, and the frame leaves whole at latency ``B``.
+
 Power-down and wake
 -------------------
 
@@ -320,13 +328,27 @@ the 20th when the synchronizer resolves a cycle late, so a wake takes about
 output pair of the last HDR frame appears on ``po_*``, or within five clocks
 of ``pm_hdr_req`` falling when no HDR frame or memory test is in flight.
 ``pm_hdr_ack`` falls on the 19th or 20th rising edge of pm_clk after that
-report. The
-sequence is never abandoned halfway. A request that falls during a wake
-lets the wake finish, raises ``pm_hdr_ack`` and then powers down. A request
-that returns during a power-down lets it finish, drops ``pm_hdr_ack`` and
-then wakes. A frame whose ``pi_sof`` comes before the synchronized ON state
-reaches pix_clk is a bypass frame, which includes a frame that starts
-within two clocks of the end of a reset.
+report.
+
+The sequence is never abandoned halfway. A request that falls during a wake
+lets the wake finish, raises ``pm_hdr_ack`` and then powers down, and
+``pm_hdr_ack`` then falls on the 19th or 20th rising edge of pm_clk after it
+rose. If ``pm_hdr_req`` is high again when ``pm_hdr_ack`` rises, the block
+stays on. A request that returns during a power-down lets it finish, drops
+``pm_hdr_ack`` and then wakes, and ``pm_hdr_ack`` then rises on the 17th
+rising edge of pm_clk after it fell. A frame whose ``pi_sof`` comes before
+the synchronized ON state reaches pix_clk is a bypass frame, which includes
+a frame that starts within two clocks of the end of a reset.
+
+The drained report holds until the power control leaves ON, and a memory
+test requested after it is refused (section Memory test), so no test can
+start under a power-down that has been reported. ``pix_rst_n`` clears the
+pix_clk record of a started power-down while the power control waits in ON
+for the report. The power control therefore keeps a record of its own, set
+when it sees the request low in ON. After the reset, once the synchronizers
+hold the power state again, pix_clk takes that record back until the domain
+leaves ON, so the power-down completes and its report comes on the sixth
+clock after ``pix_rst_n`` rises.
 
 The source must deliver whole frames. An HDR frame that stops short never
 gives its last output row, and power-down and the memory test then wait
@@ -344,6 +366,16 @@ carry current from a high always-on net into the unpowered rail. The
 switched clock stops low and the switched reset (active low) is asserted
 while gated, so both are safe.
 
+The power control's steps reach the gates and the switched reset through
+pix_clk synchronizers. The input gates stay open, and the switched reset
+released, for as long as the output clamps are open, so after ``pm_rst_n``
+both close on or after the clock edge that closes the clamps and the
+always-on side never samples a switched output that the reset changes
+between its clock edges. The switched reset is requested to release only
+with the input gates open, the clock running and the reset step reached,
+so it always releases from its synchronizer's second stage, a timed
+register, also after ``pix_rst_n``.
+
 Resets
 ======
 
@@ -354,10 +386,11 @@ third rising edge of pix_clk after ``pix_rst_n`` rises, and ignored before.
 - ``pix_rst_n`` alone resets the always-on pix_clk logic (configuration to
   its reset values) and the switched domain. The power control keeps its
   state. The output is idle until the next ``pi_sof``.
-- ``pm_rst_n`` alone returns the power control to OFF at once: isolation
-  on, switched reset held, clock stopped, inputs gated, ``pm_hdr_ack`` low.
-  An HDR frame in flight ends at once (``po_valid`` stays low) and the next
-  frame goes through the bypass. ``pm_hdr_req`` is ignored in reset.
+- ``pm_rst_n`` alone returns the power control to OFF at once, with
+  ``pm_hdr_ack`` low, and two clocks later the clamps and input gates close,
+  the switched reset is held and the clock stops. An HDR frame in flight
+  ends (``po_valid`` stays low) and the next frame goes through the bypass.
+  ``pm_hdr_req`` is ignored in reset.
 
 Memory test
 ===========
@@ -367,17 +400,20 @@ requests a March test of all twenty SRAMs through their BIST ports. The
 request waits until no HDR frame is in flight, then the test runs on
 pix_clk, and every frame that starts while it is pending or running is a
 bypass frame. A power-down waits until the test has finished. If the
-switched domain is off when the request comes, the test cannot run and
-``bist_done`` and ``bist_fail`` rise together at once.
+switched domain is off when the request comes, or a power-down has already
+been reported drained, the test does not run and ``bist_done`` and
+``bist_fail`` rise together within three clocks of the request, and
+``bist_done`` stays high if it was.
 
 ``bist_done`` and ``bist_fail`` are always-on registers, cleared by the next
 request and held across a power-down. A rising edge while a test is pending
 or running is ignored, and ``bist_start`` held high through a reset is not a
 request. If the switched domain goes down under a pending or running test
-(``pm_rst_n``), ``bist_done`` and ``bist_fail`` rise together. The test itself
-takes 5128 clocks. ``A_MEN`` and ``A_BIST_MEN`` are low in
-the clock before and after ``A_BIST_EN`` changes, as the SRAM datasheet
-requires.
+(``pm_rst_n``), ``bist_done`` and ``bist_fail`` rise together within three
+clocks of the fall of ``pm_rst_n``. The time from request to ``bist_done``
+is given at the ports (teignmouth_hdr interface, section Memory test).
+``A_MEN`` and ``A_BIST_MEN`` are low in the clock before and after
+``A_BIST_EN`` changes, as the SRAM datasheet requires.
 
 The March test is March C- over every word with the data backgrounds all
 zeros and all ones (10 operations a word, 2 x 10 x 256 = 5120 accesses,
