@@ -67,3 +67,4 @@ r58,r58_release_attempt.rst,make signoff from a clean clone of b11ae97 (release 
 r59,r59_release_2_4.rst,make signoff from a clean clone (release 2.3 rebuilt byte for byte and SIGNOFF OPEN on mutants; release 2.4 SIGNOFF OPEN on mutants equiv and goals; make fails in check-supply and the ECO's view checks on its tool: row),0.213,0.00,1.931,0.181,0.068,,0,100537,3162057,4da9afd
 r60,r60_eco2_equivalence.rst,ECO 2 equivalence after the CI miss (one-step proof timed on 1 to 8 threads; synthesis built like release 2.3's: sign-off equiv and rtl pass) and retries of the tool: rows (goals and supply unchanged),,,,,,,,100402,,a63e39f
 r61,r61_release_2_4_equiv.rst,make signoff from a clean clone (both layouts rebuilt byte for byte; release 2.3 SIGNOFF OPEN on mutants; release 2.4 SIGNOFF OPEN on mutants and goals with equiv and rtl passing on the synthesis built alike; make fails in check-supply on its tool: row),0.213,0.00,1.931,0.181,0.068,,0,100402,3162057,a63e39f
+r62,r62_eco2_pending_items.rst,ECO 2 sign-off with the pending rows keyed to their items (SIGNOFF OPEN on mutants:all and goals:cells_added alone; release 2.3 rebuilt byte for byte; check-supply fails on its tool: row),0.213,0.00,1.931,0.181,0.068,,0,100402,3162057,845d412
