@@ -67,11 +67,11 @@
       "+test=packets +then=raw_clip",
       "+test=contrast",
       "+test=saturation",
-      "+test=frame_edges",
+      "+test=frame_edges +then=pix_reset_sof",
       "+test=power +then=request_return",
       "+test=resets +then=pm_reset_sof",
       "+test=bist +then=refused_bist",
-      "+test=extra_rows",
+      "+test=extra_rows +then=wake_return",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=test_mode"
