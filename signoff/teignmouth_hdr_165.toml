@@ -93,11 +93,6 @@ reason = "power control levels (pm_clk) into pix_clk, each a register held for f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_aon.u_power_ctrl.stop_seen*"]
-reason = "power control's record of a power-down (pm_clk) into pix_clk, a register held for at least one pm_clk cycle, six pix_clk cycles"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_aon.u_frame_ctrl.drained*"]
 reason = "drain level from pix_clk to the power control, held until the power-down step answers"
 
