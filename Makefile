@@ -169,12 +169,26 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.inputs
 	ECO_INPUT=eco ECO_STAGE=eco2 ECO_SPEF_DIR=$(BUILD_DIR)/eco_parasitics $(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco2.log)
 	cat $(REPORTS_DIR)/eco2_summary.rpt
 
-eco: $(BUILD_DIR)/eco2.odb
+# THIRD ECO ROUND, sizing alone, on the second round's routed result
+# extracted again
+$(BUILD_DIR)/eco2_parasitics/slow_1p08V_125C.spef: $(BUILD_DIR)/eco2.odb $(FLOW)/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/eco2.def EXTRACT_OUT=$(BUILD_DIR)/eco2_parasitics \
+	    openroad -exit -no_init -no_splash -threads $(PNR_THREADS) $(FLOW)/extract.tcl > $(LOGS)/extract_eco2.log 2>&1
+
+$(BUILD_DIR)/eco3.inputs: $(BUILD_DIR)/eco2.odb $(BUILD_DIR)/eco2_parasitics/slow_1p08V_125C.spef $(FLOW)/eco.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco3.inputs
+	ECO_INPUT=eco2 ECO_STAGE=eco3 ECO_SPEF_DIR=$(BUILD_DIR)/eco2_parasitics ECO_SIZE_ONLY=1 \
+	    $(call pnr,$(FLOW)/eco.tcl,$(LOGS)/eco3.log)
+	cat $(REPORTS_DIR)/eco3_summary.rpt
+
+eco: $(BUILD_DIR)/eco3.odb
 
 # FINAL LAYOUT: database, DEF, netlist, GDS with the SRAMs, picture
 PICTURE_SCRIPTS := scripts/layout_image.py scripts/def_floorplan.py scripts/picture.py
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco2.odb $(FLOW)/final.tcl scripts/merge_gds.py $(PICTURE_SCRIPTS) FORCE
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco3.odb $(FLOW)/final.tcl scripts/merge_gds.py $(PICTURE_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
@@ -298,8 +312,8 @@ test-floorplan-check: check-floorplan
 
 # The routed layout must hold no router violation and no negative slack
 # that signoff/pending does not list.
-check-route: $(BUILD_DIR)/eco2.odb
-	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(CONFIG) eco2
+check-route: $(BUILD_DIR)/eco3.odb
+	python3 scripts/check_route.py $(REPORTS_DIR) signoff/pending $(CONFIG) eco3
 
 # The check must also fail on a stage with router violations and
 # negative slack.

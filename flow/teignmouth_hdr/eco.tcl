@@ -1,7 +1,8 @@
 # A round of repair on a routed database: the first reads detailed
-# routing, the second the first round's result, each with parasitics
-# extracted from its input as sign-off extracts them.
+# routing, the others the round before, each with parasitics extracted
+# from its input as sign-off extracts them.
 set stage $::env(ECO_STAGE)
+set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)}]
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 source flow/teignmouth_hdr/setup.tcl
 set ::clock_tree_built 1
@@ -51,7 +52,14 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-repair_design
+
+# The last round sizes cells alone, because the buffers of a round are
+# placed by wire estimates that miss the detours of nets around the SRAM
+# tiers: one such net read 0.36 ns worse at sign-off than the second
+# round's own reading (run r63). Its wires stay as extracted.
+if {!$size_only} {
+    repair_design
+}
 
 # The SRAM's read outputs may drive 64 fF, a limit that its Liberty gives
 # in farads, so repair cannot see it: a read net that runs far gets a
@@ -72,7 +80,11 @@ puts "eco: $read_buffers SRAM read outputs buffered"
 
 # Sign-off's extraction reads setup at the slow corner up to 0.22 ns
 # worse than the router's, so that much is kept in hand.
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$size_only} {
+    repair_timing -setup -setup_margin $eco_size_margin -sequence size
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $sram_hold_margin {*}$eco_hold_options
 
 # Sign-off's extraction reads SRAM input slews up to 0.27 ns above the

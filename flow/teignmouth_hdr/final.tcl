@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/eco2.odb
+read_db $::env(BUILD_DIR)/eco3.odb
 source flow/teignmouth_hdr/setup.tcl
 
 # METAL FILL

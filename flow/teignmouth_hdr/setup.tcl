@@ -69,6 +69,9 @@ set groute_setup_margin 0.2
 set sram_input_slew 0.45
 set sram_routed_slew 0.35
 set eco_setup_margin 0.25
+# The last round only sizes cells on measured wires, so it keeps just the
+# gap between the flow's extraction and sign-off's in hand.
+set eco_size_margin 0.1
 set eco_hold_options {}
 set sram_read_reach 250.0
 
