@@ -74,7 +74,7 @@
       "+test=extra_rows +then=wake_return",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=test_mode"
+      "+test=test_mode +then=request_return_test_mode"
     ]
   },
   "spec": "doc/plan.rst",
