@@ -53,10 +53,10 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
-# The last round sizes cells alone, because the buffers of a round are
-# placed by wire estimates that miss the detours of nets around the SRAM
-# tiers: one such net read 0.36 ns worse at sign-off than the second
-# round's own reading (run r63). Its wires stay as extracted.
+# The last round adds no slew buffers. A round's buffers are placed by
+# wire estimates that miss the detours of nets around the SRAM tiers, and
+# one such net read 0.36 ns worse at sign-off than the second round's own
+# reading (run r63), so the last round's wires stay as extracted.
 if {!$size_only} {
     repair_design
 }
@@ -78,13 +78,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $read_buffers SRAM read outputs buffered"
 
-# Sign-off's extraction reads setup at the slow corner up to 0.22 ns
-# worse than the router's, so that much is kept in hand.
-if {$size_only} {
-    repair_timing -setup -setup_margin $eco_size_margin -sequence size
-} else {
-    repair_timing -setup -setup_margin $eco_setup_margin
-}
+# Setup repair on the routed layout sizes cells and swaps pins alone. On
+# one layout its wider moves put 2,915 inverter pairs into the solver's
+# paths and took the worst slack from +0.124 to -1.417 ns in its own
+# reading, and without buffering they still resized 2,147 cells and lost
+# 0.2 ns, and it kept both results (run r65). Sign-off's extraction reads
+# setup at the slow corner up to 0.22 ns worse than the router's, so that
+# much is kept in hand, and in the last round only the gap between the
+# flow's extraction and sign-off's.
+set setup_margin [expr {$size_only ? $eco_size_margin : $eco_setup_margin}]
+repair_timing -setup -setup_margin $setup_margin -sequence size,swap
 repair_timing -hold -hold_margin $sram_hold_margin {*}$eco_hold_options
 
 # Sign-off's extraction reads SRAM input slews up to 0.27 ns above the
