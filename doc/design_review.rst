@@ -7,11 +7,12 @@ began, and the specification was reviewed again once it was written. Both
 reviews worked concrete cases through the plan and kept only faults that a
 case could show. Findings DR-1 to DR-15 come from the first review and SR-1
 to SR-4 from the second. Functional ECO 1, the 165 MHz grade, the power
-recovery and the spare cells had reviews of their own, whose findings are
-ER-1 to ER-4, GR-1 to GR-4, PR-1 to PR-5 and SP-1 to SP-5 below.
+recovery, the spare cells, metal-only ECO 2 and the control of release 2.5
+had reviews of their own, whose findings are ER-1 to ER-4, GR-1 to GR-4,
+PR-1 to PR-5, SP-1 to SP-5, E2-1 to E2-5 and CR-1 to CR-8 below.
 
-Every finding is fixed in the specification, except DR-7, where the reason
-for having no fix is given. A finding stays open until the test or run that
+Every finding is fixed in the specification, except DR-7 and CR-4, where
+the reason for having no fix is given. A finding stays open until the test or run that
 covers it exists and passes. Bench runs are named by their ``+test``
 argument.
 
@@ -740,4 +741,115 @@ run r59 the release run.
      - Sign-off's frozen clock_tree passes with the two new sinks under
        except (run r56). The power-down simulation passes on release
        2.4's netlist, with RAW_CLIP_OFF kept through wake.
+     - closed
+
+Control of release 2.5
+======================
+
+Release 2.5 changes the always-on control at resets and power-down: the
+stop of a started power-down outlasts ``pix_rst_n``, an HDR frame started
+in the two clocks before the OFF state of ``pm_rst_n`` reaches pix_clk
+leaves as a bypass frame, the drain report holds and refuses a later
+memory test, and the clamps, input gates and switched reset are ordered
+on pix_clk. Its first version had the same review as the plan, worked on
+the specification's sections Frame mode, Power-down and wake, Isolation
+and input gating, Resets and Memory test, on the interface, and on
+directed simulations of the RTL with the synchronizers forced to resolve
+late where the documents allow it. Findings CR-1 to CR-8 come from it.
+Bench runs are named by their ``+then`` argument.
+
+.. list-table:: Findings of the release 2.5 control review
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why there is none
+     - covered by
+     - state
+   * - CR-1
+     - After ``pix_rst_n`` with the domain on, a ``pi_sof`` on the third
+       clock that takes ``pi_*`` is taken as HDR while the switched reset,
+       which releases from its synchronizer two clocks later, still holds
+       the core. No pair leaves, ``frame_in_flight`` stays set, and every
+       later power-down and memory test waits until a reset.
+     - serious
+     - An HDR frame and the test's start also need the switched reset
+       released. A frame on the first four clocks that take ``pi_*`` is a
+       bypass frame (interface, section Resets).
+     - ``pix_reset_sof``: frames on the 3rd to 7th edges after
+       ``pix_rst_n``, four bypass and one HDR, each whole, and a
+       power-down after them.
+     - closed
+   * - CR-2
+     - A power-down that a returned request leaves waiting across
+       ``pix_rst_n``: the stop is set again only on the third clock that
+       takes ``pi_*``, so a frame on that clock is taken as HDR and the
+       report waits for it (with CR-1, for ever).
+     - serious
+     - With CR-1's mend no HDR frame starts before the stop is set again,
+       and the report comes on the sixth clock.
+     - ``request_return`` (drain report on the sixth edge, fall of
+       ``pm_hdr_ack`` 19 to 21 edges after it, wake), ``pix_reset_sof``.
+     - closed
+   * - CR-3
+     - The power control's record of the request seen low in ON is set
+       when the request returns within two pm_clk cycles before
+       ``pm_hdr_ack`` rises, while pix_clk keeps the block on. A later
+       ``pix_rst_n`` then powers the block down against a high request.
+     - serious
+     - The record is pix_clk's own stop, kept in a copy fed by
+       synchronizers of its own and cleared only by both resets together,
+       also in test mode. The power control keeps no record.
+     - ``wake_return`` (six phases of the return, then ``pix_rst_n``);
+       ``request_return`` in the test_mode run.
+     - closed
+   * - CR-4
+     - When the power state's synchronizer resolves a cycle late, a frame
+       whose ``pi_sof`` is taken on the first edge after ``pm_rst_n``
+       falls becomes an HDR frame that ends with no pair.
+     - serious
+     - None in the logic: the bypass's fixed latency of three clocks
+       leaves no time to take the frame's first pair from the bypass once
+       the state is known a clock later. The documents give this outcome
+       (interface, section Resets). The nominal case is a whole bypass
+       frame.
+     - ``pm_reset_sof`` (nominal resolution); the late case is not in
+       the bench, which cannot force a synchronizer.
+     - open
+   * - CR-5
+     - A request that returns within the last pm_clk cycle before
+       ``pm_hdr_ack`` falls gives the wake's rise on the 18th or 19th
+       edge, not the 17th.
+     - minor
+     - The plan gives the later edges for that case.
+     - Plan, section Power-down and wake.
+     - closed
+   * - CR-6
+     - ``bist_done`` after ``pm_rst_n`` under a test, or after a refused
+       request, comes on the fourth clock when a synchronizer resolves
+       late.
+     - minor
+     - The documents say three clocks, or four when a synchronizer
+       resolves late.
+     - Interface, sections Requests that meet and Test mode.
+     - closed
+   * - CR-7
+     - ``pm_hdr_ack`` falls at once on ``pm_rst_n``, but the clamps and
+       input gates close two or three pix_clk edges later, and nothing
+       kept VDD_HDR up until then.
+     - minor
+     - The load switch must stay closed for four pix_clk cycles after
+       ``pm_rst_n`` falls (interface, section Resets; integration notes).
+     - Documents.
+     - closed
+   * - CR-8
+     - The interface said that an HDR frame cut by ``pm_rst_n`` in test
+       mode is still finished in the switched domain, which in fact gets
+       a short frame.
+     - minor
+     - The interface says what happens: the next HDR frame starts afresh
+       and is not affected.
+     - ``test_mode`` run (the HDR frame after the cut and wake).
      - closed

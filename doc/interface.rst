@@ -154,7 +154,8 @@ Every frame is either an HDR frame or a bypass frame, decided on the clock
 that takes its pi_sof. It is an HDR frame when all of these hold on that
 clock:
 
-- the power control is in its ON state;
+- the power control is in its ON state, and the switched reset has
+  released;
 - the synchronized pm_hdr_req is high and no power-down has been started
   since;
 - no memory test is running or pending.
@@ -211,7 +212,7 @@ Resets
 
 pix_rst_n and pm_rst_n assert asynchronously and release synchronously
 through two flops of their own clock. A reset of one domain leaves the
-other running.
+other running. At power-on both must be asserted together.
 
 .. table:: Reset of one domain
 
@@ -234,13 +235,20 @@ other running.
                 pm_hdr_req is ignored.
    ============ ==================================================== ==================================================
 
-A pi_sof on either of the first two clocks that take pi_* after pix_rst_n
+A pi_sof on any of the first four clocks that take pi_* after pix_rst_n
 rises starts a bypass frame, because the power state and pm_hdr_req reach
-pix_clk through synchronizers that pix_rst_n clears. An HDR frame that
-pm_rst_n ends leaves no pair after the third rising edge of pix_clk that
-follows the fall, or the fourth if a synchronizer resolves late. A frame
-whose pi_sof is taken on the first or second rising edge of pix_clk after
-the fall of pm_rst_n is a bypass frame like any later one.
+pix_clk through synchronizers that pix_rst_n clears, and the switched reset
+then releases through its own. In test mode this holds for the first two.
+
+An HDR frame that pm_rst_n ends leaves no pair after the third rising edge
+of pix_clk that follows the fall, or the fourth if a synchronizer resolves
+late. A frame whose pi_sof is taken on the first or second rising edge of
+pix_clk after the fall of pm_rst_n is a bypass frame like any later one.
+On the first edge, if the power state's synchronizer resolves a cycle
+late, the frame is instead taken as an HDR frame that pm_rst_n ends, and
+none of its pairs leaves. The load switch of VDD_HDR must stay closed for
+at least four pix_clk cycles after pm_rst_n falls, until the clamps and
+input gates have closed.
 
 Requests that meet
 ==================
@@ -281,8 +289,9 @@ and the testbench must accept either.
    way                                      or no test runs and bist_done and bist_fail rise together
                                             before pm_hdr_ack falls
    bist_start with the switched domain off  no test runs; bist_done and bist_fail rise together within
-                                            three pix_clk cycles of the request, and bist_done stays
-                                            high if it was
+                                            three pix_clk cycles of the request (four if a
+                                            synchronizer resolves late), and bist_done stays high if it
+                                            was
    bist_start after a finished test         bist_done and bist_fail are cleared and a new test runs
    pix_rst_n during an HDR frame            the frame ends at the output at once; see Resets
    pm_rst_n during an HDR frame             the frame ends at the output within four clocks, later
@@ -308,7 +317,8 @@ table below.
    item                   function                                 test mode
    ====================== ======================================== ========================================
    pix_rst_n release      pi_* taken from the third rising edge    pi_* taken from the first rising edge
-                          of pix_clk                               of pix_clk
+                          of pix_clk; a waiting power-down         of pix_clk; a waiting power-down
+                          reported drained on the sixth            reported drained on the fourth
    pm_rst_n release       pm_hdr_req followed from the third       pm_hdr_req followed from the first
                           rising edge of pm_clk                    rising edge of pm_clk
    switched clock         stopped by the power control while the   runs at all times
@@ -329,11 +339,11 @@ wake, so pm_hdr_req must be raised and acknowledged before them.
 Because pm_rst_n leaves the switched domain running, the work that it cuts
 off goes on unseen:
 
-- An HDR frame that pm_rst_n ends at the output is still formed in the
-  switched domain. It is finished before the next pi_sof that the input
-  requirements allow, so the next HDR frame is not affected.
+- An HDR frame that pm_rst_n ends at the output stops entering the
+  switched domain, which is left with the part of the frame that it has.
+  The next HDR frame starts afresh at its pi_sof and is not affected.
 - A memory test that pm_rst_n ends (bist_done and bist_fail rise together
-  within three pix_clk cycles of the fall, as in function) runs on for its
-  5120 accesses. No HDR frame may start and no test may be requested until
+  within three pix_clk cycles of the fall, four if a synchronizer resolves
+  late, as in function) runs on for its 5120 accesses. No HDR frame may start and no test may be requested until
   then, because the test holds the SRAMs and an HDR frame under it is not
   reconstructed.

@@ -284,7 +284,8 @@ Frame mode
 Each frame is either an HDR frame or a bypass frame, decided on the clock
 that takes its ``pi_sof``. It is an HDR frame when
 
-- the switched domain is up (the power control is in its ON state),
+- the switched domain is up (the power control is in its ON state and the
+  switched reset has released),
 - ``pm_hdr_req`` is high and no power-down has been started since,
 - and the memory test is neither running nor pending.
 
@@ -299,6 +300,9 @@ those two clocks is first decided as HDR. The bypass register takes the
 first two pairs of every HDR frame as well, so when the OFF state arrives
 within them, the frame turns into a bypass frame, the output select takes
 those pairs from the bypass, and the frame leaves whole at latency ``B``.
+When the synchronizer resolves a cycle late, a frame started on the first
+clock after the fall is instead taken as an HDR frame that ``pm_rst_n``
+ends, and none of its pairs leaves.
 
 Power-down and wake
 -------------------
@@ -336,19 +340,21 @@ lets the wake finish, raises ``pm_hdr_ack`` and then powers down, and
 rose. If ``pm_hdr_req`` is high again when ``pm_hdr_ack`` rises, the block
 stays on. A request that returns during a power-down lets it finish, drops
 ``pm_hdr_ack`` and then wakes, and ``pm_hdr_ack`` then rises on the 17th
-rising edge of pm_clk after it fell. A frame whose ``pi_sof`` comes before
-the synchronized ON state reaches pix_clk is a bypass frame, which includes
-a frame that starts within two clocks of the end of a reset.
+rising edge of pm_clk after it fell (the 18th or 19th if the request
+returns less than two pm_clk cycles before the fall). A frame whose
+``pi_sof`` comes before the synchronized ON state reaches pix_clk, or before
+the switched reset has released, is a bypass frame, which includes a frame
+that starts within four clocks of the end of ``pix_rst_n``.
 
 The drained report holds until the power control leaves ON, and a memory
 test requested after it is refused (section Memory test), so no test can
-start under a power-down that has been reported. ``pix_rst_n`` clears the
-pix_clk record of a started power-down while the power control waits in ON
-for the report. The power control therefore keeps a record of its own, set
-when it sees the request low in ON. After the reset, once the synchronizers
-hold the power state again, pix_clk takes that record back until the domain
-leaves ON, so the power-down completes and its report comes on the sixth
-clock after ``pix_rst_n`` rises.
+start under a power-down that has been reported. The power control waits
+in ON for the report across ``pix_rst_n``, which clears the stop in the
+pix_clk logic. A copy of the stop, fed by synchronizers of the power state
+and the request of its own, is therefore cleared only when both resets are
+asserted together, and it sets the stop again after ``pix_rst_n``. The
+power-down then completes, with its report on the sixth clock after
+``pix_rst_n`` rises.
 
 The source must deliver whole frames. An HDR frame that stops short never
 gives its last output row, and power-down and the memory test then wait
