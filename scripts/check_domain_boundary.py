@@ -250,6 +250,24 @@ def main():
         source_text = f"the layout's {'groups' if args.def_file else 'supply pins'}"
     else:
         domain_of = {name: name_domain(name) for name in masters}
+
+        # Every input port enters the block in the always-on domain, so a
+        # buffer or inverter that synthesis puts on a port's net, outside both
+        # modules, is always-on; a crossing behind it is still judged.
+        def from_port(name, depth=0):
+            nets = list(input_pins[name].values())
+            if depth > 64 or not BUFFER.match(masters[name]) or len(nets) != 1:
+                return False
+            sources = drivers.get(nets[0], [])
+            if len(sources) != 1:
+                return False
+            if sources[0].startswith("port "):
+                return True
+            return domain_of.get(sources[0]) is None and from_port(sources[0], depth + 1)
+
+        port_buffers = [name for name, domain in domain_of.items() if domain is None and from_port(name)]
+        for name in port_buffers:
+            domain_of[name] = ALWAYS_ON
         unknown = [name for name, domain in domain_of.items() if domain is None]
         if unknown:
             print(f"FAIL {len(unknown)} cells have no domain by name, such as {unknown[0]}: give the layout")

@@ -16,6 +16,7 @@ CLAMPS = "u_aon.u_out_clamp.*"
 INPUT_GATES = "u_aon.u_in_gate.*"
 CLOCK_GATE = "u_aon.u_core_clock_gate.*"
 CLIP_REGISTER = re.compile(r"\bHDR_ADDR_RAW_CLIP_OFF\b")
+CLIP_FLOPS = "u_aon.u_config.raw_clip_off*"
 
 
 def tree_output(instance, pin):
@@ -89,20 +90,23 @@ def spares(cells):
 
 # An ECO's cells, from its gate table. The used switched spares are logic
 # of the switched domain, so each output must be unknown with the rail off.
-# The new always-on flops hold RAW_CLIP_OFF, which the bench programs when
-# the model has the register, and must keep it through power-down.
+# The always-on flops that hold RAW_CLIP_OFF, the ECO's new ones or else
+# the configuration's own, are programmed by the bench when the model has
+# the register, and must keep it through power-down.
 def eco_lines(netlist, gates, model):
     used_switched = [netlist.instances[gate.cell] for gate in gates
                      if gate.is_spare() and gate.domain() == "switched"]
     outputs = [f"dut.{sim.sv_name(cell.name)}.{pin}" for cell in used_switched
                for pin, connection in sorted(cell.pins.items()) if pin in sim.OUTPUT_PINS and connection]
     new_flops = [netlist.instances[gate.cell] for gate in sim.used_spare_flops(gates) if gate.domain() == "always-on"]
+    if not gates:
+        new_flops = [flop for flop in netlist.match(CLIP_FLOPS) if re.fullmatch(FLOPS, flop.cell)]
     kept = [f"dut.{sim.sv_name(flop.name)}.Q" for flop in new_flops]
     clip_register = bool(CLIP_REGISTER.search(model.read_text()))
     if kept and not clip_register:
         raise sim.CheckError(f"{len(kept)} new always-on flops, but {model} has no RAW_CLIP_OFF for the bench to keep")
     if clip_register and not kept:
-        raise sim.CheckError(f"{model} has RAW_CLIP_OFF, but no gate table names the flops that keep it")
+        raise sim.CheckError(f"{model} has RAW_CLIP_OFF, but no flop of the netlist or the gate table keeps it")
 
     lines = ["`define HDR_RAW_CLIP_OFF", ""] if clip_register else []
     lines += [f"localparam int USED_SWITCHED_OUTPUTS = {len(outputs)};",
@@ -118,6 +122,8 @@ def eco_lines(netlist, gates, model):
         summary = (f"; gate table: {len(used_switched)} used switched spares ({len(outputs)} outputs watched), "
                    f"{len(kept)} new always-on flops ({', '.join(flop.name for flop in new_flops)})"
                    f"{', RAW_CLIP_OFF programmed by the bench' if clip_register else ''}")
+    elif kept:
+        summary = f"; RAW_CLIP_OFF programmed by the bench and kept in {', '.join(flop.name for flop in new_flops)}"
     return lines, summary, {gate.cell for gate in gates}
 
 

@@ -8,6 +8,9 @@ module teignmouth_hdr (pix_clk, pi_valid, po_valid);
   wire core_out;
   wire clamped;
   wire leak;
+  wire port_inverted;
+  wire port_buffered;
+  wire core_buffered;
   sg13g2_and2_1 \u_aon.u_in_gate.g_bit[0].u_gate  (
     .X(gated),
     .A(pi_valid),
@@ -25,6 +28,18 @@ module teignmouth_hdr (pix_clk, pi_valid, po_valid);
     .Y(core_out),
     .A(inverted),
     .B(ungated)
+  );
+  sg13g2_inv_1 _0005_  (
+    .Y(port_inverted),
+    .A(pi_valid)
+  );
+  sg13g2_inv_2 _0006_  (
+    .Y(port_buffered),
+    .A(port_inverted)
+  );
+  sg13g2_buf_1 \u_core._0007_  (
+    .X(core_buffered),
+    .A(port_buffered)
   );
   sg13g2_and2_1 \u_aon.u_out_clamp.g_bit[0].u_gate  (
     .X(clamped),
