@@ -26,3 +26,10 @@ set_input_delay {*}$pm_outside -max 16.0 $pm_inputs
 set_input_delay {*}$pm_outside -min 0.0 $pm_inputs
 set_output_delay {*}$pm_outside -max 16.0 $pm_outputs
 set_output_delay {*}$pm_outside -min 0.0 $pm_outputs
+
+# HELD STOP RESET
+# The held stop's reset synchronizer is cleared by both resets together,
+# so pm_rst_n, a pm_clk input here, reaches its two pix_clk stages. Their
+# second stage settles the release, as in function.
+set held_reset_clears [get_pins -of_objects [get_cells -hierarchical *u_held_reset_sync.*_stage*] -filter "name =~ RESET*"]
+set_false_path -hold -from [get_ports pm_rst_n] -to $held_reset_clears

@@ -212,7 +212,8 @@ Resets
 
 pix_rst_n and pm_rst_n assert asynchronously and release synchronously
 through two flops of their own clock. A reset of one domain leaves the
-other running. At power-on both must be asserted together.
+other running. At power-on both must be asserted together, in test mode
+for at least three pix_clk cycles with pix_clk running.
 
 .. table:: Reset of one domain
 

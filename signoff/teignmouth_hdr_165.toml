@@ -103,6 +103,12 @@ modes = ["hdr_on", "hdr_off"]
 reason = "resets assert at once and release through a two-flop synchronizer in their domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["pm_rst_n"]
+modes = ["scan_shift"]
+reason = "in test, pm_rst_n is timed on pm_clk and also clears the held stop's reset synchronizer on pix_clk, which releases through its two stages"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "held by the tester for a whole test session and low in function"
