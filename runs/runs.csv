@@ -68,3 +68,6 @@ r59,r59_release_2_4.rst,make signoff from a clean clone (release 2.3 rebuilt byt
 r60,r60_eco2_equivalence.rst,ECO 2 equivalence after the CI miss (one-step proof timed on 1 to 8 threads; synthesis built like release 2.3's: sign-off equiv and rtl pass) and retries of the tool: rows (goals and supply unchanged),,,,,,,,100402,,a63e39f
 r61,r61_release_2_4_equiv.rst,make signoff from a clean clone (both layouts rebuilt byte for byte; release 2.3 SIGNOFF OPEN on mutants; release 2.4 SIGNOFF OPEN on mutants and goals with equiv and rtl passing on the synthesis built alike; make fails in check-supply on its tool: row),0.213,0.00,1.931,0.181,0.068,,0,100402,3162057,a63e39f
 r62,r62_eco2_pending_items.rst,ECO 2 sign-off with the pending rows keyed to their items (SIGNOFF OPEN on mutants:all and goals:cells_added alone; release 2.3 rebuilt byte for byte; check-supply fails on its tool: row),0.213,0.00,1.931,0.181,0.068,,0,100402,3162057,845d412
+r63,r63_release_2_5_first_layout.rst,make final (two ECO rounds) and sign-off slack and electrical on release 2.5's first RTL (setup missed by 0.414 ns on a tensor path whose second-round buffer detours round the tensor SRAM tier; mutants 26 of 30 and 17 of 20),-0.414,-0.55,1.804,0.118,0.045,4697,0,,3162220,82802fb
+r64,r64_third_eco_round.rst,third ECO round (sizing alone on the extracted second-round result) on run r63's layout and sign-off slack and electrical (setup met),0.090,0.00,1.804,0.118,0.045,4697,0,,3162325,67a3481
+r65,r65_release_2_5_review.rst,review of release 2.5's control (CR-1 to CR-8) with its mends and bench tests; layouts of the mended RTL (first ECO round's repair took -1.417 ns in its own reading and was limited to sizing and pin swaps),,,,,,3857,,100436,3164815,69af95e
