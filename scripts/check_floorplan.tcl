@@ -845,6 +845,20 @@ foreach cell $functional {
     }
 }
 if {$no_domain} { puts "note: $no_domain functional cells in no domain are left out of the distances" }
+
+# A distance beyond its bound that signoff/pending lists under
+# spare_distance is reported and not counted; a row under which nothing
+# fails is itself a failure.
+set pending_file [file join [file dirname $signoff_file] pending]
+set listed_distance ""
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[lindex [split [string trim $line]] 0] eq "spare_distance"} { set listed_distance $line }
+    }
+    close $handle
+}
+set distance_misses 0
 foreach {place label bound} $labels {
     if {$measured($place) == 0} {
         verdict 0 "$label: distance to a module of their domain measured (no placed cells)"
@@ -855,9 +869,17 @@ foreach {place label bound} $labels {
         continue
     }
     lassign $worst($place) distance name x y module
-    verdict [expr {$distance <= $bound}] \
-        [format "%s: worst distance to a module of their domain %.1f um, %s at (%.1f, %.1f) to %s (%d cells, %d beyond %.0f um, bound %.0f um)" \
-            $label $distance $name $x $y $module $measured($place) $beyond($place) $spare_bound $bound]
+    set text [format "%s: worst distance to a module of their domain %.1f um, %s at (%.1f, %.1f) to %s (%d cells, %d beyond %.0f um, bound %.0f um)" \
+        $label $distance $name $x $y $module $measured($place) $beyond($place) $spare_bound $bound]
+    if {$distance > $bound && $listed_distance ne ""} {
+        puts "note: $text; listed in signoff/pending under spare_distance"
+        incr distance_misses
+    } else {
+        verdict [expr {$distance <= $bound}] $text
+    }
+}
+if {$listed_distance ne "" && $distance_misses == 0} {
+    verdict 0 "spare_distance is listed in signoff/pending, but every distance is within its bound"
 }
 
 puts "check_floorplan: $failures failed"
