@@ -28,8 +28,11 @@ set_output_delay {*}$pm_outside -max 16.0 $pm_outputs
 set_output_delay {*}$pm_outside -min 0.0 $pm_outputs
 
 # HELD STOP RESET
-# The held stop's reset synchronizer is cleared by both resets together,
-# so pm_rst_n, a pm_clk input here, reaches its two pix_clk stages. Their
-# second stage settles the release, as in function.
-set held_reset_clears [get_pins -of_objects [get_cells -hierarchical *u_held_reset_sync.*_stage*] -filter "name =~ RESET*"]
-set_false_path -hold -from [get_ports pm_rst_n] -to $held_reset_clears
+# In test mode the held stop's flops are cleared by both reset pins
+# together, past their synchronizer, so pm_rst_n, a pm_clk input here,
+# reaches them on pix_clk. It clears them only while pix_rst_n is low, so
+# its release there comes with every other pix_clk flop in reset, when
+# each of these flops holds its reset value at its data input or is a
+# synchronizer stage: their removal against pix_clk is not timed.
+set held_clears [get_pins -of_objects [get_cells -hierarchical {*u_held_reset_sync.*_stage* *u_domain_on_held_sync.* *u_request_held_sync.* *u_frame_ctrl.stop_held*}] -filter "name =~ RESET*"]
+set_false_path -hold -from [get_ports pm_rst_n] -to $held_clears

@@ -800,9 +800,8 @@ Bench runs are named by their ``+then`` argument.
        ``pix_rst_n`` then powers the block down against a high request.
      - serious
      - The record is pix_clk's own stop, kept in a copy fed by
-       synchronizers of its own and cleared only by both resets together.
-       In test mode the copy has no reset and follows the power state,
-       which ``pm_rst_n`` sets to OFF. The power control keeps no record.
+       synchronizers of its own and cleared only by both resets together,
+       also in test mode. The power control keeps no record.
      - ``wake_return`` (six phases of the return, then ``pix_rst_n``);
        ``request_return`` in the test_mode run.
      - closed

@@ -212,8 +212,7 @@ Resets
 
 pix_rst_n and pm_rst_n assert asynchronously and release synchronously
 through two flops of their own clock. A reset of one domain leaves the
-other running. At power-on both must be asserted together, in test mode
-for at least three pix_clk cycles with pix_clk running.
+other running. At power-on both must be asserted together.
 
 .. table:: Reset of one domain
 

@@ -354,10 +354,8 @@ pix_clk logic. A copy of the stop, fed by synchronizers of the power state
 and the request of its own, is therefore cleared only when both resets are
 asserted together, and it sets the stop again after ``pix_rst_n``. The
 power-down then completes, with its report on the sixth clock after
-``pix_rst_n`` rises. In test mode the copy has no reset, since
-``pm_rst_n`` would otherwise reach pix_clk flops past their synchronizer,
-and it follows the power state, which ``pm_rst_n`` sets to OFF, within
-three clocks.
+``pix_rst_n`` rises. In test mode the two reset pins clear the copy
+directly, as they clear every flop of their own domain there.
 
 The source must deliver whole frames. An HDR frame that stops short never
 gives its last output row, and power-down and the memory test then wait

@@ -37,10 +37,9 @@ in test mode the held copy's reset followed ``pix_rst_n`` alone, so the
 waiting power-down never completed (34 check errors). The variant runs on
 the test_mode run (patches/05, commit 973bf41). In test mode the drained
 report comes on the fourth edge after ``pix_rst_n``, since ``pi_*`` is
-taken from the first. The copy's reset was then made both resets together
-in test mode as well, which put ``pm_rst_n`` onto pix_clk flops past
-their synchronizer in scan_shift (run r66); in test mode the copy now has
-no reset.
+taken from the first. The copy's reset is both resets together in test
+mode as well, past its synchronizer (run r66 gives what that asks of the
+scan_shift constraints).
 
 Layouts
 =======

@@ -103,10 +103,10 @@ modes = ["hdr_on", "hdr_off"]
 reason = "resets assert at once and release through a two-flop synchronizer in their domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["pm_rst_n"]
 modes = ["scan_shift"]
-reason = "in test, pm_rst_n is timed on pm_clk and also clears the held stop's reset synchronizer on pix_clk, which releases through its two stages"
+reason = "test mode bypasses the reset synchronizers, and pm_rst_n, on pm_clk, clears the held stop's pix_clk flops with pix_rst_n, so only while every other pix_clk flop is in reset"
 
 [[crossing]]
 scheme = "static"
