@@ -757,6 +757,30 @@ chip it changes these things:
   VDD_AON 0.331% (run r57), so the supply figures of release 2.3 below
   stand.
 
+Release 2.5
+===========
+
+Release 2.5 has release 2.4's function and registers, with the always-on
+control mended at resets and power-down, and is a new layout, placed and
+routed anew from the floorplan, pins, taps, grid and spare set of release
+2.3. A per-layer comparison with release 2.4's GDS finds every base layer,
+Metal1 to Metal5 with their fill and Via1 to Via4 changed, and TopVia1 and
+TopMetal1 the same. For the chip it changes these things:
+
+- After pix_rst_n with the domain on, a frame whose pi_sof is on one of the
+  first four clocks that take pi_* is a bypass frame (two in release 2.4),
+  because an HDR frame now also waits for the switched reset to release.
+- A power-down that pix_rst_n interrupts completes even when pm_hdr_req
+  has returned, and a memory test requested after the drain report is
+  refused within three pix_clk cycles.
+- After pm_rst_n the load switch must stay closed for four pix_clk cycles,
+  and at power-on both resets must be asserted together (section Resets).
+- The scan chains are 1302 bits each on chains 0 to 6, 1301 on chain 7,
+  530 on the always-on pix_clk chain 8 and 18 on the pm_clk chain 9.
+- The timing views, power and IR figures are the new layout's (README,
+  table of release 2.5).
+
+
 What the chip must check or add
 ===============================
 

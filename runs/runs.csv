@@ -71,3 +71,6 @@ r62,r62_eco2_pending_items.rst,ECO 2 sign-off with the pending rows keyed to the
 r63,r63_release_2_5_first_layout.rst,make final (two ECO rounds) and sign-off slack and electrical on release 2.5's first RTL (setup missed by 0.414 ns on a tensor path whose second-round buffer detours round the tensor SRAM tier; mutants 26 of 30 and 17 of 20),-0.414,-0.55,1.804,0.118,0.045,4697,0,,3162220,82802fb
 r64,r64_third_eco_round.rst,third ECO round (sizing alone on the extracted second-round result) on run r63's layout and sign-off slack and electrical (setup met),0.090,0.00,1.804,0.118,0.045,4697,0,,3162325,67a3481
 r65,r65_release_2_5_review.rst,review of release 2.5's control (CR-1 to CR-8) with its mends and bench tests; layouts of the mended RTL (first ECO round's repair took -1.417 ns in its own reading and was limited to sizing and pin swaps),,,,,,3857,,100436,3164815,69af95e
+r66,r66_release_2_5_record_attempt.rst,whole sign-off with --record of the reviewed RTL's layout (SIGNOFF FAIL on crossings and scan_shift removal from pm_rst_n at the held stop's flops; all else passed),0.129,0.00,1.891,0.164,-1.212,3857,0,100416,3164815,69af95e
+r67,r67_held_stop_without_test_reset.rst,layout with the held stop unreset in test mode and sign-off slack and electrical (setup missed by 0.046 ns and one slew limit; given up),-0.046,-0.06,,,0.083,,0,,,a21477a
+r68,r68_release_2_5_record.rst,run r66's layout rebuilt byte for byte from commit 40ac594 and whole sign-off with --record (SIGNOFF PASS; project checks pass but check-supply on its tool: row and the spare distance listed),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,40ac594

@@ -18,19 +18,19 @@ teignmouth_hdr,wire_length_um,7.2076e+06
 teignmouth_hdr_165,bench_cycles,44043
 teignmouth_hdr_165,bench_latency_cycles,3408
 teignmouth_hdr_165,bench_pixels_per_clock,2
-teignmouth_hdr_165,cell_area_um2,1.74506e+06
+teignmouth_hdr_165,cell_area_um2,1.74782e+06
 teignmouth_hdr_165,core_area_um2,4.52502e+06
 teignmouth_hdr_165,die_area_um2,4.58855e+06
-teignmouth_hdr_165,excepted_endpoints,92
-teignmouth_hdr_165,exceptions,20
-teignmouth_hdr_165,hold_slack_ns,0.06805
+teignmouth_hdr_165,excepted_endpoints,119
+teignmouth_hdr_165,exceptions,19
+teignmouth_hdr_165,hold_slack_ns,0.084234
 teignmouth_hdr_165,max_delays_ns,12.06
 teignmouth_hdr_165,period_ns,6.06
-teignmouth_hdr_165,power_mw,194.362
-teignmouth_hdr_165,setup_slack_ns,0.220012
-teignmouth_hdr_165,synth_cells,100337
-teignmouth_hdr_165,timed_endpoints,86195
-teignmouth_hdr_165,wire_length_um,6.8364e+06
+teignmouth_hdr_165,power_mw,194.69
+teignmouth_hdr_165,setup_slack_ns,0.128908
+teignmouth_hdr_165,synth_cells,100416
+teignmouth_hdr_165,timed_endpoints,86323
+teignmouth_hdr_165,wire_length_um,6.81308e+06
 teignmouth_hdr_165_eco2,bench_cycles,44043
 teignmouth_hdr_165_eco2,bench_latency_cycles,3408
 teignmouth_hdr_165_eco2,bench_pixels_per_clock,2
