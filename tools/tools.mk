@@ -39,18 +39,10 @@ SIM_THREADS ?= 2
 simulate = poppy sim
 
 # EQUIVALENCE (eqcheck) of a layout's netlist against the RTL
-# Two steps: the RTL against the synthesized netlist, guided by the
-# synthesis stages, then the synthesized netlist against the layout's.
-# Each takes under half a minute, where a direct proof of the layout's
-# netlist took from 3.5 minutes to more than 20.
 # eqcheck refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the build folder's real path with its inputs one
 # folder below. The scan outputs, which the RTL ties low, come off every
 # design, and scan enable is held low.
-EQUIV_THREADS ?= 8
-# The verdict line of a proof that ended without an answer.
-EQUIV_UNDECIDED := (exit 2)
-EQUIV_WALL_S ?= 600
 # The reference that synthesis writes from the RTL, in $(1)/in
 define equivalence_reference
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -59,38 +51,10 @@ define equivalence_reference
 	    -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
 endef
 
-# The first step alone: the synthesized netlist against the RTL.
-# $(1): synthesized netlist, $(2): working folder, $(3): folder of
-# synthesis stages
-define equivalence_synth
-	$(call equivalence_reference,$(2))
-	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/synth.v
-	cp -r $(3) $(2)/in/stages
-	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
-	    -e 's|@WALL@|$(EQUIV_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/equivalence.yaml > $(2)/equivalence.yaml
-	cd $(2) && eqcheck --config equivalence.yaml > equivalence.log 2>&1; status=$$?; grep -h 'Verdict' $(2)/equivalence.log; exit $$status
-endef
-
-# Both steps.
-# $(1): layout netlist, $(2): working folder, $(3): folder of synthesis
-# stages, $(4): synthesized netlist
-define equivalence
-	$(call equivalence_reference,$(2))
-	python3 tools/strip_ports.py $(4) scan_out > $(2)/in/synth.v
-	python3 tools/strip_ports.py $(1) scan_out > $(2)/in/net.v
-	cp -r $(3) $(2)/in/stages
-	for job in equivalence equivalence_netlists; do \
-	    sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PLATFORM@|$(PLATFORM_DIR)|g' -e 's|@MACRO@|$(MACRO_NAME)|g' \
-	        -e 's|@WALL@|$(EQUIV_WALL_S)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/$$job.yaml > $(2)/$$job.yaml; \
-	done
-	cd $(2) && { eqcheck --config equivalence.yaml > equivalence.log 2>&1 && \
-	    eqcheck --config equivalence_netlists.yaml >> equivalence.log 2>&1; }; status=$$?; \
-	    grep -h 'Verdict' equivalence.log; exit $$status
-endef
-
 # A layout's netlist against the RTL in one step, with no synthesis in
-# between: for an ECO's netlist, whose synthesis of the patched RTL is
-# not the one that its layout grew from.
+# between. The proof by way of the synthesized netlist found no relation
+# between release 2.5's registers in its second step within 600 s (382
+# without a partner, run r68), as it had not for ECO 2's netlist.
 # $(1): layout netlist, $(2): working folder
 define equivalence_direct
 	$(call equivalence_reference,$(2))
@@ -102,8 +66,8 @@ endef
 # On several threads the search races itself, and its time on the same
 # inputs spread from under 3 minutes to over an hour with points left
 # open (3 open after 3600 s in a CI run, 64 after 1800 s alone). On one
-# thread it passed in 631, 977 and 997 s in three runs (run r60), so the
-# proof runs on one thread, and the budget leaves room for a slower
-# machine.
+# thread it passed for ECO 2 in 631, 977 and 997 s in three runs (run
+# r60) and for release 2.5 in 415 s (run r68), so the proof runs on one
+# thread, and the budget leaves room for a slower machine.
 EQUIV_DIRECT_THREADS ?= 1
 EQUIV_DIRECT_WALL_S ?= 3600
