@@ -27,7 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth.v
 export REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: bench-src check-reset-order test-reset-order reset-order-fault-runs correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths sram-read ir-maps test-ir-maps equiv-run ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
+.PHONY: bench-src check-reset-order test-reset-order reset-order-fault-runs correlation test-route-check all synth floorplan spares place early-logic test-spare-check clock groute route eco final layout-image equiv early check-floorplan check-grid test-grid-check check-route test-floorplan-check check-floorplan-final check-boundary check-boundary-final test-boundary-check check-supply worst-paths sram-read ir-maps test-ir-maps ci signoff handoff handoff-views test-views-check check-domain-netlist check-upf test-upf-check read-views test-read-views fill-bound clean FORCE
 all: final
 
 # Each stage's inputs are hashed into a stamp, which changes only when
@@ -210,21 +210,12 @@ LAYOUT_RUN ?= layout at commit $(COMMIT)
 layout-image:
 	python3 scripts/layout_image.py $(LAYOUT_DEF) $(LAYOUT_IMAGE) $(LEF_FILES) --run "$(LAYOUT_RUN)"
 
-# EQUIVALENCE of the routed netlist against the RTL, by way of the
-# synthesized netlist. A proof that ends
-# without an answer fails here unless signoff/pending lists it under
-# rtl_equivalence with its figure; a difference found always fails.
+# EQUIVALENCE of the routed netlist against the RTL, in one step on one
+# thread (tools/README.rst gives why)
 EQUIV_DIR = $(shell readlink -f $(BUILD_DIR))/equivalence
 
-equiv-run: $(BUILD_DIR)/final.gds
-	$(call equivalence,$(BUILD_DIR)/final.v,$(EQUIV_DIR),$(SYNTH_STAGES),$(BUILD_DIR)/synth.v)
-
 equiv: $(BUILD_DIR)/final.gds
-	@if $(MAKE) --no-print-directory equiv-run; then echo "equivalence: proved"; exit 0; fi; \
-	    if grep -qF '$(EQUIV_UNDECIDED)' $(EQUIV_DIR)/equivalence.log && grep -q '^rtl_equivalence ' signoff/pending; then \
-	        echo "equivalence: no answer, listed in signoff/pending:"; grep '^rtl_equivalence ' signoff/pending; exit 0; \
-	    fi; \
-	    echo "equivalence: failed"; exit 1
+	$(call equivalence_direct,$(BUILD_DIR)/final.v,$(EQUIV_DIR))
 
 # CHECKS
 early: $(BUILD_DIR)/place.odb
@@ -485,6 +476,7 @@ signoff: $(BUILD_DIR)/final.gds $(BENCH_SRC)/applied
 	$(MAKE) check-supply SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo check-supply >> $(SIGNOFF_FAILED)
 	$(MAKE) worst-paths SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo worst-paths >> $(SIGNOFF_FAILED)
 	$(MAKE) test-netlist-checks || echo test-netlist-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) equiv || echo equiv >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff || echo handoff >> $(SIGNOFF_FAILED)
 	grep -q '^ir_maps: FAIL' $(HANDOFF)/ir/ir_maps.rpt && echo "ir-maps (shares of the drop)" >> $(SIGNOFF_FAILED) || true
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
