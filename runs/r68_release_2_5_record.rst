@@ -47,7 +47,15 @@ check                              result
                                    and 1.25 times
 ``ir-maps``                        VDD_HDR 1.163%, VSS 1.126%, VDD_AON 0.302% at 1.25 times;
                                    both shares pass (``doc/ir_drop.rst``)
-``equiv-run``                      @EQUIV@
+``equiv-run``                      INCONCLUSIVE: the first step (RTL against the synthesized
+                                   netlist) is EQUIVALENT; the second, the synthesized against
+                                   the final netlist, found no relation between the registers
+                                   within 526 s (482 s alone, and with
+                                   ``unset_registers: chosen_after_reset``), 382 registers
+                                   without a partner (the window's ``oldest``, the solver's
+                                   ``valid``, the spare flops)
+one-step proof                     EQUIVALENT in 415 s on one thread, the final netlist against
+                                   the RTL; ``make equiv`` runs it from commit 5294e7f on
 =================================  ==============================================================
 
 Against release 2.4 (run r62), setup fell from +0.213 to +0.129 ns and
