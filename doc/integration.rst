@@ -312,9 +312,9 @@ power-down that outlasts pix_rst_n alone is cleared only then. pi_* is taken
 from the third rising edge of pix_clk after pix_rst_n rises. A frame whose
 pi_sof comes before the power control's ON state has reached pix_clk, or
 before the switched reset has released, is a bypass frame, which includes a
-frame that starts within four clocks of the end of pix_rst_n. After pm_rst_n
-falls, the load switch must stay closed for at least four pix_clk cycles,
-until the clamps and input gates have closed.
+frame that starts on one of the first four clocks that take pi_* after
+pix_rst_n. After pm_rst_n falls, the load switch must stay closed for at
+least four pix_clk cycles, until the clamps and input gates have closed.
 
 Frames at a mode change
 =======================

@@ -344,7 +344,8 @@ rising edge of pm_clk after it fell (the 18th or 19th if the request
 returns less than two pm_clk cycles before the fall). A frame whose
 ``pi_sof`` comes before the synchronized ON state reaches pix_clk, or before
 the switched reset has released, is a bypass frame, which includes a frame
-that starts within four clocks of the end of ``pix_rst_n``.
+that starts on one of the first four clocks that take ``pi_*`` after
+``pix_rst_n``.
 
 The drained report holds until the power control leaves ON, and a memory
 test requested after it is refused (section Memory test), so no test can
