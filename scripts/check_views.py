@@ -132,6 +132,11 @@ def compare_arrivals(path, view, sdc):
     port_loads = {port: float(load) for load, port in re.findall(
         r"set_load\s+-pin_load\s+([\d.]+)\s+\[get_ports\s+\{([^}]+)\}\]", sdc)}
     failures, compared, worst = [], 0, 0.0
+
+    # An input can have paths in two groups, to data pins and to the clear
+    # pins of flops, and so two lines of one kind: the model keeps the
+    # larger check and the later or earlier arrival.
+    flat_values = {}
     for line in open(arrivals):
         if line.startswith("#"):
             continue
@@ -139,7 +144,9 @@ def compare_arrivals(path, view, sdc):
         if len(fields) != 4:
             failures.append(f"{arrivals}: unread line {line.strip()!r}")
             continue
-        port, clock, kind, flat = fields[0], fields[1], fields[2], float(fields[3])
+        flat_values.setdefault(tuple(fields[:3]), []).append(float(fields[3]))
+    for (port, clock, kind), values in flat_values.items():
+        flat = min(values) if kind == "min" else max(values)
         if kind in ("setup", "hold"):
             model = view["checks"].get((port, clock, kind))
             if model is None:
