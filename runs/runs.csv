@@ -75,3 +75,4 @@ r66,r66_release_2_5_record_attempt.rst,whole sign-off with --record of the revie
 r67,r67_held_stop_without_test_reset.rst,layout with the held stop unreset in test mode and sign-off slack and electrical (setup missed by 0.046 ns and one slew limit; given up),-0.046,-0.06,,,0.083,,0,,,a21477a
 r68,r68_release_2_5_record.rst,run r66's layout rebuilt byte for byte from commit 40ac594 and whole sign-off with --record (SIGNOFF PASS; project checks pass but check-supply on its tool: row and the spare distance listed),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,40ac594
 r69,r69_release_attempt.rst,make signoff from a clean clone of d2922fd (layout rebuilt byte for byte; SIGNOFF PASS; make fails in check-supply on its tool: row and in handoff where the views check misread two flat lines of pix_rst_n),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,d2922fd
+r70,r70_release_2_5.rst,make signoff from a clean clone of 28627ce (release 2.5: layout rebuilt byte for byte; SIGNOFF PASS with 30 checks; make fails in check-supply on its tool: row alone),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,28627ce
