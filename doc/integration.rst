@@ -14,21 +14,9 @@ The outline is a rectangle 2709.60 x 1693.44 um (4,588,545 um2), 1.6 times
 as wide as it is tall, fixed at the RTL freeze (see the specification,
 section Floorplan and clocking).
 
-These notes describe the 165 MHz grade, release 2.4, which replaces
-release 2.3 at the chip by a metal-only ECO (section Release 2.4 below):
-a full-scale raw sample is saturated, and a new register RAW_CLIP_OFF
-(0x13) turns that off. Release 2.4 changes Metal2 to Metal5 and Via1 to
-Via4, and has release 2.3's cells, pins, supply taps, UPF, timing modes
-and latency. Release 2.3 is release 2.2 with 2,503 spare
-cells in both domains for a metal-only ECO (section Spare cells below),
-and has release 2.2's pins, supply taps, UPF, timing modes and latency.
-Release 2.2 has release 2.1's and draws 13% less power in the workload
-frame's steady state (195.95 mW against 225.48 mW), because its window's
-sample delay and its configuration registers are clocked only when they
-load; release 2.3 draws 194.36 mW there (run r51). pix_clk runs at 165
-MHz, where release 1.x ran at 150 MHz. The chip must give each tap eleven
-TopVia2 cuts, size the load switch for 200 mA and keep its mesh's drop
-within the shares given under Supplies.
+These notes describe the 165 MHz grade, release 2.5: release 2.4's
+function and registers with the always-on control mended at resets and
+power-down, on a layout of its own (section Release 2.5 below).
 
 From release 2.2 on, the supply figures are taken at the power of the
 workload frame's steady state, from its first output pair to the end of

@@ -340,8 +340,9 @@ lets the wake finish, raises ``pm_hdr_ack`` and then powers down, and
 rose. If ``pm_hdr_req`` is high again when ``pm_hdr_ack`` rises, the block
 stays on. A request that returns during a power-down lets it finish, drops
 ``pm_hdr_ack`` and then wakes, and ``pm_hdr_ack`` then rises on the 17th
-rising edge of pm_clk after it fell (the 18th or 19th if the request
-returns less than two pm_clk cycles before the fall). A frame whose
+rising edge of pm_clk after it fell (the 18th if the request
+returns less than one pm_clk cycle before the fall, and one edge later in
+each case if its synchronizer resolves late). A frame whose
 ``pi_sof`` comes before the synchronized ON state reaches pix_clk, or before
 the switched reset has released, is a bypass frame, which includes a frame
 that starts on one of the first four clocks that take ``pi_*`` after
