@@ -823,6 +823,8 @@ set labels {
 array set worst {}
 array set measured {outside 0 channels 0 strip 0}
 array set beyond {outside 0 channels 0 strip 0}
+array set over {outside 0 channels 0 strip 0}
+set place_bounds [dict create {*}[concat {*}[lmap {place label bound} $labels { list $place $bound }]]]
 set no_domain 0
 foreach cell $functional {
     lassign $cell name domain x y
@@ -840,25 +842,40 @@ foreach cell $functional {
     incr measured($place)
     lassign [nearest_module $domain $x $y] distance module
     if {$distance > $spare_bound} { incr beyond($place) }
+    if {$distance > [dict get $place_bounds $place]} { incr over($place) }
     if {![info exists worst($place)] || $distance > [lindex $worst($place) 0]} {
         set worst($place) [list $distance $name $x $y $module]
     }
 }
 if {$no_domain} { puts "note: $no_domain functional cells in no domain are left out of the distances" }
 
-# A distance beyond its bound that signoff/pending lists under
-# spare_distance is reported and not counted; a row under which nothing
-# fails is itself a failure.
+# A row of signoff/pending keyed spare_distance lets one place's miss
+# pass, and no more than it states. Its reason opens with the place, the
+# count of cells beyond the place's bound and the worst distance, as in
+#   spare_distance  outside the tiers, 93 cells, up to 229.0 um: ...
+# A place missing by more cells or further than its row states fails, as
+# does a miss at a place with no row, a row that cannot be read and a row
+# under which nothing misses.
+set place_names {outside "outside the tiers" channels "in the pin channels" strip "in the strip"}
 set pending_file [file join [file dirname $signoff_file] pending]
-set listed_distance ""
+set listed {}
 if {[file exists $pending_file]} {
     set handle [open $pending_file]
     foreach line [split [read $handle] "\n"] {
-        if {[lindex [split [string trim $line]] 0] eq "spare_distance"} { set listed_distance $line }
+        set line [string trim $line]
+        if {[lindex [split $line] 0] ne "spare_distance"} continue
+        set read 0
+        dict for {place name} $place_names {
+            if {[regexp "^spare_distance\\s+$name, (\\d+) cells, up to (\\d+\\.\\d) um:" $line -> count distance]} {
+                verdict [expr {![dict exists $listed $place]}] "signoff/pending has one spare_distance row $name"
+                dict set listed $place [list $count $distance]
+                set read 1
+            }
+        }
+        verdict $read "spare_distance row of signoff/pending read (it must open with a place, its count of cells and its worst distance): [string range $line 0 80]"
     }
     close $handle
 }
-set distance_misses 0
 foreach {place label bound} $labels {
     if {$measured($place) == 0} {
         verdict 0 "$label: distance to a module of their domain measured (no placed cells)"
@@ -869,17 +886,21 @@ foreach {place label bound} $labels {
         continue
     }
     lassign $worst($place) distance name x y module
-    set text [format "%s: worst distance to a module of their domain %.1f um, %s at (%.1f, %.1f) to %s (%d cells, %d beyond %.0f um, bound %.0f um)" \
-        $label $distance $name $x $y $module $measured($place) $beyond($place) $spare_bound $bound]
-    if {$distance > $bound && $listed_distance ne ""} {
-        puts "note: $text; listed in signoff/pending under spare_distance"
-        incr distance_misses
+    set text [format "%s: worst distance to a module of their domain %.1f um, %s at (%.1f, %.1f) to %s (%d cells, %d beyond %.0f um, %d beyond the bound of %.0f um)" \
+        $label $distance $name $x $y $module $measured($place) $beyond($place) $spare_bound $over($place) $bound]
+    if {[dict exists $listed $place]} {
+        lassign [dict get $listed $place] listed_count listed_distance
+        set row "signoff/pending lists [dict get $place_names $place] $listed_count cells up to $listed_distance um under spare_distance"
+        if {$over($place) == 0} {
+            verdict 0 "$text; $row, but none is beyond the bound"
+        } elseif {$over($place) <= $listed_count && round($distance * 10) <= round($listed_distance * 10)} {
+            puts "note: $text; $row"
+        } else {
+            verdict 0 "$text; beyond what $row"
+        }
     } else {
         verdict [expr {$distance <= $bound}] $text
     }
-}
-if {$listed_distance ne "" && $distance_misses == 0} {
-    verdict 0 "spare_distance is listed in signoff/pending, but every distance is within its bound"
 }
 
 puts "check_floorplan: $failures failed"
