@@ -76,3 +76,4 @@ r67,r67_held_stop_without_test_reset.rst,layout with the held stop unreset in te
 r68,r68_release_2_5_record.rst,run r66's layout rebuilt byte for byte from commit 40ac594 and whole sign-off with --record (SIGNOFF PASS; project checks pass but check-supply on its tool: row and the spare distance listed),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,40ac594
 r69,r69_release_attempt.rst,make signoff from a clean clone of d2922fd (layout rebuilt byte for byte; SIGNOFF PASS; make fails in check-supply on its tool: row and in handoff where the views check misread two flat lines of pix_rst_n),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,d2922fd
 r70,r70_release_2_5.rst,make signoff from a clean clone of 28627ce (release 2.5: layout rebuilt byte for byte; SIGNOFF PASS with 30 checks; make fails in check-supply on its tool: row alone),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,28627ce
+r71,r71_spare_distance_row.rst,floorplan check on release 2.5's final and placed layouts with the bounded spare_distance row and five changed rows (passes on the committed row; fails on each changed one),,,,,,,,,,1769c9d
