@@ -77,3 +77,4 @@ r68,r68_release_2_5_record.rst,run r66's layout rebuilt byte for byte from commi
 r69,r69_release_attempt.rst,make signoff from a clean clone of d2922fd (layout rebuilt byte for byte; SIGNOFF PASS; make fails in check-supply on its tool: row and in handoff where the views check misread two flat lines of pix_rst_n),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,d2922fd
 r70,r70_release_2_5.rst,make signoff from a clean clone of 28627ce (release 2.5: layout rebuilt byte for byte; SIGNOFF PASS with 30 checks; make fails in check-supply on its tool: row alone),0.129,0.00,1.891,0.164,0.084,3857,0,100416,3164815,28627ce
 r71,r71_spare_distance_row.rst,floorplan check on release 2.5's final and placed layouts with the bounded spare_distance row and five changed rows (passes on the committed row; fails on each changed one),,,,,,,,,,1769c9d
+r72,r72_supply_check_again.rst,sign-off ir alone on release 2.5's final layout (passes; VDD_HDR 0.930%) and the supply check on its current files (fails as before on the tool: row's Metal1 and tap-link figures),,,,,,,,,,ae5c059
